@@ -16,8 +16,9 @@ top is built with another value (6 to 12). A window of a step is
 Ports
 -----
 
-Every output is driven straight from a flip-flop. Every input reaches its
-first flip-flop through buffers and at most one enable or select multiplexer.
+Every output is driven from a flip-flop through buffers only. Every input
+reaches its first flip-flop through buffers and at most one enable or select
+multiplexer.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,191 @@
+Scawtite-TRG design review
+==========================
+
+Before any design work the plan was reviewed once against the requirements by
+reviewers who had no part in the design. They worked concrete cases through
+it and reported only faults they could show, and the plan was then fixed.
+Rows 1 to 8 and S1 and S2 come from that review. Rows A to F are cases found
+later by reading the fixed plan, with nothing run, and their fixes are now in
+the interface specification, *Scawtite-TRG interface*. No requirement was
+eased.
+
+Tests are runs of the top-level testbench, named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 29 16 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - 1
+     - A window takes 257 readout cycles (295.6 sample cycles) and the history
+       holds 512 words. With a trigger every 115 cycles and a FIFO of four
+       descriptors, each streamed window had waited 887 to 1,182 cycles, so
+       every data beat was flagged. Two threads firing in adjacent slots lost
+       82 of the second window's 128 words.
+     - serious
+     - The readout side keeps one waiting descriptor, a newer one replaces it
+       and is counted, and a window that has waited more than about 190
+       cycles is discarded and counted before its tag beat. The overwrite
+       check compares absolute positions through a 43-bit Gray block count.
+     - ``+test=workload``, ``+test=adjacent_slots``
+     - not run yet
+   * - 2
+     - A thread waiting for "channel 0 not above level" fires when
+       ``smp_valid`` is low for one cycle while channel 0 stays above the
+       level, because an invalid word has no events and the invert turns that
+       into a match. Code 63, "A and not B" and "no match in window" fail the
+       same way.
+     - serious
+     - Each word's valid bit travels with the event line and is ANDed into
+       every condition after the invert. "No match" never holds for a window
+       with an invalid word.
+     - ``+test=invalid_words``
+     - not run yet
+   * - 3
+     - A lite reset just after a rotation boundary clears the limits while the
+       sample domain still sees the trigger armed, so a thread with counter 10
+       and its limit reset to 0 fires a trigger nobody configured. The
+       asynchronous clear also changes lite outputs at any point of a
+       ``clk_sample`` cycle.
+     - moderate
+     - The lite domain takes its reset synchronously. A lite reset stops issue
+       at once and suppresses the pulse and descriptor of every step in
+       flight.
+     - ``+test=reset_lite``
+     - not run yet
+   * - 4
+     - A table write waiting for ``running`` to clear is released when a
+       sample reset clears ``running``, and ends with OKAY although nothing,
+       or a corrupted word, was written.
+     - moderate
+     - A waiting table access ends with SLVERR when the sample domain enters
+       reset. The SRAM's enable, address and data registers are cleared
+       synchronously.
+     - ``+test=reset_sample``, ``+test=table_load``
+     - not run yet
+   * - 5
+     - After a sample reset, a trigger at word 0 with a pre-trigger length of
+       100 streams 200 beats from addresses 412 to 511, written before the
+       reset or never written, with no flag.
+     - moderate
+     - Every cycle before word 0 counts as invalid, so such a window carries
+       the gap flag.
+     - ``+test=reset_sample``
+     - not run yet
+   * - 6
+     - The core is sized at ``THREADS`` = 8 and the count then set to 12,
+       which adds about 0.1 mm2 of cells and starts placement at 54.7%, not
+       52%.
+     - moderate
+     - The core is sized from a synthesis at the chosen ``THREADS``.
+     - floorplan check
+     - not run yet
+   * - 7
+     - At ``THREADS`` = 12 each thread steps every 12 cycles over 48
+       positions, not every 8 cycles over 32.
+     - moderate
+     - None needed. The requirements let trial synthesis set the count
+       between 6 and 12, each thread still evaluates every position, and the
+       step interval is specified as ``THREADS`` cycles.
+     - ``+test=workload`` (``skipped_positions``)
+     - not run yet
+   * - 8
+     - Replacing a banned delay cell with buffers takes about 2.7 times the
+       area per picosecond of hold, so the ECO can break the 10% hold-buffer
+       limit.
+     - moderate
+     - The frozen design keeps hold buffers under 5% of cell area (see also
+       row F).
+     - hold-buffer area script
+     - not run yet
+   * - S1
+     - Suspected, not shown: a step fired by a counter limit is stamped at
+       its first match, not at the match that reached the limit.
+     - none shown
+     - None needed. The stamp at the first match is the specified behaviour.
+     - ``+test=workload``
+     - not run yet
+   * - S2
+     - Suspected, not shown: banning AND-OR-invert cells of four or more
+       inputs may double the area of the mux leaves in the condition selects
+       and raise local density there after the ECO.
+     - none shown
+     - None beyond the headroom kept for the ECO: local density in the frozen
+       design stays under 70%.
+     - floorplan check (frozen and ECO)
+     - not run yet
+   * - A
+     - With ``THREADS`` = 8, pre-trigger length 0 and one thread firing every
+       rotation, the queue of eight fills in 64 cycles while each window needs
+       128 to complete. Replacing the oldest descriptor on every trigger means
+       no window ever completes or streams.
+     - serious
+     - A trigger that finds the queue full is dropped and counted in
+       ``DROP_QUEUE``, and its pulse still leaves. Queued descriptors are
+       never replaced.
+     - ``+test=workload``, ``+test=backpressure``
+     - not run yet
+   * - B
+     - A descriptor waiting in the window manager survives a sample reset and
+       later streams post-reset data under its old timestamp, unflagged.
+     - moderate
+     - A sample reset discards the waiting descriptor, counted in
+       ``DROP_STALE``, and flags every remaining beat of the window being
+       streamed.
+     - ``+test=reset_sample``
+     - not run yet
+   * - C
+     - A disarm and re-arm inside one rotation is missed, so the threads keep
+       their old states. A table access accepted between the two waits
+       forever for ``running`` to clear.
+     - serious
+     - A disarm is held in ``STATUS.disarming`` until ``running`` clears, and
+       only then does a new arm take effect, with a load rotation. The
+       AXI4-Lite slave serves one access at a time.
+     - ``+test=arm_slots``, ``+test=table_load``, ``+test=axil_access``
+     - not run yet
+   * - D
+     - Asserting the sample reset asynchronously disturbs the running
+       AXI4-Lite logic, which captures ``running`` unsynchronized, and can
+       change the state-table SRAM address at its clock edge.
+     - serious
+     - Every domain asserts and releases its reset synchronously, on its own
+       clock.
+     - ``+test=reset_sample``, ``+test=axil_access``, sign-off crossing check
+     - not run yet
+   * - E
+     - One domain's reset clears the descriptor FIFO pointers that the other,
+       running, domain uses. A multi-bit change caught by its synchronizer
+       looks like a non-empty FIFO.
+     - serious
+     - No reset clears state of another domain. The running side ignores the
+       other side's pointer while that side is in reset and for a settling
+       time after, and clears its own pointer on its own clock. The resetting
+       side holds its pointer until its release, so the running side always
+       learns of the reset first.
+     - ``+test=reset_sample``, ``+test=reset_readout``, sign-off crossing
+       check
+     - not run yet
+   * - F
+     - Hold cells of 4.8% of cell area, 4.0% in the two longest delay cells,
+       pass the 5% rule. In the ECO those become 12% in buffers, at one third
+       of the delay per area, and with 8% cell growth the result is 11.9%,
+       over the 10% limit.
+     - moderate
+     - In the frozen design the two longest delay cells count at three times
+       their area, and the weighted hold-cell total stays under 9% of cell
+       area.
+     - hold-buffer area script
+     - not run yet
+
+The budgets that the first review recomputed and found to hold are the pins
+per edge (257 south, 185 north, 130 west), the macro arrangement in a
+2,630 x 1,315 um core, SRAM read setup at the slow corner (about 2.3 to 2.5 ns
+of slack after OCV and uncertainty), hold at the SRAM inputs (about 1.0 ns
+slow and 0.4 ns fast), the trigger latency (7 cycles against 10), writeback
+6 cycles after issue, and the 24-cycle readout guard.

@@ -1,0 +1,798 @@
+Scawtite-TRG specification
+==========================
+
+Scawtite-TRG is the trigger processor of an eight-channel oscilloscope
+acquisition chip. Every ``clk_sample`` cycle (115 MHz) it takes one 256-bit
+sample word from the ADC deserializer, turns every sample position into
+events, and runs ``THREADS`` hardware trigger threads over those events in one
+interleaved pipeline. A thread that fires sends a trigger pulse with a 48-bit
+timestamp to the timebase and queues a window of 128 sample words, which the
+block streams to the acquisition memory over AXI4-Stream on ``clk_readout``.
+You configure the block and load its state table over AXI4-Lite on
+``clk_lite``.
+
+The block is built flat on IHP SG13G2 as one level, ``scawtite_trg``, with
+nine SRAM macros. The kit's late update is applied to the frozen design by an
+ECO, which is signed off as ``scawtite_trg_eco``. What is seen at the ports and
+registers is specified in the interface specification, *Scawtite-TRG
+interface*, and is not repeated here.
+
+Data flow
+---------
+
+The sample word is registered under the south pins. From there it goes two
+ways. It is written into eight history banks, one per channel, and it feeds
+event generation, which produces 36 events per position (four per channel and
+four cross-channel patterns). The events of the last ``THREADS`` words stand in
+the event line, each word with its valid bit.
+
+Thread ``t`` issues a step in slot ``t`` of every rotation of ``THREADS``
+cycles. The step reads its state word from the state-table SRAM, evaluates two
+conditions at each of the ``4*THREADS`` positions of its window, finds the
+first match, counts matches, updates its counters and timer, and takes at most
+one transition. A step that fires drives the trigger outputs and puts a
+descriptor into the window queue.
+
+A descriptor waits in the queue until the last word of its window has been
+written. It then crosses to the readout domain through a small asynchronous
+FIFO. The window manager reads the window from the history banks and streams a
+tag beat and 256 data beats.
+
+.. list-table:: Rates
+   :header-rows: 1
+
+   * - Quantity
+     - Rate
+   * - Sample words
+     - one per ``clk_sample`` cycle, never stalled
+   * - Steps
+     - one per cycle, so one per thread every ``THREADS`` cycles
+   * - Triggers
+     - at most one per cycle
+   * - Windows streamed
+     - one per 257 ``clk_readout`` cycles with ``m_axis_tready`` high
+
+Barrel arrangement
+------------------
+
+The pipeline uses one idea from "Proposta de um processador multithreading
+com características de previsibilidade", section 3.2, "Eliminação de
+conflitos". When at least as many hardware threads as pipeline stages are
+interleaved in a fixed round-robin order, no two instructions in flight belong
+to the same thread. The pipeline then needs no interlocks and no forwarding.
+Nothing else is taken from that document.
+
+Here a step runs from issue (T0) to writeback (end of T5), which is six
+cycles. ``THREADS`` is at least 6, so the next step of a thread issues after
+its previous step has written back. Each thread's state index, counters and
+timer sit in a flip-flop bank of their own, so the read of one thread and the
+writeback of another never meet. The only shared storage in the loop is the
+state-table SRAM, which the pipeline reads and never writes.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Logic
+   * - ``clk_sample``
+     - 115 MHz
+     - 8.695
+     - 0.261
+     - sample input, events, threads, history write, trigger, window queue
+   * - ``clk_lite``
+     - 57.5 MHz
+     - 17.391
+     - 0.522
+     - AXI4-Lite slave and register file
+   * - ``clk_readout``
+     - 100 MHz
+     - 10.0
+     - 0.3
+     - window manager, history read, AXI4-Stream
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
+``clk_lite`` is ``clk_sample`` divided by two by the chip, with rising edges
+aligned at the pins. The constraints define it as a generated clock on the
+``clk_lite`` port, so every path between the two domains is timed, and the two
+clock trees are balanced to each other. ``clk_readout`` is asynchronous to
+both.
+
+There are two modes. In ``func`` the block runs normally with ``scan_en`` and
+``scan_mode`` at 0. In ``shift`` the tester drives all three clock ports at
+50 MHz (20 ns) with ``scan_en`` and ``scan_mode`` at 1.
+
+Each domain has its own active-low reset port. The port passes through a
+two-stage reset synchronizer (``reset_sync``) clocked by its own domain, and
+the synchronized reset is asserted and released on that clock. Every
+flip-flop takes the reset as a synchronous input. The synchronized reset is an
+ordinary timed net that reaches every flip-flop of its domain in one cycle,
+and it gets a buffer tree like any other high-fanout net. With ``scan_mode``
+set, the synchronizers are bypassed and the reset ports drive the domain reset
+nets directly.
+
+A reset must be held for at least four cycles of its own clock with the clock
+running. Four cycles let the other domains see the reset before any count that
+crosses to them is cleared (see `Crossings`_). The effect of each reset alone
+is given in the interface specification.
+
+Units and pipeline
+------------------
+
+``THREADS`` is the sizing parameter (8 by default, 6 to 12 allowed). A window
+is ``4*THREADS`` positions and the event line holds ``THREADS`` words.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``sample_input``
+     - sample
+     - input register, 46-bit cycle count, history write address
+   * - ``event_gen``
+     - sample
+     - level, window and crossing events per channel and position, then the
+       four pattern matches
+   * - ``event_line``
+     - sample
+     - shift register of ``THREADS`` words of 144 events, each word with its
+       valid bit
+   * - ``thread_issue``
+     - sample
+     - slot counter, stage valid bits and thread number per stage
+   * - ``state_table``
+     - sample
+     - wrapper of the 256x64 SRAM with its output capture register and the
+       AXI4-Lite load path
+   * - ``cond_select``
+     - sample
+     - ``2*4*THREADS`` selects of one of 64 event codes, with invert, then
+       ANDed with the word's valid bit
+   * - ``match_reduce``
+     - sample
+     - combine, first match and match count
+   * - ``thread_bank``
+     - sample
+     - per thread: state index (8 bits), two counters and a timer (32 bits
+       each), behind one clock gate
+   * - ``thread_step``
+     - sample
+     - counter and timer update, compares, transition, trigger and descriptor
+   * - ``window_queue``
+     - sample
+     - ``THREADS`` descriptors waiting for their windows, with gap tracking
+   * - ``window_fifo``
+     - both
+     - asynchronous FIFO of four descriptors with Gray pointers
+   * - ``window_manager``
+     - readout
+     - waiting descriptor, age check, history read, overwrite check, stream
+   * - ``history_bank``
+     - both
+     - wrapper of one 512x32 two-port SRAM with its write registers and read
+       capture register (eight instances)
+   * - ``status``
+     - sample
+     - trigger count, queue drops, arm and stop cycles
+   * - ``axil_regs``
+     - lite
+     - AXI4-Lite slave, register file, disarm latch
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - any
+     - wrappers of ``sg13g2_slgcp_1`` and of synchronizer flip-flops
+
+A step that issues in cycle ``c`` goes through the stages below. The budget of
+a stage at the slow corner is the period less the setup uncertainty and the 3%
+slack that is kept for the ECO, divided by the 1.05 derate, less about 0.7 ns
+of flip-flop clock-to-output and setup::
+
+    (8.695 - 0.261 - 0.261) / 1.05 - 0.7 = 7.1 ns
+
+The delays in the table are estimates before synthesis.
+
+.. list-table:: Thread pipeline
+   :header-rows: 1
+   :widths: 12 8 50 30
+
+   * - Stage
+     - Cycle
+     - Work
+     - Critical path (estimate)
+   * - T0 issue
+     - c
+     - read the state index from the thread's bank, present the SRAM address
+     - bank select, about 2 ns
+   * - T1 table
+     - c+1
+     - SRAM read, captured in a register at the SRAM pins
+     - 5.2 ns clock-to-output, 2.5 ns slack
+   * - T2 select
+     - c+2
+     - 64 condition selects over the event line (words c-8 to c-1 at
+       ``THREADS`` = 8), invert, valid
+     - select fan-out and three 4-way mux levels, about 4.5 ns
+   * - T3 reduce
+     - c+3
+     - combine, first match, match count, read counters and timer
+     - 32-input population count, about 3.5 ns
+   * - T4 count
+     - c+4
+     - saturating counter and timer adds, limit and timeout compares
+     - 32-bit add then compare, about 4 ns
+   * - T5 decide
+     - c+5
+     - transition, writeback of state, counters and timer at the end of the
+       cycle
+     - about 2.5 ns plus the bank write enables
+   * - T6 out
+     - c+6
+     - trigger pulse, thread and timestamp on the pins, descriptor into the
+       queue
+     - output register
+
+The SRAM stage is the one fixed by the macro. At the slow corner it has
+``8.695 - 0.261 - 5.2 * 1.05 - 0.4 = 2.5 ns`` of slack, where 0.4 ns covers the
+short wire to the capture register and its setup time.
+
+The sample path registers a word at the end of its cycle ``n`` (input
+register), makes its level and window events in ``n+1`` and its crossings and
+patterns in ``n+2``, at whose end it enters the event line. T2 of the step
+issued in cycle ``c`` therefore sees words up to ``c-1``. The pulse leaves in
+cycle ``c+6``, which is 7 cycles after the last word of the window was on the
+pins. The limit is 10, so three cycles are left for stages that timing closure
+may add. A stage added between T0 and T5 also needs ``THREADS`` to be at least
+the number of cycles from issue to writeback. A stage added to the sample path
+moves every window one cycle earlier relative to issue.
+
+Writeback lands at the end of ``c+5``, six cycles after issue, and the next
+step of the same thread issues in ``c+THREADS``. For every ``THREADS`` from 6
+to 12 the writeback is therefore inside the rotation.
+
+Arming and the table port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The disarm latch sits in the lite domain. It is set by the write that clears
+``CTRL.arm`` and is cleared when ``STATUS.running`` has cleared. The sample
+domain sees the trigger armed only while ``CTRL.arm`` is set and the latch is
+clear, and it looks at that value at the start of each rotation. The two
+domains are synchronous, so this is a timed path with no synchronizer.
+
+The state-table SRAM has one port. T0 owns it while the pipeline runs, and
+the AXI4-Lite load path owns it only while ``CTRL.arm``, ``STATUS.running``
+and ``STATUS.disarming`` are all clear. A table write uses the SRAM's bit mask
+to write the addressed half of the word with its byte strobes. Because the
+slave serves one access at a time, no arm write can be accepted while a table
+access waits.
+
+Memories and windows
+--------------------
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Clock-to-output, slow (ns)
+     - Ports
+   * - state table
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - 784.48 x 118.78
+     - 5.2
+     - one, on ``clk_sample``
+   * - history
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 8
+     - 685.49 x 219.77
+     - 6.6
+     - A writes on ``clk_sample``, B reads on ``clk_readout``
+
+Both macros have all their signal pins on Metal2 along one long edge. Every
+SRAM output is registered at its pins. ``A_DLY`` and ``B_DLY`` are tied to 1
+and the BIST inputs are tied off. The history read has
+``10.0 - 0.3 - 6.6 * 1.05 - 0.4 = 2.3 ns`` of slack at the slow corner.
+
+Each history bank holds one channel, 512 words of four samples. The word on
+the pins in cycle ``n`` is written at address ``n mod 512``, so the history is
+2,048 samples deep. The sample domain sends its write position to the readout
+domain as the Gray code of a 43-bit count of 8-cycle blocks. That count
+changes once every 70 ns and wraps only with the cycle count, after about 7
+days, so a long wait can't alias to a safe distance.
+
+The window manager reads a word only while it is more than 24 cycles from
+being overwritten, as far as the synchronized position shows. The guard is
+made up as follows.
+
+.. list-table:: Readout guard
+   :header-rows: 1
+
+   * - Term
+     - Sample cycles
+   * - Block granularity of the write position
+     - 8
+   * - Synchronizer: source register and two ``clk_readout`` stages, 30 ns
+     - 4
+   * - Read latency: check, address register, SRAM read and capture, 30 ns
+     - 4
+   * - Margin for the phase of the two clocks
+     - 8
+   * - Guard
+     - 24
+
+At full readout speed a word takes two beats, which is 20 ns or 2.3 sample
+cycles. While a window streams the history therefore moves 1.3 words further
+for every word read. Word ``k`` of a window that started ``W`` cycles after it
+was complete is read when its age is about ``128 + W + 1.3*k``. The last word
+(``k`` = 127) must stay short of the guard::
+
+    128 + W + 1.3 * 127 < 512 - 24,   so  W < 195 cycles
+
+The readout side therefore discards a window that has waited more than 190
+cycles. The position it compares against is exact only to a block and the
+synchronizer delay, which is why the interface specification allows 180 to
+200 cycles. A window that starts inside the limit and streams at full speed
+never has a flagged beat.
+
+The readout cannot keep up with a trigger in every rotation, so windows are
+thinned in two places. The window queue holds ``THREADS`` descriptors, and a
+trigger that finds it full is dropped and counted, so the queued windows keep
+completing. The window manager keeps one waiting descriptor beside the window
+it streams, and a newer one replaces it, so the readout side always starts the
+newest complete window.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ports
+     - each domain
+     - reset
+     - ``reset_sync``, two stages
+   * - sample
+     - readout
+     - FIFO write pointer, history write position
+     - Gray code, ``sync_2ff``
+   * - sample
+     - readout
+     - FIFO entries, history contents
+     - held data, qualified by the synchronized pointer or position
+   * - sample
+     - readout
+     - sample domain in reset
+     - level, ``sync_2ff``
+   * - readout
+     - sample
+     - FIFO read pointer
+     - Gray code, ``sync_2ff``
+   * - readout
+     - sample
+     - readout domain in reset
+     - level, ``sync_2ff``
+   * - readout
+     - lite
+     - ``DROP_REPLACED``, ``DROP_STALE``
+     - Gray code, ``sync_2ff``
+   * - readout
+     - lite
+     - readout domain in reset (sets ``STATUS.readout_reset``)
+     - level, ``sync_2ff``
+   * - sample and lite
+     - lite and sample
+     - every other signal
+     - synchronous, timed
+
+Every asynchronous crossing path (Gray counts, levels, FIFO entries and the
+reset inputs) is bounded to one sample period (8.695 ns). The bits of a Gray
+count then arrive within one change of each other, and a FIFO entry settles
+before the pointer that announces it.
+
+No reset clears state of another domain. A Gray count that leaves a domain
+keeps its value while that domain is in reset and is cleared in the first
+cycle after the release. The other domain sees the reset as a synchronized
+level within two of its own cycles. In every pair of domains that is less than
+four cycles of the resetting clock (at most 34.8 ns against 40 ns, for a
+readout reset seen by the lite domain), so the other domain always knows of
+the reset before the count moves. While that level is set, and for four cycles
+of its own clock after it falls, the other domain ignores the count and clears
+its own side on its own clock. The domain that was reset also waits four
+cycles after its release before it uses the other side's count. In detail:
+
+- On a sample reset, the readout side clears its FIFO read pointer, discards
+  the waiting descriptor (counted in ``DROP_STALE``), flags every remaining
+  beat of the window it streams, and ignores the write position.
+- On a readout reset, the sample side clears its FIFO write pointer, so the
+  descriptors in flight are lost, and treats the FIFO as full. Descriptors
+  whose windows complete meanwhile stay in the window queue.
+- The lite side shows ``DROP_REPLACED`` and ``DROP_STALE`` as 0 while it
+  ignores their Gray counts.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. The flip-flops are stitched into eight
+chains of nearly equal length, about 800 each at ``THREADS`` = 8, after the
+first global placement so that each chain follows placement. A chain that
+passes from one clock tree to another does so through a lockup latch. The scan
+ports are declared in the RTL with ``scan_out`` tied low until stitching.
+``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` drives the test
+enable of every clock gate. Because every reset is synchronous, the reset
+ports don't disturb shift.
+
+Clock gates (``sg13g2_slgcp_1``) are instantiated for each thread bank, for
+each register of the register file, for the event path while the trigger is
+disarmed and idle, and for the stream output registers. The SRAMs are not
+scanned.
+
+Port environment
+----------------
+
+The constraints model each port with a driver and a load that its chip-level
+neighbour presents. The route lengths are those expected from the neighbours
+that each edge faces. A load is the neighbour's route at 0.19 fF/um, which is
+the kit's signal wire capacitance of 0.173 fF/um raised by the late update's
+10%, plus one ``sg13g2_buf_4`` input (3.5 fF), rounded. No driver is stronger
+than ``sg13g2_buf_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 10 34
+
+   * - Ports
+     - Neighbour
+     - Driver
+     - Load (fF)
+     - Reason
+   * - ``smp_data``, ``smp_valid``
+     - ADC deserializer
+     - ``sg13g2_buf_2``
+     -
+     - Its output flip-flops face the south edge across a short route with no
+       repeater.
+   * - ``trig_*``
+     - timebase
+     -
+     - 60
+     - The timebase lies beside the north edge, about 300 um of route to its
+       input register.
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - acquisition memory
+     -
+     - 100
+     - Its write port lies north of the block, about 500 um of route.
+   * - ``m_axis_tready``
+     - acquisition memory
+     - ``sg13g2_buf_4``
+     -
+     - Its ready flip-flop drives the same 500 um route through a buffer.
+   * - ``s_axil_*`` inputs
+     - chip interconnect
+     - ``sg13g2_buf_4``
+     -
+     - The interconnect's register slice is about 1 mm from the west edge.
+   * - ``s_axil_*`` outputs
+     - chip interconnect
+     -
+     - 200
+     - The same 1 mm route.
+   * - ``clk_*``
+     - chip clock tree
+     - ``sg13g2_buf_4``
+     -
+     - A leaf buffer of the chip's tree at the west edge.
+   * - ``rst_*_n``
+     - chip reset controller
+     - ``sg13g2_buf_4``
+     -
+     - A buffered route of about 1 mm.
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - chip test controller
+     - ``sg13g2_buf_4``
+     -
+     - A buffered route of about 1 mm.
+   * - ``scan_out``
+     - chip test controller
+     -
+     - 200
+     - The same 1 mm route.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle whose core starts at 52% utilization, counting
+the standard cells (every flip-flop as a scan flip-flop) and the nine macros.
+The macros take::
+
+    8 * 685.49 * 219.77 + 784.48 * 118.78 = 1,205,201 + 93,181 = 1.298 mm2
+
+With a cell area ``A`` the core is::
+
+    core area = (A + 1.298 mm2) / 0.52
+    height    = sqrt(core area / 2),  width = 2 * height
+
+An estimate of 0.5 mm2 of cells gives 3.458 mm2, which is a core of
+about 2,630 x 1,315 um. The cell area and the final outline come from the
+first synthesis at the chosen ``THREADS`` (see the README), and the outline is
+then fixed at RTL freeze. The core is sized at the chosen ``THREADS`` because
+four more threads add about 0.1 mm2, which would raise utilization from 52% to
+about 55%.
+
+Macros
+~~~~~~
+
+The history banks stand in the east part of the core in two columns of four.
+In each column they form two facing pairs. The lower SRAM of a pair is flipped
+(FS) so that its pins face up, the upper one is unflipped (N) so that its pins
+face down, and the pair shares one pin channel. The backs of the two pairs
+meet in the middle of the column. The two columns are aligned, so their pin
+channels form two east-west strips, each serving four banks.
+
+A strip carries, for each of its four banks, 32 write-data and 32 read-data
+bits, plus about 24 shared address and enable bits, so about 280 nets pass
+through its western half. They run on the two horizontal signal layers
+(Metal3 and Metal5, 0.42 um pitch), of which about half the tracks are usable
+beside the pin access and the Metal5 straps::
+
+    channel width = 280 * 0.42 um / (2 layers * 0.5) = 118 um, so 120 um
+
+The write registers and read capture registers of the two banks (about 170
+flip-flops and their buffers, 15,000 um2) fill about ten rows of the channel at
+60% density, so routing and not cells sets the width. The sizes of a column
+follow::
+
+    width  = 2 * 685.49 + about 20 um between columns       = 1,390 um
+    height = 4 * 219.77 + 2 * 120 + about 40 um of halos    = 1,160 um
+
+The columns fit the 1,315 um core height with about 75 um above and below.
+
+The spine runs along the west side of the core and takes the rest of its
+width, ``2,630 - 1,390 - 40 = 1,200 um`` after halos at the columns' west and
+east sides. It holds
+all other logic in data-flow order from south to north: sample input registers
+under the south pins, event generation, event line, thread pipeline, trigger
+output registers, window manager and stream output registers under the north
+pins. The register file lies next to the west pins. The state-table SRAM sits
+in the spine beside the thread pipeline with its pins toward it. It leaves
+``1,200 - 784.48 = 415 um`` of the spine free, and at least 400 um must stay
+free for the north-south traffic past it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layer (pitch)
+     - Length used (um)
+     - Pin spacing (um)
+   * - south
+     - sample bus
+     - 257
+     - Metal4 (0.48 um)
+     - 1,200 (spine)
+     - 4.7
+   * - north
+     - trigger, AXI4-Stream
+     - 185
+     - Metal4 (0.48 um)
+     - 1,200 (spine)
+     - 6.5
+   * - west
+     - AXI4-Lite, clocks, resets, scan
+     - 130
+     - Metal3 (0.42 um)
+     - 1,315
+     - 10.1
+
+Even the densest edge leaves about ten routing tracks per pin. South pins
+follow channel order, channel 0 at the west. On the north edge the trigger
+pins take the western part and the stream pins the eastern part, nearer the
+banks.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so
+north-south traffic must use the spine or the gaps beside the columns. The
+grid uses Metal1 rails, Metal5 straps from east to west and TopMetal1 straps
+from north to south. Metal5 straps cross each SRAM to reach its Metal4 supply
+pins (``VDD``, ``VDDARRAY`` and ``VSS``, with ``VDDARRAY`` joined to
+``VDD``). TopMetal2 belongs to the chip. The chip's TopMetal2 straps are taken
+to cross the block from east to west at a 150 um pitch and to feed it where
+they meet the TopMetal1 straps. The static IR-drop limit of 3% is shared with
+the chip, and the block takes 2% of it (see *Scawtite-TRG integration notes*,
+section "Power grid").
+
+Sizes
+-----
+
+The cell count at ``THREADS`` = 8 is estimated at 17,000 after synthesis and
+20,000 after scan, clock trees and repair, below the planned 32,000. Most of
+the area is flip-flops, which the table below counts from the units.
+
+.. list-table:: Flip-flops at ``THREADS`` = 8 (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops
+     - Per added thread
+   * - sample input, events, cycle count
+     - 430
+     -
+   * - event line
+     - 1,160
+     - 145
+   * - state table capture and load path
+     - 110
+     -
+   * - pipeline registers T2 to T6
+     - 430
+     -
+   * - thread banks
+     - 830
+     - 104
+   * - window queue, FIFO, window manager
+     - 1,490
+     - 76
+   * - history write and capture registers
+     - 530
+     -
+   * - status and register file
+     - 1,380
+     - 72
+   * - total
+     - about 6,400
+     - about 400
+
+As scan flip-flops of about 64 um2 each, 6,400 flip-flops take 0.41 mm2, so
+the 0.5 mm2 estimate of cells may prove low by a fifth. A larger cell area only
+enlarges the outline through the formula above. Each added thread also adds
+eight 64-way selects, and comes to about 0.03 mm2 and 1,000 instances.
+
+The count is measured at the first synthesis, and ``THREADS`` is then set
+within 6 to 12 to come nearest to 32,000. At about 1,000 instances per thread
+the design may stay short even at 12. In that case ``THREADS`` is 12 and the
+planned size is corrected to the measured count. No logic is added to reach a
+size. At any ``THREADS`` each thread still evaluates every sample position and
+steps once every ``THREADS`` cycles.
+
+The kit's late update and the ECO
+---------------------------------
+
+After sign-off the kit's late update lands. It bans every AND-OR-invert cell
+with four or more inputs (``sg13g2_a22oi_1`` and ``sg13g2_a221oi_1``) and the
+two longest delay cells (``sg13g2_dlygate4sd3_1`` and
+``sg13g2_dlygate4sd2_1``), and it raises Metal1 to Metal5 wire capacitance by
+10%. The build applies it by script, as a don't-use list and as capacitance
+scaled by 1.1 in both estimation and extraction, so that the kit's own files
+and decks are used unchanged.
+
+The ECO works on the frozen database and must end with no banned instance,
+every limit met at the new capacitance, and the outline, pins and SRAM
+placement unchanged. The frozen design's RTL and scripts stay as they are.
+
+The frozen design keeps the following headroom for it.
+
+Setup slack
+  At least 3% of each period after extraction (0.261 ns at ``clk_sample``). A
+  path whose delay is one third wire load slows by about 3% when the wire
+  capacitance rises by 10%.
+
+Density
+  Local placement density under 70%. The ECO grows the cells by up to about
+  8% where AND-OR-invert cells and delay cells are replaced, and 76% still
+  legalizes.
+
+Hold cells
+  Hold buffers under 5% of cell area, against the limit of 10%. Most hold
+  repair sits at the SRAM inputs, whose hold requirement at the slow corner is
+  up to 1.03 ns (data and bit mask) and 0.85 ns (address). A buffer gives
+  about a third of the hold delay per unit area of a banned delay cell
+  (``sg13g2_dlygate4sd3_1`` gives 0.240 ns in 16.3 um2 at the fast corner,
+  ``sg13g2_dlygate4sd1_1`` 0.079 ns in 14.5 um2). The frozen design therefore
+  also keeps a weighted hold-cell area, in which the two banned delay cells
+  count at three times their area, under 9% of cell area. The weighted figure
+  is what the ECO's hold cells will take, and the ECO's cell growth only lowers
+  its share, so 9% leaves one point of the 10% limit for the repair that the
+  higher capacitance needs. A frozen design whose hold cells take 4.8% of
+  cell area, 4.0% in the two banned cells, passes the 5% rule. Its weighted
+  figure is ``0.8 + 3 * 4.0 = 12.8%``, and after 8% cell growth its ECO ends
+  at 11.9%, over the limit.
+
+The hold-buffer area script checks both rules on the frozen database and the
+10% limit on the ECO database.
+
+Sign-off targets
+----------------
+
+Sign-off runs both modes at the slow corner (1.08 V, 125 C) and the fast
+corner, with 5% OCV and extracted parasitics. The ECO is signed off to the
+same limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Target
+     - Limit
+     - Checked by
+   * - Clock periods
+     - 8.695, 17.391 and 10.0 ns in ``func``, 20 ns in ``shift``
+     - sign-off timing
+   * - Uncertainty
+     - setup 3% of each period, hold 50 ps
+     - sign-off timing
+   * - Port budgets
+     - the interface specification's port timing, with the port environment
+       above
+     - sign-off timing
+   * - Skew at port registers
+     - sign-off's default
+     - sign-off timing
+   * - Size
+     - planned 32,000 instances
+     - sign-off
+   * - Routing layers
+     - signals up to Metal5, supply up to TopMetal1
+     - sign-off layout
+   * - Static IR drop
+     - 3% per rail, of which the block takes 2%
+     - sign-off layout
+   * - Window throughput
+     - ``window_cycles`` at most 257
+     - workload figure
+   * - Missed triggers
+     - ``skipped_positions`` 0
+     - workload figure
+   * - Trigger latency
+     - ``trigger_latency_cycles`` at most 10
+     - workload figure
+   * - Starting utilization and outline
+     - 52%, 2:1
+     - floorplan check
+   * - Local density (frozen)
+     - under 70%
+     - floorplan check
+   * - Setup slack (frozen)
+     - at least 3% of each period
+     - sign-off timing figures
+   * - Hold cells
+     - under 10% of cell area; frozen under 5% and weighted under 9%
+     - hold-buffer area script
+   * - Scan
+     - eight chains, every flip-flop, shift through every chain
+     - scan shift simulation
+   * - Reset
+     - no unknown control output after reset
+     - four-state simulation
+
+``window_cycles`` is the largest number of readout cycles between the first
+beats of two consecutive windows while the second was ready and
+``m_axis_tready`` was high. ``skipped_positions`` counts the positions at
+which the reference model fires and the design does not, or fires elsewhere.
+``trigger_latency_cycles`` is the largest number of sample cycles from the
+last word of a firing window on the pins to its trigger pulse. The sustained
+workload prints each of them as a ``FIGURE`` line.
