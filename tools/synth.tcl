@@ -1,0 +1,61 @@
+# Synthesis of scawtite_trg
+# Inputs come from the environment, set by tools/tools.mk.
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read libraries
+# The standard cells come first, because the first Liberty sets the units.
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+    read_lef $lef
+}
+
+# Bar cells
+set barred $::env(SYNTH_DONT_USE)
+if {$::env(KIT_UPDATE) eq "1"} {
+    set list_file [open $::env(KIT_UPDATE_DONT_USE)]
+    foreach line [split [read $list_file] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend barred $line
+        }
+    }
+    close $list_file
+    puts "synthesis: kit update on, barred cells: $barred"
+}
+set_dont_use $barred
+
+# Keep registers as written
+# Constant and equal registers stay, so the netlist pairs with the RTL register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# Read the design
+foreach source $::env(SYNTH_SOURCES) {
+    read_rtl $source
+}
+read_rtl -top $::env(SYNTH_TOP) -parameter THREADS=$::env(SYNTH_THREADS_PARAM)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Keep clock gates
+# A gate that is always enabled in one mode would otherwise be swept.
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+puts "synthesis: [llength $gates] clock gates kept"
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+synthesize -effort medium
+
+# Write results
+report_results
+report_cell_usage -flat > $::env(SYNTH_REPORTS)/synth_cells.txt
+report_design_area > $::env(SYNTH_REPORTS)/synth_area.txt
+report_checks -path_count 20 > $::env(SYNTH_REPORTS)/synth_paths.txt
+write_register_record $::env(SYNTH_REPORTS)/synth_registers.tsv
+write_netlist $::env(SYNTH_NETLIST)

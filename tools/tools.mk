@@ -1,0 +1,14 @@
+# Tool commands
+
+# Synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_RUN = $(SYNTH_EXE) $(ROOT_DIR)/tools/synth.tcl
+
+# Place and route
+# The flow calls OpenROAD by this name; the router takes its commands and Tcl.
+PNR_EXE ?= /usr/local/bin/laypnr
+export OPENROAD_EXE = $(PNR_EXE)
+PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Versions
+TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version
