@@ -1,0 +1,3 @@
+# Scawtite-TRG
+
+include flow/flow.mk

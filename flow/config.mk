@@ -1,0 +1,71 @@
+# Scawtite-TRG flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR ?= $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg
+include $(ROOT_DIR)/tools/tools.mk
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = scawtite_trg
+export DESIGN_NICKNAME = scawtite_trg
+export SDC_FILE = $(ROOT_DIR)/constraints/func.sdc
+export FUNC_SDC = $(SDC_FILE)
+
+# Run
+FLOW_THREADS ?= 8
+export NUM_CORES = $(FLOW_THREADS)
+export OR_SEED = 1
+
+# Libraries
+# Both SRAMs come from the kit, with views at every corner that sign-off runs.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The netlist comes from the synthesis step of flow/flow.mk.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/scawtite_trg.v
+
+# Floorplan
+# The outline is derived from the netlist by flow/scripts/outline.tcl.
+-include $(BUILD_DIR)/synth/outline.mk
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
+export PIN_ORDER_FILE = $(BUILD_DIR)/pin_order.txt
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export HOLD_SLACK_MARGIN = 0.1
+
+# Kit update
+# KIT_UPDATE=1 applies the kit's late update: the don't-use list below and
+# Metal1 to Metal5 capacitance times 1.1 in estimation and extraction.
+export KIT_UPDATE ?= 0
+export KIT_UPDATE_CAP_SCALE = 1.1
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/setrc.tcl
+ifeq ($(KIT_UPDATE),1)
+export DONT_USE_CELLS += $(shell grep -v '^\#' $(FLOW_DIR)/kit_update/dont_use.txt)
+export RCX_RULES = $(BUILD_DIR)/kit_update/rcx_patterns.rules
+endif

@@ -1,0 +1,30 @@
+# Wire parasitics for estimation
+# With KIT_UPDATE=1 the capacitance of Metal1 to Metal5 and of the average signal
+# and clock wire is scaled as the kit's late update asks.
+
+set platform_rc [file join $::env(PLATFORM_DIR) setRC.tcl]
+if {![info exists ::env(KIT_UPDATE)] || $::env(KIT_UPDATE) ne "1"} {
+    source $platform_rc
+    return
+}
+
+# Scale the platform's values
+set scale $::env(KIT_UPDATE_CAP_SCALE)
+set scaled_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set rc_file [open $platform_rc]
+foreach line [split [read $rc_file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    set command [lindex $words 0]
+    if {$command ni {set_layer_rc set_wire_rc}} {
+        continue
+    }
+    set at [lsearch -exact $words -capacitance]
+    set layer_at [lsearch -exact $words -layer]
+    set layer [expr {$layer_at >= 0 ? [lindex $words $layer_at+1] : ""}]
+    if {$at >= 0 && ($command eq "set_wire_rc" || $layer in $scaled_layers)} {
+        lset words $at+1 [expr {[lindex $words $at+1] * $scale}]
+    }
+    puts "kit update: $words"
+    {*}$words
+}
+close $rc_file
