@@ -325,7 +325,8 @@ evaluated.
 
 Clearing ``CTRL.arm`` disarms the trigger. No step issues from the next
 rotation on in which the sample domain sees the bit clear, and that rotation's
-first cycle is kept in ``STOP_CYCLE``. Steps already issued finish and can
+first cycle is kept in ``STOP_CYCLE``. A stop caused by a lite reset is not
+recorded there. Steps already issued finish and can
 still fire. ``STATUS.running`` is set from the load rotation until the last
 step has written back.
 
@@ -432,8 +433,9 @@ effect and ends with OKAY. Byte strobes apply to every writable register.
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0: ``running``, 1: ``disarming``, 2: ``readout_reset`` (sticky, write 1
-       to clear)
+     - 0: ``running``, 1: ``disarming``, 2: ``readout_reset`` (set when a
+       readout reset begins while the lite domain is out of reset, write 1 to
+       clear)
    * - ``0x008``
      - ``PRETRIG``
      - RW
@@ -535,7 +537,9 @@ Access rules
 The slave serves one access at a time. A write is accepted when both
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and ``s_axil_awready`` and
 ``s_axil_wready`` are then raised together for one cycle. A read is accepted
-when ``s_axil_arvalid`` is high. No new access is accepted until the response
+when ``s_axil_arvalid`` is high. The valid signals are registered at the pins,
+so the ready signals rise two ``clk_lite`` cycles after the valid signals
+first appear. No new access is accepted until the response
 of the last one has been taken. When a write and a read are both presented in
 the same cycle while the slave is idle, the write is served first, then the
 read. Two accesses to one address therefore take effect in the order in which
@@ -574,8 +578,10 @@ directly.
      - Threads, event line, cycle count, history write address, queue,
        ``TRIG_COUNT``, ``DROP_QUEUE``, ``ARM_CYCLE`` and ``STOP_CYCLE`` clear,
        and no trigger leaves. The AXI4-Lite port accepts nothing while the
-       sample domain is in reset. A table access that was waiting ends with
-       SLVERR. On the readout side, the window being streamed finishes with
+       sample domain is in reset. An access whose ready signals were raised
+       before the sample domain entered reset completes normally, except that
+       a table access, waiting or already at the memory, ends with SLVERR. A
+       table write that ends so may or may not have taken effect. On the readout side, the window being streamed finishes with
        every remaining data beat flagged, the waiting descriptor is discarded
        and counted in ``DROP_STALE``, and descriptors in flight between the
        domains are discarded. Every cycle before word 0 counts as invalid, so a
@@ -604,7 +610,8 @@ ignores the other side's pointer.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AXI4-Lite port accepts an access in the first ``clk_lite`` cycle after
-both the lite and the sample domain are out of reset. The stream starts in
-the first ``clk_readout`` cycle after the readout reset has been released
-through its synchronizer, if a window is waiting.
+An access presented in the first ``clk_lite`` cycle after both the lite and
+the sample domain are out of reset is accepted, with the ready signals rising
+two cycles later as usual. After a readout reset the readout side takes
+descriptors again about ten ``clk_readout`` cycles after the release, and
+streams the first of them at once.
