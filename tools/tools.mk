@@ -12,3 +12,11 @@ PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Versions
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version
+
+# Installed tools
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) eqcheck; do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, place and route, and equivalence tools found"

@@ -1,0 +1,77 @@
+# Equivalence with the RTL
+
+EQUIV_EXE ?= eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 600
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_REFERENCE = $(EQUIV_DIR)/reference/scawtite_trg.ref.v
+EQUIV_SCAN_OUTPUTS = scan_out
+PLACED_NETLIST = $(BUILD_DIR)/scawtite_trg.placed.v
+TOOL_VERSIONS += ; $(EQUIV_EXE) --version
+
+# Under free the netlist must agree whatever value an x of the reference (the
+# default arm of a case) holds, so no x may reach a compared point. dont_care
+# lets the netlist give any value there. Give it only where the reference's
+# findings name an x that can be reached, such as a read past the end of an array.
+EQUIV_GOLDEN_X ?= free
+
+# Settings of every check
+# Scan is held off, and the scan outputs, which the RTL ties low until the chains
+# are stitched, are taken off both sides.
+EQUIV_RUN = EQUIV_EXE=$(EQUIV_EXE) EQUIV_TOP=scawtite_trg EQUIV_REFERENCE=$(EQUIV_REFERENCE) \
+    EQUIV_LIBS="$(realpath $(SLOW_LIB_FILES))" EQUIV_CLOCKS="clk_sample clk_lite clk_readout" \
+    EQUIV_CONSTANTS="scan_en:0 scan_mode:0" EQUIV_REMOVED_PORTS="$(EQUIV_SCAN_OUTPUTS)" \
+    EQUIV_GOLDEN_X=$(EQUIV_GOLDEN_X) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+    bash $(ROOT_DIR)/tools/equiv_check.sh
+
+# Compare THREADS with the RTL's default
+# The reference keeps the RTL's default parameters, so a flow run at another
+# THREADS can never match it. This runs before the flow, to fail early.
+RTL_THREADS = $(shell sed -n 's/^ *parameter int THREADS *= *\([0-9][0-9]*\).*/\1/p' $(ROOT_DIR)/rtl/scawtite_trg.sv)
+equiv-threads:
+	@test -n "$(RTL_THREADS)" || { echo "equiv: no default THREADS in rtl/scawtite_trg.sv"; exit 1; }
+	@test "$(THREADS)" = "$(RTL_THREADS)" \
+	    || { echo "equiv: the flow runs at THREADS=$(THREADS), the RTL's default is $(RTL_THREADS)"; exit 1; }
+
+.PHONY: equiv equiv-synth equiv-bad equiv-threads placed-netlist
+
+# Reference from the RTL
+$(EQUIV_REFERENCE): $(RTL_FILES) $(RTL_FILELIST) $(ROOT_DIR)/tools/equiv.mk
+	@mkdir -p $(@D)
+	@echo "equiv: reference from the RTL, THREADS=$(RTL_THREADS)"
+	@cd $(ROOT_DIR) && $(SYNTH_EXE) ref --top scawtite_trg $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	    $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --threads $(EQUIV_THREADS) \
+	    --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
+	    || { tail -20 $(@D)/reference.log; rm -f $@; exit 1; }
+	@test -s $@ && test -f $@.boxes || { echo "equiv: no reference written"; rm -f $@; exit 1; }
+	@grep -v '^\(wire\|file\|module\|memory\) ' $(@D)/findings.txt | cut -d' ' -f1 | sort | uniq -c \
+	    | awk '{ printf "%s%s %s", (NR > 1 ? ", " : "equiv: reference findings: "), $$2, $$1 } END { if (NR) print "" }'
+
+# Placed netlist
+# Written from the placed database, with scan flip-flops, chains, lockup latches
+# and every buffer that placement added.
+placed-netlist: $(PLACED_NETLIST)
+
+$(PLACED_NETLIST): $(STAMPS)/place.done $(ROOT_DIR)/flow/scripts/write_netlist.tcl
+	cd $(ROOT_DIR) && LAYOUT_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LAYOUT_NETLIST=$@ \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/write_netlist.tcl > $(BUILD_DIR)/placed_netlist.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/placed_netlist.log; exit 1; }
+	@echo "flow: wrote $@"
+
+# Prove the placed netlist
+equiv: equiv-threads $(PLACED_NETLIST) $(EQUIV_REFERENCE)
+	@$(EQUIV_RUN) $(EQUIV_DIR)/placed $(PLACED_NETLIST)
+
+# Prove the synthesized netlist
+equiv-synth: equiv-threads $(SYNTH_DIR)/scawtite_trg.v $(EQUIV_REFERENCE)
+	@$(EQUIV_RUN) $(EQUIV_DIR)/synth $(SYNTH_DIR)/scawtite_trg.v
+
+# Check a netlist with one gate's inputs swapped
+# Only a verdict of not equivalent counts, so a check that cannot run fails here too.
+equiv-bad: equiv-threads $(PLACED_NETLIST) $(EQUIV_REFERENCE)
+	@mkdir -p $(EQUIV_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/equiv_swap.py $(PLACED_NETLIST) $(EQUIV_DIR)/swapped.v
+	@status=0; $(EQUIV_RUN) $(EQUIV_DIR)/bad $(EQUIV_DIR)/swapped.v || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/bad/out/eqcheck.txt; then \
+	    echo "equiv: the check failed on the swapped gate, as it must"; \
+	else echo "equiv: the check ended with exit $$status on the swapped gate, not 1"; exit 1; fi
