@@ -1,3 +1,18 @@
 # Scawtite-TRG
 
+.DEFAULT_GOAL := help
+
 include flow/flow.mk
+-include tools/equiv.mk
+
+.PHONY: help ci
+
+help:
+	@echo "make ci          tests that CI runs: function, flow through placement, checks, equivalence"
+	@echo "make synth       synthesis"
+	@echo "make place       flow through global placement"
+	@echo "make floorplan-check   floorplan and scan rules on the placed design"
+
+# Tests that CI runs
+ci: tools-check
+	bash .ci/steps.sh

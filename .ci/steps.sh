@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Steps of make ci
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "ci: $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED after $((SECONDS - started)) s"
+    fi
+}
+
+# Sign-off verdict must not be FAIL or ERROR
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+mkdir -p build/ci
+
+step "function" signoff_step build/ci/function.log signoff/scawtite_trg.toml \
+    --only lock,design,bench --out build/signoff/ci_function
+step "flow through global placement" make place placed-def
+step "floorplan and scan rules" make floorplan-check
+step "floorplan check fails on a bad case" make floorplan-check-bad
+step "early sign-off on the placed layout" signoff_step build/ci/early.log signoff/scawtite_trg.toml \
+    --early build/scawtite_trg/scawtite_trg.placed.def --out build/signoff/ci_early
+step "equivalence of the placed netlist" make equiv
+step "equivalence check fails on a bad netlist" make equiv-bad
+
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

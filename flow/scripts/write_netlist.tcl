@@ -1,0 +1,3 @@
+# Layout as a netlist
+read_db $::env(LAYOUT_DB)
+write_verilog $::env(LAYOUT_NETLIST)

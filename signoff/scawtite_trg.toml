@@ -1,0 +1,94 @@
+# Scawtite-TRG sign-off, flat block
+include = "signoff/scawtite_trg.limits.toml"
+design = "designs/scawtite_trg.json"
+
+[files]
+synth = "build/scawtite_trg/synth/scawtite_trg.v"
+def = "build/scawtite_trg/scawtite_trg.placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan chains are stitched by the flow after the first global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis"
+
+[power]
+workload = "test=workload"
+
+# Block share of the chip's 3% drop budget, the rest is left to the chip
+[[goal]]
+figure = "ir_drop_pct"
+max = 2
+
+# Port environment, from the specification's table of neighbours
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "trig_*"
+load_ff = 60
+
+[[timing.port]]
+name = "m_axis_*"
+driver = "sg13g2_buf_4"
+load_ff = 100
+
+[[timing.port]]
+name = "s_axil_*"
+driver = "sg13g2_buf_4"
+load_ff = 200
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 200
+
+# Shift mode keeps the functional budgets, and the tester's scan data has a
+# quarter of the shift period on each side
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
