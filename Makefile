@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 -include tools/equiv.mk
+include checks/checks.mk
 
 .PHONY: help ci
 

@@ -1,0 +1,115 @@
+# Own sign-off checks
+
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+CHECK_RUN = $(PNR_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+PLACED_NETLIST ?= $(BUILD_DIR)/scawtite_trg.placed.v
+CHECK_LAYOUT ?= $(PLACED_DEF)
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MACRO_MODELS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v) \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad reset-x reset-x-netlist reset-x-bad
+.PHONY: hold-cells hold-cells-bad density density-bad
+
+# Every check, then every check on its bad input
+CHECK_TARGETS = scan-shift reset-x reset-x-netlist hold-cells density
+BAD_TARGETS = scan-shift-bad reset-x-bad hold-cells-bad density-bad
+
+# Run targets and count them
+define run_targets
+	@passed=0; failed=0; \
+	for target in $(1); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "checks: $$target failed"; fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+checks:
+	$(call run_targets,$(CHECK_TARGETS))
+
+checks-bad:
+	$(call run_targets,$(BAD_TARGETS))
+
+# Scan shift simulation
+# Runs on the placed netlist unless SCAN_NETLIST names another, such as the
+# routed one.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_RUN = SCAN_CELL_LIB="$(filter-out $(SRAM_DIR)/%,$(SLOW_LIB_FILES))" \
+    SCAN_MACRO_LIBS="$(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES))" SCAN_THREADS=$(CHECK_THREADS) \
+    bash $(ROOT_DIR)/checks/scan_shift.sh
+
+scan-shift: $(SCAN_NETLIST)
+	@$(SCAN_RUN) $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(CHECKS_DIR)/scan_shift
+
+# Shift through a netlist with two chain links swapped
+# Only a mismatch at a scan output counts, so a build that fails fails here too.
+scan-shift-bad: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	@python3 $(ROOT_DIR)/tests/cases/scan_swap.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift_bad/swapped.v
+	@if $(SCAN_RUN) $(CHECKS_DIR)/scan_shift_bad/swapped.v $(SCAN_CHAIN_REPORT) $(CHECKS_DIR)/scan_shift_bad; then \
+	    echo "checks: the scan shift simulation passed swapped chain links"; exit 1; \
+	elif grep -q '^scan: chain [0-7] FAIL' $(CHECKS_DIR)/scan_shift_bad/sim.log; then \
+	    echo "checks: the scan shift simulation failed on swapped chain links, as it must"; \
+	else echo "checks: the scan shift simulation did not reach a verdict on swapped chain links"; exit 1; fi
+
+# Reset from unknown state
+RESET_RUN = RESET_MACRO_MODELS="$(MACRO_MODELS)" RESET_THREADS=$(CHECK_THREADS) bash $(ROOT_DIR)/tools/reset_x.sh
+
+reset-x:
+	@$(RESET_RUN) $(CHECKS_DIR)/reset_x $(ROOT_DIR)/checks/sg13g2_slgcp_1.v $(RTL_FILES)
+
+# The netlist runs on the kit's cell models, the clock gate included
+RESET_NETLIST ?= $(PLACED_NETLIST)
+reset-x-netlist: $(RESET_NETLIST)
+	@$(RESET_RUN) $(CHECKS_DIR)/reset_x_netlist $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	    $(RESET_NETLIST)
+
+# Reset simulation with one reset removed from a copy of the RTL
+RESET_BAD_FILE = $(CHECKS_DIR)/reset_x_bad/window_manager.sv
+reset-x-bad:
+	@mkdir -p $(dir $(RESET_BAD_FILE))
+	@python3 $(ROOT_DIR)/tests/cases/reset_drop.py $(ROOT_DIR)/rtl/window_manager.sv $(RESET_BAD_FILE)
+	@if $(RESET_RUN) $(CHECKS_DIR)/reset_x_bad $(ROOT_DIR)/checks/sg13g2_slgcp_1.v \
+	    $(patsubst %/rtl/window_manager.sv,$(RESET_BAD_FILE),$(RTL_FILES)); then \
+	    echo "checks: the reset simulation passed a missing reset"; exit 1; \
+	elif grep -q '^reset: FAIL, [1-9]' $(CHECKS_DIR)/reset_x_bad/sim.log; then \
+	    echo "checks: the reset simulation failed on the missing reset, as it must"; \
+	else echo "checks: the reset simulation did not reach a verdict on the missing reset"; exit 1; fi
+
+# Hold cells
+# CHECK_LAYOUT gives the database or DEF, HOLD_RULES=eco keeps only the 10% limit.
+HOLD_RUN = HOLD_LEFS="$(CHECK_LEFS)" HOLD_PATTERN='hold*' HOLD_RULES=$(or $(HOLD_RULES),frozen) $(CHECK_RUN) \
+    $(ROOT_DIR)/checks/hold_cells.tcl
+
+hold-cells: $(CHECK_LAYOUT)
+	@HOLD_LAYOUT=$(CHECK_LAYOUT) $(HOLD_RUN)
+
+hold-cells-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if HOLD_LAYOUT=$(ROOT_DIR)/tests/cases/hold_weighted.def $(HOLD_RUN) > $(CHECKS_DIR)/hold_cells_bad.log 2>&1; then \
+	    cat $(CHECKS_DIR)/hold_cells_bad.log; echo "checks: the hold cell check passed the weighted case"; exit 1; \
+	fi; grep -E '^(check |hold:)' $(CHECKS_DIR)/hold_cells_bad.log
+	@grep -q '^check hold_weighted: FAIL' $(CHECKS_DIR)/hold_cells_bad.log \
+	    && echo "checks: the hold cell check failed on the weighted case, as it must" \
+	    || { echo "checks: the hold cell check did not judge the weighted case"; exit 1; }
+
+# Local placement density
+DENSITY_RUN = DENSITY_LEFS="$(CHECK_LEFS)" $(CHECK_RUN) $(ROOT_DIR)/checks/density.tcl
+
+density: $(CHECK_LAYOUT)
+	@DENSITY_LAYOUT=$(CHECK_LAYOUT) $(DENSITY_RUN)
+
+density-bad: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECKS_DIR)
+	@if DENSITY_LAYOUT=$(CHECK_LAYOUT) DENSITY_EDIT=$(ROOT_DIR)/tests/cases/density_crowd.tcl $(DENSITY_RUN) \
+	    > $(CHECKS_DIR)/density_bad.log 2>&1; then \
+	    cat $(CHECKS_DIR)/density_bad.log; echo "checks: the density check passed crowded cells"; exit 1; \
+	fi; grep -E '^(check |density)' $(CHECKS_DIR)/density_bad.log
+	@grep -q '^check density: FAIL ([0-9.]*% in the densest' $(CHECKS_DIR)/density_bad.log \
+	    && echo "checks: the density check failed on crowded cells, as it must" \
+	    || { echo "checks: the density check did not judge the crowded cells"; exit 1; }
