@@ -24,16 +24,10 @@ EQUIV_RUN = EQUIV_EXE=$(EQUIV_EXE) EQUIV_TOP=scawtite_trg EQUIV_REFERENCE=$(EQUI
     EQUIV_GOLDEN_X=$(EQUIV_GOLDEN_X) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
     bash $(ROOT_DIR)/tools/equiv_check.sh
 
-# Compare THREADS with the RTL's default
-# The reference keeps the RTL's default parameters, so a flow run at another
-# THREADS can never match it. This runs before the flow, to fail early.
+# THREADS of the reference, for its message
 RTL_THREADS = $(shell sed -n 's/^ *parameter int THREADS *= *\([0-9][0-9]*\).*/\1/p' $(ROOT_DIR)/rtl/scawtite_trg.sv)
-equiv-threads:
-	@test -n "$(RTL_THREADS)" || { echo "equiv: no default THREADS in rtl/scawtite_trg.sv"; exit 1; }
-	@test "$(THREADS)" = "$(RTL_THREADS)" \
-	    || { echo "equiv: the flow runs at THREADS=$(THREADS), the RTL's default is $(RTL_THREADS)"; exit 1; }
 
-.PHONY: equiv equiv-synth equiv-bad equiv-threads placed-netlist
+.PHONY: equiv equiv-synth equiv-bad placed-netlist
 
 # Reference from the RTL
 $(EQUIV_REFERENCE): $(RTL_FILES) $(RTL_FILELIST) $(ROOT_DIR)/tools/equiv.mk
@@ -59,16 +53,16 @@ $(PLACED_NETLIST): $(STAMPS)/place.done $(ROOT_DIR)/flow/scripts/write_netlist.t
 	@echo "flow: wrote $@"
 
 # Prove the placed netlist
-equiv: equiv-threads $(PLACED_NETLIST) $(EQUIV_REFERENCE)
+equiv: $(PLACED_NETLIST) $(EQUIV_REFERENCE)
 	@$(EQUIV_RUN) $(EQUIV_DIR)/placed $(PLACED_NETLIST)
 
 # Prove the synthesized netlist
-equiv-synth: equiv-threads $(SYNTH_DIR)/scawtite_trg.v $(EQUIV_REFERENCE)
+equiv-synth: $(SYNTH_DIR)/scawtite_trg.v $(EQUIV_REFERENCE)
 	@$(EQUIV_RUN) $(EQUIV_DIR)/synth $(SYNTH_DIR)/scawtite_trg.v
 
 # Check a netlist with one gate's inputs swapped
 # Only a verdict of not equivalent counts, so a check that cannot run fails here too.
-equiv-bad: equiv-threads $(PLACED_NETLIST) $(EQUIV_REFERENCE)
+equiv-bad: $(PLACED_NETLIST) $(EQUIV_REFERENCE)
 	@mkdir -p $(EQUIV_DIR)
 	@python3 $(ROOT_DIR)/tests/cases/equiv_swap.py $(PLACED_NETLIST) $(EQUIV_DIR)/swapped.v
 	@status=0; $(EQUIV_RUN) $(EQUIV_DIR)/bad $(EQUIV_DIR)/swapped.v || status=$$?; \

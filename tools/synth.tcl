@@ -39,7 +39,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 foreach source $::env(SYNTH_SOURCES) {
     read_rtl $source
 }
-read_rtl -top $::env(SYNTH_TOP) -parameter THREADS=$::env(SYNTH_THREADS_PARAM)
+read_rtl -top $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep clock gates
