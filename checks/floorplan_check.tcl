@@ -235,8 +235,10 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
             } elseif {$pin eq "D" && $master eq "sg13g2_dllrq_1"} {
                 set this 3
             } elseif {$pin eq "A" && [string match *buf* $master]} {
+                # A chain's last flop can also feed a functional port buffer
                 set ahead [[[$iterm getInst] findITerm X] getNet]
-                set this [expr {[llength [$ahead getBTerms]] ? 2 : 1}]
+                set ports [lmap port [$ahead getBTerms] { $port getName }]
+                set this [expr {[lsearch -glob $ports scan_out*] >= 0 ? 2 : 1}]
             }
             if {$this > $rank} {
                 set next $iterm

@@ -46,6 +46,7 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
 export PIN_ORDER_FILE = $(BUILD_DIR)/pin_order.txt
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
@@ -54,10 +55,40 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
 
+# Clock trees
+# The library's fanout limit of 8 binds the tree too, so no leaf drives more than
+# eight sinks. The hooks hang each SRAM clock pin on the leaf of its registers and
+# repair timing against the port budgets of the built tree.
+# CTS_BUF_DISTANCE is left unset: the tree builder spaces its own buffers, and a
+# distance of 160 um chained them to a depth of 30 and a latency of 2.8 ns, against
+# 8 and 1.5 ns without it.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+# Hold into the SRAMs needs a margin of 0.1 ns before routing. After detailed
+# routing timing is repaired once more on extracted parasitics. Sign-off's
+# fast corner read hold up to 0.15 ns worse than the router on the scan paths
+# between the state table and the pin channels, so that repair keeps 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export ROUTED_HOLD_MARGIN = 0.15
+export ROUTED_MAX_SLEW = 0.95
+export POST_DETAIL_ROUTE_TCL = $(ROOT_DIR)/tools/route_repair.tcl
+
 # Routing
+# Timing is not repaired on global routes. Clock nets that cross the crowded pin
+# channels read up to 1 ns later there than once routed, and hold repair on them
+# laid chains of delay cells that cost 0.2 ns of setup after detailed routing.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export HOLD_SLACK_MARGIN = 0.1
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed $(OR_SEED) -verbose 1
+
+# Fill
+# Decap cells break the kit's Metal1 spacing rule, so the rows take fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Kit update
 # KIT_UPDATE=1 applies the kit's late update: the don't-use list below and

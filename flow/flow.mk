@@ -1,4 +1,4 @@
-# Flow targets: synthesis, floorplan, placement
+# Flow targets: synthesis, floorplan, placement, clock trees, routing, GDS
 # A stage runs again when the content of its inputs changes. Each stage's inputs
 # are hashed into a stamp file that is rewritten only when the hash changes, and
 # the stage depends on that stamp, not on the inputs' dates.
@@ -7,7 +7,6 @@ ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg
 include $(ROOT_DIR)/flow/config.mk
 
-THREADS ?= 8
 RTL_FILELIST ?= $(ROOT_DIR)/rtl/files.f
 RTL_FILES ?= $(addprefix $(ROOT_DIR)/,$(shell sed -e 's@//.*@@' -e '/^[+-]/d' $(RTL_FILELIST) 2>/dev/null))
 
@@ -27,6 +26,15 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_THREADS=$(FLOW_THREADS) \
     KIT_UPDATE=$(KIT_UPDATE) $(if $(filter 1,$(KIT_UPDATE)),RCX_RULES=$(KIT_UPDATE_RCX))
 
+# Settings of each stage
+# config.mk up to its clock tree section holds the floorplan and placement.
+EARLY_SETTINGS = $(shell sed '/^\# Clock trees/,/^\# Kit update/d' $(ROOT_DIR)/flow/config.mk | sha256sum | cut -c1-16)
+stage_settings = $(foreach name,$(1),$(name)=$($(name)))
+DETAIL_PLACE_SETTINGS = $(call stage_settings,CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN)
+CTS_SETTINGS = $(call stage_settings,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
+GRT_SETTINGS = $(call stage_settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR)
+ROUTE_SETTINGS = $(call stage_settings,DETAILED_ROUTE_ARGS FILL_CELLS ROUTED_HOLD_MARGIN ROUTED_MAX_SLEW)
+
 # Hash a stage's inputs
 # $(1) files, $(2) settings
 define stamp_inputs
@@ -36,10 +44,11 @@ define stamp_inputs
 endef
 
 .PHONY: synth floorplan place placed-def floorplan-check floorplan-check-bad place-timing flow-versions FORCE
+.PHONY: detail-place cts grt route final gds routed-def picture stage-report
 FORCE:
 
 # Synthesis
-SYNTH_SETTINGS = THREADS=$(THREADS) KIT_UPDATE=$(KIT_UPDATE) DONT_USE=$(PLATFORM_DONT_USE)
+SYNTH_SETTINGS = KIT_UPDATE=$(KIT_UPDATE) DONT_USE=$(PLATFORM_DONT_USE)
 synth: $(SYNTH_DIR)/scawtite_trg.v
 
 $(STAMPS)/synth.sha: FORCE
@@ -49,8 +58,8 @@ $(STAMPS)/synth.sha: FORCE
 
 $(SYNTH_DIR)/scawtite_trg.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	@echo "flow: synthesis of scawtite_trg, THREADS=$(THREADS)"
-	cd $(ROOT_DIR) && SYNTH_THREADS=$(FLOW_THREADS) SYNTH_THREADS_PARAM=$(THREADS) \
+	@echo "flow: synthesis of scawtite_trg"
+	cd $(ROOT_DIR) && SYNTH_THREADS=$(FLOW_THREADS) \
 	    SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	    SYNTH_DONT_USE="$(PLATFORM_DONT_USE)" KIT_UPDATE=$(KIT_UPDATE) \
 	    KIT_UPDATE_DONT_USE=$(ROOT_DIR)/flow/kit_update/dont_use.txt \
@@ -63,13 +72,15 @@ $(SYNTH_DIR)/scawtite_trg.v: $(STAMPS)/synth.sha
 
 # Floorplan
 # Outline, pins, macros, grid and scan flip-flops.
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/scawtite_trg.v $(SDC_FILE) $(ROOT_DIR)/flow/config.mk \
+# The settings of later stages are left out of its hash, so that changing one of
+# them restarts the flow at its own stage.
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/scawtite_trg.v $(SDC_FILE) \
     $(ROOT_DIR)/tools/tools.mk $(addprefix $(ROOT_DIR)/flow/scripts/, \
-    outline.tcl plan.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl tracks.tcl fastroute.tcl setrc.tcl)
+    outline.tcl plan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl scan_swap.tcl tracks.tcl fastroute.tcl setrc.tcl)
 floorplan: $(STAMPS)/floorplan.done
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/scawtite_trg.v
-	$(call stamp_inputs,$(FLOORPLAN_INPUTS),KIT_UPDATE=$(KIT_UPDATE) FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp_inputs,$(FLOORPLAN_INPUTS),KIT_UPDATE=$(KIT_UPDATE) FLOW_THREADS=$(FLOW_THREADS) $(EARLY_SETTINGS))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/scawtite_trg.v
 	@echo "flow: outline from the netlist"
@@ -97,10 +108,101 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 placed-def: $(PLACED_DEF)
 
 $(PLACED_DEF): $(STAMPS)/place.done
-	cd $(ROOT_DIR) && PLACED_DB=$(ORFS_RESULTS)/3_3_place_gp.odb PLACED_DEF=$@ \
+	cd $(ROOT_DIR) && LAYOUT_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$@ \
 	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/write_def.tcl > $(BUILD_DIR)/placed_def.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/placed_def.log; exit 1; }
 	@echo "flow: wrote $@"
+
+# Detailed placement
+# Design repair (slew, capacitance, fanout) and legalization.
+detail-place: $(STAMPS)/detail_place.done
+
+$(STAMPS)/detail_place.sha: FORCE $(STAMPS)/place.sha
+	$(call stamp_inputs,$(STAMPS)/place.sha,$(DETAIL_PLACE_SETTINGS))
+
+$(STAMPS)/detail_place.done: $(STAMPS)/detail_place.sha $(STAMPS)/place.done
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@touch $@
+
+# Clock trees
+# The tree, the SRAM clock pins on their leaves, then setup and hold repair.
+CTS_INPUTS = $(STAMPS)/detail_place.sha $(addprefix $(ROOT_DIR)/flow/scripts/,cts_sram.tcl cts_repair.tcl)
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.sha: FORCE $(STAMPS)/detail_place.sha
+	$(call stamp_inputs,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/detail_place.done
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-4_1_cts do-4_cts
+	@touch $@
+
+# Global routing
+# Antenna repair follows the route.
+grt: $(STAMPS)/grt.done
+
+$(STAMPS)/grt.sha: FORCE $(STAMPS)/cts.sha
+	$(call stamp_inputs,$(STAMPS)/cts.sha,$(GRT_SETTINGS))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sha $(STAMPS)/cts.done
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-5_1_grt
+	@touch $@
+
+# Detailed routing and fill cells
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.sha: FORCE $(STAMPS)/grt.sha
+	$(call stamp_inputs,$(STAMPS)/grt.sha $(POST_DETAIL_ROUTE_TCL),$(ROUTE_SETTINGS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/grt.done
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Final database, DEF and netlist
+final: $(STAMPS)/final.done
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@touch $@
+
+# GDS
+# The layout's DEF is streamed out with the cells' and SRAMs' GDS.
+GDS_FILE = $(ORFS_RESULTS)/6_final.gds
+gds: $(GDS_FILE)
+
+$(GDS_FILE): $(STAMPS)/final.done
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-gds
+
+# Routed DEF for sign-off
+ROUTED_DEF = $(BUILD_DIR)/scawtite_trg.routed.def
+routed-def: $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(STAMPS)/final.done
+	cd $(ROOT_DIR) && LAYOUT_DB=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$@ \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/write_def.tcl > $(BUILD_DIR)/routed_def.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/routed_def.log; exit 1; }
+	@echo "flow: wrote $@"
+
+# Layout picture
+# OpenROAD draws it from the routed DEF, without a display.
+VIEW_EXE ?= openroad
+PICTURE = $(BUILD_DIR)/scawtite_trg.png
+picture: $(PICTURE)
+
+$(PICTURE): $(ROUTED_DEF) $(ROOT_DIR)/flow/scripts/picture.tcl
+	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 \
+	    PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	    $(VIEW_EXE) -no_init -no_splash -exit $(ROOT_DIR)/flow/scripts/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+	@echo "flow: wrote $@"
+
+# Figures of one stage
+# STAGE names a database of the flow, such as 3_place or 5_1_grt.
+STAGE ?= 3_place
+stage-report:
+	cd $(ROOT_DIR) && REPORT_DB=$(ORFS_RESULTS)/$(STAGE).odb REPORT_SDC=$(SDC_FILE) \
+	    SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) HOLD_PATTERN='hold*' \
+	    REPORT_RCX=$(if $(filter 1,$(KIT_UPDATE)),$(KIT_UPDATE_RCX),$(PLATFORM_DIR)/rcx_patterns.rules) \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/report_stage.tcl
 
 # Floorplan and scan check on the placed design
 floorplan-check: $(STAMPS)/place.done

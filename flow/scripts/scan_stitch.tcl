@@ -131,12 +131,27 @@ puts $report "# chain length lockups first last"
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts $chain+1] - 1}]]
 
-    # Start at scan_in
+    # Start at scan_in, behind its port buffer
+    # A scan input that the RTL leaves unread has no buffer yet, so it gets one
+    # of its own, as every switching port has. Timing repair would take it out
+    # again as a buffer that drives a single flop, so it is kept from repair.
     set input [port_net "scan_in\[$chain\]"]
+    set buffered 0
     foreach iterm [$input getITerms] {
         if {[$iterm isInputSignal] && [regexp {_buf} [[[$iterm getInst] getMaster] getName]]} {
             set input [[[$iterm getInst] findITerm X] getNet]
+            set buffered 1
         }
+    }
+    if {!$buffered} {
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_in_buffer_$chain"]
+        lassign [[lindex $members 0 0] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+        [$buffer findITerm X] connect $input
+        $buffer setDoNotTouch 1
     }
     set previous ""
     set previous_root ""
@@ -219,3 +234,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 puts "scan: $total flops in $chains chains, $latches lockup latches"
+
+# Connect the supplies of the new cells
+global_connect

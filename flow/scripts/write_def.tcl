@@ -1,3 +1,3 @@
-# Placed design as DEF
-read_db $::env(PLACED_DB)
-write_def $::env(PLACED_DEF)
+# Layout as DEF
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)

@@ -1,0 +1,191 @@
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+set max_fanout 8
+
+# Trace a clock net back to its port
+# Returns the port and the inversion count, or nothing where a clock gate or
+# other logic stands in the way.
+proc clock_source {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [list [[lindex $ports 0] getName] $inversions]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {_inv_} $master]} {
+            incr inversions
+        } elseif {![regexp {_buf_} $master]} {
+            return {}
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+
+# Find the centre of an object
+proc box_centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Count the loads of a net
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Find the registers on one SRAM port
+# Data and control pins are followed through buffers to the flops that launch
+# or capture them.
+proc port_registers {inst prefix} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match "${prefix}_*" $pin] || [string match *CLK* $pin] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        for {set step 0} {$step < 4 && [llength $nets]} {incr step} {
+            set next {}
+            foreach net $nets {
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst} continue
+                    set clock [$cell findITerm CLK]
+                    if {$clock ne "NULL" && ![[$cell getMaster] isBlock]} {
+                        lappend registers $cell
+                    } elseif {[regexp {_buf_} [[$cell getMaster] getName]]} {
+                        set far [expr {[$other isInputSignal] ? [$cell findITerm X] : [$cell findITerm A]}]
+                        if {[$far getNet] ne "NULL"} {
+                            lappend next [$far getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Collect the leaves fed straight from a clock port
+set leaves {}
+foreach net [$block getNets] {
+    set has_register 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+            set has_register 1
+            break
+        }
+    }
+    if {!$has_register} continue
+    set source [clock_source $net]
+    if {[llength $source] && [lindex $source 1] % 2 == 0} {
+        dict set leaves [$net getName] [lindex $source 0]
+    }
+}
+# Hang each SRAM clock pin on a leaf
+# The leaf that clocks most of the port's registers near the pin wins, if it is
+# fed by the right port without a gate or an inversion and has room under the
+# fanout limit. Otherwise the nearest such leaf of the same clock is taken.
+# Registers over 150 um from the pin, such as the read address shared by all
+# banks, are left out, because they would stretch the leaf across the column.
+set reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set shared 0
+foreach entry $::sram_clock_pins {
+    lassign $entry inst pin port
+    set votes {}
+    lassign [box_centre [$inst findITerm $pin]] x y
+    foreach register [port_registers $inst [string index $pin 0]] {
+        lassign [box_centre $register] rx ry
+        if {abs($rx - $x) + abs($ry - $y) > $reach} continue
+        set net [[$register findITerm CLK] getNet]
+        if {$net ne "NULL" && [dict exists $leaves [$net getName]] && [dict get $leaves [$net getName]] eq $port} {
+            dict incr votes [$net getName]
+        }
+    }
+    set chosen ""
+    set how "with its registers"
+    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $votes] {
+        if {[sink_count [$block findNet $name]] < $max_fanout} {
+            set chosen $name
+            incr shared
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        set best ""
+        dict for {name source} $leaves {
+            if {$source ne $port} continue
+            set net [$block findNet $name]
+            if {[sink_count $net] >= $max_fanout} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [box_centre [$iterm getInst]] dx dy
+                    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $name]
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no leaf of $port has room for [$inst getName]/$pin"
+        }
+        set chosen [lindex $best 1]
+        set how "nearest with room"
+    }
+    [$inst findITerm $pin] connect [$block findNet $chosen]
+    puts "cts: [$inst getName]/$pin on $chosen ($how), [dict size $votes] leaves among its registers"
+}
+puts "cts: $shared of [llength $::sram_clock_pins] SRAM clock pins share a leaf with their registers"
+
+# Read the constraints against the built tree
+# Port budgets count from the mean arrival at the registers, which exists only
+# now. SDC_FILE is unset in this step, so the path comes under a name of its own.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+read_constraints
+
+# Balance clk_lite to clk_sample
+# Paths between the two clocks are timed as synchronous, but the lite tree is the
+# smaller one and ends earlier. Buffers at its root delay it until its mean
+# latency at the slow corner is within 50 ps of the sample tree's. The mean
+# comes from the helper that the constraints source for the port budgets.
+for {set added 0} {$added < 6} {incr added} {
+    set lag [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival clk_lite slow]}]
+    puts [format "cts: clk_lite leads clk_sample by %.3f ns" $lag]
+    if {$lag < 0.05} break
+    insert_buffer -buffer_cell sg13g2_buf_8 -net clk_lite -buffer_name clk_lite_delay -net_name clk_lite_delayed
+    estimate_parasitics -placement
+}
+if {$added} {
+    read_constraints
+}
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
