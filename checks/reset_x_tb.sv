@@ -119,14 +119,14 @@ module reset_x_tb;
     #(READOUT_PHASE + RESET_CYCLES * READOUT_PERIOD) rst_readout_n = 1'b1;
   end
 
-  // Watch the control outputs from the last release on
-  localparam int CONTROLS = 17;
+  // Watch the control outputs from the last release on.
+  // scan_out is test data, defined only in test mode, so it is not watched.
+  localparam int CONTROLS = 9;
   localparam string CONTROL_NAMES[CONTROLS] = '{
     "trig_pulse", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "s_axil_awready", "s_axil_wready",
-    "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid", "scan_out[0]", "scan_out[1]", "scan_out[2]",
-    "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"
+    "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid"
   };
-  wire [CONTROLS-1:0] controls = {scan_out, s_axil_rvalid, s_axil_arready, s_axil_bvalid, s_axil_wready,
+  wire [CONTROLS-1:0] controls = {s_axil_rvalid, s_axil_arready, s_axil_bvalid, s_axil_wready,
                                   s_axil_awready, m_axis_tuser, m_axis_tlast, m_axis_tvalid, trig_pulse};
   logic watching = 1'b0;
   realtime first_unknown[CONTROLS];

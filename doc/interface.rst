@@ -107,7 +107,8 @@ multiplexer.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - 
-     - Scan chains
+     - Scan chains. ``scan_out`` is defined only in test mode and can be
+       unknown after a reset in normal operation
 
 The AXI4-Lite ports are ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``,
 ``s_axil_awready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``,
