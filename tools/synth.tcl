@@ -50,6 +50,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep the reset bypass multiplexers
+# Restructured, the bypass gains a path from the reset pin that scan_mode does not block.
+set bypasses [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+puts "synthesis: [llength $bypasses] reset bypass multiplexers kept"
+if {[llength $bypasses]} {
+    set_dont_touch $bypasses
+}
+
 synthesize -effort medium
 
 # Write results
