@@ -61,7 +61,7 @@ scan-shift-bad: $(SCAN_NETLIST)
 RESET_RUN = RESET_MACRO_MODELS="$(MACRO_MODELS)" RESET_THREADS=$(CHECK_THREADS) bash $(ROOT_DIR)/tools/reset_x.sh
 
 reset-x:
-	@$(RESET_RUN) $(CHECKS_DIR)/reset_x $(ROOT_DIR)/checks/sg13g2_slgcp_1.v $(RTL_FILES)
+	@$(RESET_RUN) $(CHECKS_DIR)/reset_x $(ROOT_DIR)/tb/cells/sg13g2_slgcp_1.v $(ROOT_DIR)/tb/cells/sg13g2_mux2_1.v $(RTL_FILES)
 
 # The netlist runs on the kit's cell models, the clock gate included
 RESET_NETLIST ?= $(PLACED_NETLIST)
@@ -74,7 +74,7 @@ RESET_BAD_FILE = $(CHECKS_DIR)/reset_x_bad/window_manager.sv
 reset-x-bad:
 	@mkdir -p $(dir $(RESET_BAD_FILE))
 	@python3 $(ROOT_DIR)/tests/cases/reset_drop.py $(ROOT_DIR)/rtl/window_manager.sv $(RESET_BAD_FILE)
-	@if $(RESET_RUN) $(CHECKS_DIR)/reset_x_bad $(ROOT_DIR)/checks/sg13g2_slgcp_1.v \
+	@if $(RESET_RUN) $(CHECKS_DIR)/reset_x_bad $(ROOT_DIR)/tb/cells/sg13g2_slgcp_1.v $(ROOT_DIR)/tb/cells/sg13g2_mux2_1.v \
 	    $(patsubst %/rtl/window_manager.sv,$(RESET_BAD_FILE),$(RTL_FILES)); then \
 	    echo "checks: the reset simulation passed a missing reset"; exit 1; \
 	elif grep -q '^reset: FAIL, [1-9]' $(CHECKS_DIR)/reset_x_bad/sim.log; then \

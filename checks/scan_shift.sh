@@ -59,7 +59,7 @@ echo "scan: building $(basename "$netlist") with $threads jobs"
 rm -rf "$work_dir/obj"
 verilator --binary --timing -j "$threads" --top-module scan_shift_tb -Mdir "$work_dir/obj" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-COMBDLY --x-initial unique \
-    "$check_dir/scan_shift_tb.sv" "$check_dir/sg13g2_slgcp_1.v" "$work_dir/cells.v" "$netlist" \
+    "$check_dir/scan_shift_tb.sv" "$check_dir/../tb/cells/sg13g2_slgcp_1.v" "$work_dir/cells.v" "$netlist" \
     > "$work_dir/build.log" 2>&1 || { tail -20 "$work_dir/build.log"; fail "build failed, see $work_dir/build.log"; }
 echo "scan: built in $((SECONDS - started)) s"
 
