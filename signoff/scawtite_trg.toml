@@ -4,7 +4,8 @@ design = "designs/scawtite_trg.json"
 
 [files]
 synth = "build/scawtite_trg/synth/scawtite_trg.v"
-def = "build/scawtite_trg/scawtite_trg.placed.def"
+def = "build/scawtite_trg/scawtite_trg.routed.def"
+gds = "build/scawtite_trg/orfs/results/ihp-sg13g2/scawtite_trg/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -92,3 +93,38 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain passes from one clock tree to another only through a lockup latch"
+
+# Byte address bits of AXI4-Lite
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and the interface specification ignores the two low address bits"
+
+# Crossings between the sample, lite and readout domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["sample_input.position_gray", "window_fifo.read_pointer", "window_fifo.write_pointer", "window_manager.replaced_gray", "window_manager.stale_gray"]
+reason = "Gray counts into sync_2ff: the history write position, both FIFO pointers and the readout drop counts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["readout_reset_sync.second_stage_n", "sample_reset_sync.second_stage_n"]
+reason = "a domain's synchronized reset, passed as a level through sync_2ff to the domains that ignore its pointer and counts while it is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["window_fifo.storage"]
+to = ["window_manager.waiting"]
+reason = "FIFO words are held until the synchronized write pointer announces them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n", "rst_lite_n", "rst_readout_n"]
+modes = ["func"]
+reason = "each reset port enters only the reset_sync of its own domain"
