@@ -81,6 +81,7 @@ module window_manager
   logic [BEAT_WIDTH-1:0]   skid_data;
   logic                    skid_last;
   logic                    skid_user;
+  logic                    skid_tag;
   logic                    output_clock;
 
   // Bring the write position over in 8-cycle blocks
@@ -294,11 +295,16 @@ module window_manager
     end
   end
 
+  // A data beat waiting in the skid register after a sample reset is flagged
+  // like the beats behind it, because it has not reached the pins yet
   always_ff @(posedge output_clock) begin
     if (m_axis_tvalid && !skid_valid) begin
       skid_data <= source_data;
       skid_last <= source_last;
       skid_user <= source_user;
+      skid_tag <= source_is_tag;
+    end else if (sample_reset_seen && !skid_tag) begin
+      skid_user <= 1'b1;
     end
   end
 
