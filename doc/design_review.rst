@@ -32,7 +32,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        and is counted, and a window that has waited more than about 190
        cycles is discarded and counted before its tag beat. The overwrite
        check compares absolute positions through a 43-bit Gray block count.
-     - ``+test=workload``, ``+test=adjacent_slots``
+     - ``+test=workload`` (threads in adjacent slots fire), ``+test=stream``
      - not run yet
    * - 2
      - A thread waiting for "channel 0 not above level" fires when
@@ -44,7 +44,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - Each word's valid bit travels with the event line and is ANDed into
        every condition after the invert. "No match" never holds for a window
        with an invalid word.
-     - ``+test=invalid_words``
+     - ``+test=conditions``
      - not run yet
    * - 3
      - A lite reset just after a rotation boundary clears the limits while the
@@ -66,7 +66,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - A waiting table access ends with SLVERR when the sample domain enters
        reset. The SRAM's enable, address and data registers are cleared
        synchronously.
-     - ``+test=reset_sample``, ``+test=table_load``
+     - ``+test=table_reset``, ``+test=reset_sample``
      - not run yet
    * - 5
      - After a sample reset, a trigger at word 0 with a pre-trigger length of
@@ -117,7 +117,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - none shown
      - None beyond the headroom kept for the ECO: local density in the frozen
        design stays under 70%.
-     - floorplan check (frozen and ECO)
+     - density check (frozen and ECO)
      - not run yet
    * - A
      - With ``THREADS`` = 8, pre-trigger length 0 and one thread firing every
@@ -128,7 +128,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - A trigger that finds the queue full is dropped and counted in
        ``DROP_QUEUE``, and its pulse still leaves. Queued descriptors are
        never replaced.
-     - ``+test=workload``, ``+test=backpressure``
+     - ``+test=queue_full``, ``+test=workload``
      - not run yet
    * - B
      - A descriptor waiting in the window manager survives a sample reset and
@@ -147,7 +147,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - A disarm is held in ``STATUS.disarming`` until ``running`` clears, and
        only then does a new arm take effect, with a load rotation. The
        AXI4-Lite slave serves one access at a time.
-     - ``+test=arm_slots``, ``+test=table_load``, ``+test=axil_access``
+     - ``+test=arming``, ``+test=axil``
      - not run yet
    * - D
      - Asserting the sample reset asynchronously disturbs the running
@@ -156,7 +156,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - serious
      - Every domain asserts and releases its reset synchronously, on its own
        clock.
-     - ``+test=reset_sample``, ``+test=axil_access``, sign-off crossing check
+     - ``+test=table_reset``, ``+test=reset_sample``, ``+test=axil``, sign-off crossing check
      - not run yet
    * - E
      - One domain's reset clears the descriptor FIFO pointers that the other,

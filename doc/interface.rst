@@ -350,8 +350,10 @@ Queue
 ~~~~~
 
 Each trigger puts a descriptor into a queue of ``THREADS`` entries. A
-descriptor leaves the queue in order of entry, once the last word of its
-window has been written to the history, and goes to the readout side. A
+descriptor leaves the queue in order of entry, ``THREADS + 8`` cycles after
+the last word of its window was on the pins, once that word is in the history,
+and goes to the readout side. Its entry can then take a trigger whose pulse
+leaves ``THREADS + 9`` or more cycles after that word. A
 trigger that finds the queue full is dropped and counted in ``DROP_QUEUE``.
 Its trigger pulse still leaves. An older descriptor is never replaced, so
 windows keep completing however often the threads fire.
@@ -582,8 +584,11 @@ directly.
        sample domain is in reset. An access whose ready signals were raised
        before the sample domain entered reset completes normally, except that
        a table access, waiting or already at the memory, ends with SLVERR. A
-       table write that ends so may or may not have taken effect. On the readout side, the window being streamed finishes with
-       every remaining data beat flagged, the waiting descriptor is discarded
+       table write that ends so may or may not have taken effect. The
+       readout side learns of the reset within about two ``clk_sample`` and
+       three ``clk_readout`` cycles of the pin. From then on every data beat of
+       the window being streamed is flagged, while a beat already on the pins
+       keeps its flag, as the AXI4-Stream rules require. The waiting descriptor is discarded
        and counted in ``DROP_STALE``, and descriptors in flight between the
        domains are discarded. Every cycle before word 0 counts as invalid, so a
        window that reaches back before it carries the gap flag. If
