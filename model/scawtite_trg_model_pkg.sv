@@ -680,35 +680,22 @@ package scawtite_trg_model_pkg;
     endfunction
   endclass
 
-  // Queue occupancy bounds for DROP_QUEUE, given each trigger's pulse and window end. An
-  // entry is freed between delay_low and delay_high cycles after its window's last word.
+  // DROP_QUEUE from each trigger's pulse and window end; an entry frees for a
+  // pulse that leaves threads + 9 or more cycles after the window's last word
   class trg_queue_model;
-    static function void drop_bounds(longint pulse[$], longint last_word[$], int depth,
-                                     int delay_low, int delay_high, output int low,
-                                     output int high);
+    static function int drops(longint pulse[$], longint last_word[$], int depth);
       longint held[$];
-      int drops;
-      low = 1 << 30;
-      high = 0;
-      for (int delay = delay_low; delay <= delay_high; delay++) begin
-        for (int strict = 0; strict < 2; strict++) begin
-          held.delete();
-          drops = 0;
-          foreach (pulse[i]) begin
-            while (held.size() > 0 &&
-                   (strict ? (held[0] + delay < pulse[i]) : (held[0] + delay <= pulse[i])))
-              void'(held.pop_front());
-            if (held.size() >= depth)
-              drops++;
-            else
-              held.push_back(last_word[i]);
-          end
-          if (drops < low)
-            low = drops;
-          if (drops > high)
-            high = drops;
-        end
+      int count;
+      count = 0;
+      foreach (pulse[i]) begin
+        while (held.size() > 0 && held[0] + depth + 9 <= pulse[i])
+          void'(held.pop_front());
+        if (held.size() >= depth)
+          count++;
+        else
+          held.push_back(last_word[i]);
       end
+      return count;
     endfunction
   endclass
 

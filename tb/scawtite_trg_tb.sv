@@ -1034,20 +1034,18 @@ module scawtite_trg_tb;
   task automatic check_drop_queue();
     longint entry[$];
     longint last[$];
-    int low;
-    int high;
+    int expected;
     bit [31:0] count;
     foreach (pulses[i])
       if (pulses[i].epoch == epoch) begin
         entry.push_back(pulses[i].cycle);
         last.push_back(pulses[i].last_word);
       end
-    // A descriptor leaves the queue THREADS + 8 cycles after its last word was on the pins
-    trg_queue_model::drop_bounds(entry, last, threads, threads + 7, threads + 9, low, high);
+    expected = trg_queue_model::drops(entry, last, threads);
     reg_read(REG_DROP_QUEUE, count);
-    note($sformatf("DROP_QUEUE %0d, queue model %0d to %0d", count[15:0], low, high));
-    if (count[15:0] < low || count[15:0] > high)
-      fail($sformatf("DROP_QUEUE %0d outside the queue model's %0d to %0d", count[15:0], low, high));
+    note($sformatf("DROP_QUEUE %0d, queue model %0d", count[15:0], expected));
+    if (count[15:0] != expected)
+      fail($sformatf("DROP_QUEUE %0d, expected %0d", count[15:0], expected));
   endtask
 
   // Read a drop count in the readout domain after its synchronizer has settled
@@ -1652,7 +1650,7 @@ module scawtite_trg_tb;
     fork
       begin
         axil_read(REG_TABLE + 12'(8 * 200), data, resp);
-        if (resp == RESP_OKAY && data !== kept[31:0])
+        if (resp == RESP_OKAY && data !== regs.table_word[200][31:0])
           fail($sformatf("table read across a sample reset returned %h", data));
       end
       sample_reset(6, 1'b1);
