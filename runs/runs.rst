@@ -1,0 +1,82 @@
+Runs
+====
+
+Setup slack is at the slow corner and hold slack at the fast corner, in ns,
+from the flow's own timing unless the stage says sign-off. Slack that is met
+is given as the worst slack with a plus sign, and TNS is then 0. Overflow is
+global routing's hard overflow. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 14 20 7 9 9 7 13 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (sample, readout, lite)
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, area
+     - Record
+   * - synth-8
+     - ``56fbcb9``
+     - synthesis, ``THREADS`` = 8
+     - met in the estimate
+     - 0
+     -
+     -
+     -
+     - 25,122
+     - `first_synthesis <first_synthesis.rst>`_
+   * - synth-10 to 12
+     - ``56fbcb9``
+     - synthesis
+     - met in the estimate
+     - 0
+     -
+     -
+     -
+     - 28,385 to 30,799
+     - `first_synthesis <first_synthesis.rst>`_
+   * - place-8
+     - ``56fbcb9``
+     - global placement, ideal clocks
+     - +1.75, +1.43, +4.17
+     - 0
+     -
+     -
+     -
+     - 25,122, 52.00% start
+     -
+   * - grid
+     - ``56fbcb9``
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     - `grid_metal5 <grid_metal5.rst>`_
+   * - route-12a
+     - ``ba13b0b``
+     - detailed route, extracted
+     - +1.71, +0.92, +3.58
+     - 0
+     - +0.15
+     - 0
+     - 0
+     - 43,330, 54.8%
+     - `clock_trees <clock_trees.rst>`_, `route_repair <route_repair.rst>`_
+   * - signoff-1
+     - ``ba13b0b``
+     - whole sign-off (sign-off timing)
+     - +0.909 (worst of all)
+     - 0
+     - +0.016
+     - 0
+     - 0 (router)
+     - 43,330
+     - `first_signoff <first_signoff.rst>`_
