@@ -35,7 +35,9 @@ signoff_step() {
 mkdir -p build/ci
 
 step "function" signoff_step build/ci/function.log signoff/scawtite_trg.toml \
-    --only lock,design,bench --out build/signoff/ci_function
+    --only lock,design,bench,mutants --out build/signoff/ci_function
+step "reset from unknown state on the RTL" make reset-x
+step "reset simulation fails on a missing reset" make reset-x-bad
 step "flow through global placement" make place placed-def
 step "floorplan and scan rules" make floorplan-check
 step "floorplan check fails on a bad case" make floorplan-check-bad

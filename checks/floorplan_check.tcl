@@ -193,6 +193,24 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Supply connections
+# Every supply pin of every instance sits on a supply net of its own kind.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            incr unconnected
+            if {$unconnected <= 5} {
+                puts "FAIL: [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+            }
+        }
+    }
+}
+expect {$unconnected == 0} {$unconnected supply pins are not on a supply net}
+
 # Routing layers
 expect {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"} {signals may route above Metal5}
 foreach net [$block getNets] {

@@ -1,7 +1,8 @@
 # Floorplan check bad input
 # Applied to a good placed design, so that the floorplan check must fail: the
 # lowest bank of the west column is turned pins-down, a sample pin moves to the
-# west edge on Metal4, and the state table loses its keep-out.
+# west edge on Metal4, the state table loses its keep-out, and one cell's ground
+# pin comes off its net.
 
 set block [ord::get_db_block]
 
@@ -37,4 +38,16 @@ foreach blockage [$block getBlockages] {
             odb::dbBlockage_destroy $blockage
         }
     }
+}
+
+# Take one cell off ground
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+            $iterm disconnect
+            break
+        }
+    }
+    break
 }
