@@ -17,3 +17,8 @@ help:
 # Tests that CI runs
 ci: tools-check
 	bash .ci/steps.sh
+
+# Feed points of the drop analysis, from the routed layout
+.PHONY: power-sources
+power-sources: $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def
+	python3 signoff/power_sources.py $< signoff/power_sources.toml

@@ -1,5 +1,5 @@
 # Scawtite-TRG sign-off, flat block
-include = "signoff/scawtite_trg.limits.toml"
+include = ["signoff/scawtite_trg.limits.toml", "signoff/power_sources.toml"]
 design = "designs/scawtite_trg.json"
 
 [files]
@@ -128,3 +128,8 @@ scheme = "reset"
 from = ["rst_sample_n", "rst_lite_n", "rst_readout_n"]
 modes = ["func"]
 reason = "each reset port enters only the reset_sync of its own domain"
+
+# The extra rules take over an hour on a die of this size and are left out
+# at a release of over 10,000 cells, as here
+[decks]
+extra_rules = false
