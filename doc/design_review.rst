@@ -33,7 +33,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        cycles is discarded and counted before its tag beat. The overwrite
        check compares absolute positions through a 43-bit Gray block count.
      - ``+test=workload`` (threads in adjacent slots fire), ``+test=stream``
-     - not run yet
+     - passed (signoff-2, commit ``cb7c8ce``); DROP_QUEUE is checked exactly, the two readout drop counts only as a sum with the streamed windows against the triggers
    * - 2
      - A thread waiting for "channel 0 not above level" fires when
        ``smp_valid`` is low for one cycle while channel 0 stays above the
@@ -45,7 +45,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        every condition after the invert. "No match" never holds for a window
        with an invalid word.
      - ``+test=conditions``
-     - not run yet
+     - passed (signoff-2)
    * - 3
      - A lite reset just after a rotation boundary clears the limits while the
        sample domain still sees the trigger armed, so a thread with counter 10
@@ -57,7 +57,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        at once and suppresses the pulse and descriptor of every step in
        flight.
      - ``+test=reset_lite``
-     - not run yet
+     - passed (signoff-2)
    * - 4
      - A table write waiting for ``running`` to clear is released when a
        sample reset clears ``running``, and ends with OKAY although nothing,
@@ -67,7 +67,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        reset. The SRAM's enable, address and data registers are cleared
        synchronously.
      - ``+test=table_reset``, ``+test=reset_sample``
-     - not run yet
+     - passed (signoff-2)
    * - 5
      - After a sample reset, a trigger at word 0 with a pre-trigger length of
        100 streams 200 beats from addresses 412 to 511, written before the
@@ -76,7 +76,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - Every cycle before word 0 counts as invalid, so such a window carries
        the gap flag.
      - ``+test=reset_sample``
-     - not run yet
+     - passed (signoff-2)
    * - 6
      - The core is sized at ``THREADS`` = 8 and the count then set to 12,
        which adds about 0.1 mm2 of cells and starts placement at 54.7%, not
@@ -84,7 +84,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - moderate
      - The core is sized from a synthesis at the chosen ``THREADS``.
      - floorplan check
-     - not run yet
+     - passed: 52.00% at ``THREADS`` = 12 (route-12b)
    * - 7
      - At ``THREADS`` = 12 each thread steps every 12 cycles over 48
        positions, not every 8 cycles over 32.
@@ -93,7 +93,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        between 6 and 12, each thread still evaluates every position, and the
        step interval is specified as ``THREADS`` cycles.
      - ``+test=workload`` (``skipped_positions``)
-     - not run yet
+     - passed: no skipped position at ``THREADS`` = 12 (signoff-2)
    * - 8
      - Replacing a banned delay cell with buffers takes about 2.7 times the
        area per picosecond of hold, so the ECO can break the 10% hold-buffer
@@ -102,14 +102,14 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - The frozen design keeps hold buffers under 5% of cell area (see also
        row F).
      - hold-buffer area script
-     - not run yet
+     - passed on the routed layout: 2.25% of cell area (route-12b); the ECO is not built yet
    * - S1
      - Suspected, not shown: a step fired by a counter limit is stamped at
        its first match, not at the match that reached the limit.
      - none shown
      - None needed. The stamp at the first match is the specified behaviour.
      - ``+test=workload``
-     - not run yet
+     - passed (signoff-2)
    * - S2
      - Suspected, not shown: banning AND-OR-invert cells of four or more
        inputs may double the area of the mux leaves in the condition selects
@@ -118,7 +118,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - None beyond the headroom kept for the ECO: local density in the frozen
        design stays under 70%.
      - density check (frozen and ECO)
-     - not run yet
+     - open: 78.9% in the densest bin of the routed layout (route-12b); the ECO is not built yet
    * - A
      - With ``THREADS`` = 8, pre-trigger length 0 and one thread firing every
        rotation, the queue of eight fills in 64 cycles while each window needs
@@ -129,7 +129,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        ``DROP_QUEUE``, and its pulse still leaves. Queued descriptors are
        never replaced.
      - ``+test=queue_full``, ``+test=workload``
-     - not run yet
+     - passed (signoff-2)
    * - B
      - A descriptor waiting in the window manager survives a sample reset and
        later streams post-reset data under its old timestamp, unflagged.
@@ -138,7 +138,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        ``DROP_STALE``, and flags every remaining beat of the window being
        streamed.
      - ``+test=reset_sample``
-     - not run yet
+     - passed (signoff-2)
    * - C
      - A disarm and re-arm inside one rotation is missed, so the threads keep
        their old states. A table access accepted between the two waits
@@ -148,7 +148,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        only then does a new arm take effect, with a load rotation. The
        AXI4-Lite slave serves one access at a time.
      - ``+test=arming``, ``+test=axil``
-     - not run yet
+     - passed (signoff-2)
    * - D
      - Asserting the sample reset asynchronously disturbs the running
        AXI4-Lite logic, which captures ``running`` unsynchronized, and can
@@ -157,7 +157,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - Every domain asserts and releases its reset synchronously, on its own
        clock.
      - ``+test=table_reset``, ``+test=reset_sample``, ``+test=axil``, sign-off crossing check
-     - not run yet
+     - passed, with the crossing check (signoff-2)
    * - E
      - One domain's reset clears the descriptor FIFO pointers that the other,
        running, domain uses. A multi-bit change caught by its synchronizer
@@ -170,7 +170,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        learns of the reset first.
      - ``+test=reset_sample``, ``+test=reset_readout``, sign-off crossing
        check
-     - not run yet
+     - passed, with the crossing check (signoff-2)
    * - F
      - Hold cells of 4.8% of cell area, 4.0% in the two longest delay cells,
        pass the 5% rule. In the ECO those become 12% in buffers, at one third
@@ -181,7 +181,7 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        their area, and the weighted hold-cell total stays under 9% of cell
        area.
      - hold-buffer area script
-     - not run yet
+     - passed on the routed layout: 4.90% weighted (route-12b); the ECO is not built yet
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a

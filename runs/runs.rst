@@ -80,3 +80,33 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (router)
      - 43,330
      - `first_signoff <first_signoff.rst>`_
+   * - route-12b
+     - ``cb7c8ce``
+     - detailed route, extracted
+     - +2.12, +1.52, +3.22
+     - 0
+     - +0.15
+     - 0
+     - 0
+     - 43,157, 877,961 um2
+     - 
+   * - signoff-2
+     - ``cb7c8ce``
+     - whole sign-off: 27 pass; clocks, electrical, record fail
+     - +1.467 (worst of all)
+     - 0
+     - +0.047
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 43,157
+     - `slew_trial <slew_trial.rst>`_
+   * - slew-trial
+     - ``cb7c8ce`` with two settings changed
+     - detailed route; sign-off slack, electrical, clocks
+     - +2.05, +1.28, +3.38
+     - 0
+     - -0.065 (shift)
+     - 0
+     - 0 (router)
+     - 43,066, 879,300 um2
+     - `slew_trial <slew_trial.rst>`_
