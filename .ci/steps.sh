@@ -35,7 +35,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step "function" signoff_step build/ci/function.log signoff/scawtite_trg.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_function
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step "reset from unknown state on the RTL" make reset-x
 step "reset simulation fails on a missing reset" make reset-x-bad
 step "flow through global placement" make place placed-def

@@ -37,8 +37,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/scawtite_trg.v
 
 # Floorplan
-# The outline is derived from the netlist by flow/scripts/outline.tcl.
--include $(BUILD_DIR)/synth/outline.mk
+# The outline was sized by flow/scripts/outline.tcl from the synthesis at RTL
+# freeze: 769,819 um2 of cells with every flop at its scan twin's area and
+# 1,298,382 um2 of macros fill 52.00% of the core. It is fixed from then on.
+export DIE_AREA = 0 0 2857.680 1428.840
+export CORE_AREA = 14.520 11.340 2843.160 1417.500
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
