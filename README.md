@@ -18,8 +18,13 @@ The picture is the routed layout of run route-12b (commit `cb7c8ce`), drawn by
 ## Status
 
 The design is **not signed off**. The RTL is complete at `THREADS` = 12, every
-testbench run passes, and the block has been routed to GDS. The RTL is not
-frozen yet. Figures below come from commit `cb7c8ce` (route-12b) unless a row
+testbench run passes, and the block has been routed to GDS.
+
+**RTL freeze** is at commit `da08089`. The outline is fixed from then on: die
+2857.68 x 1428.84 um (4.083 mm2), core 2828.64 x 1406.16 um (3.977 mm2), sized
+so that the cells, every flop counted as a scan flop, and the nine macros fill
+52.00% of the core. Later RTL changes need a reason from a report, a review or a
+failing test. Figures below come from commit `cb7c8ce` (route-12b) unless a row
 says otherwise; [runs/runs.rst](runs/runs.rst) lists every run.
 
 Sign-off ran whole on the routed layout at commit `cb7c8ce` (run signoff-2):
@@ -49,8 +54,11 @@ in [signoff/pending](signoff/pending) with their figures.
 | Power at the workload | | 99.7 mW | signoff-2 |
 
 What is open: the slew and clock-slew misses, the local density, the record of
-the sign-off figures, RTL freeze, and the kit update's ECO with its own
-sign-off configuration, which has not been started. The block is flat, so flat
+the sign-off figures, and the kit update's ECO with its own sign-off
+configuration, which has not been started. The project's own checks pass on
+the routed layout of route-12b: the scan shift simulation through all eight
+chains of the final netlist (1,085 to 1,086 flops each, two lockup latches), the
+four-state reset simulation, and the hold-cell areas. The block is flat, so flat
 timing across a hierarchy does not apply.
 
 ## Documents
