@@ -40,9 +40,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=queue_full", "+test=stream", "+test=conditions",
-                 "+test=arming", "+test=table_reset", "+test=reset_sample", "+test=reset_lite",
-                 "+test=reset_readout", "+test=axil"]
+    "plusargs": ["+test=workload", "+test=queue_full", "+test=stream",
+                 "+test=stream +start_cycle=525000", "+test=conditions", "+test=arming",
+                 "+test=table_reset", "+test=reset_sample", "+test=reset_lite", "+test=reset_readout",
+                 "+test=axil"]
   },
   "spec": "doc/spec.rst",
   "model": "model/scawtite_trg_model_pkg.sv",

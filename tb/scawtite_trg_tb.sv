@@ -98,6 +98,7 @@ module scawtite_trg_tb;
   // Run state
   string test_name;
   int seed;
+  longint start_cycle;
   int error_count;
   bit checks_on;
   int threads;
@@ -404,12 +405,16 @@ module scawtite_trg_tb;
   bit tready_low_since_tag;
   realtime last_window_end;
   realtime beat_present_time;
+  longint beat_present_cycle;
   bit previous_valid;
   bit previous_ready;
   bit previous_last;
   bit previous_user;
   bit [127:0] previous_data;
   int windows_streamed;
+  bit note_first_window;
+  int first_window_seq;
+  longint first_window_cycle;
   int windows_gap;
   int beats_flagged;
   longint window_first_edge;
@@ -470,6 +475,11 @@ module scawtite_trg_tb;
     end
     window_model = epochs[e];
     pulse.streamed = 1;
+    if (note_first_window) begin
+      first_window_seq = pulse.seq;
+      first_window_cycle = cycle;
+      note_first_window = 0;
+    end
     streamed_total++;
     windows_streamed++;
     if (int'(tag[58:52]) != pulse.pretrig)
@@ -490,7 +500,9 @@ module scawtite_trg_tb;
       if (beat_present_time > epoch_reset_time[e] + OLD_EPOCH_MARGIN_NS)
         fail($sformatf("window seq %0d of a reset epoch started after the sample reset", pulse.seq));
     end else begin
-      age = longint'((beat_present_time - word_time(e, pulse.last_word)) / period_ns);
+      // Count the age in sample cycles, because the simulated clock period
+      // differs from period_ns by its rounding to the time precision
+      age = beat_present_cycle - pulse.last_word;
       window_age = age;
       if (age > 210)
         fail($sformatf("window seq %0d started %0d cycles after its last word", pulse.seq, age));
@@ -563,6 +575,7 @@ module scawtite_trg_tb;
           fail("stream beat changed before it was taken");
       end else if (valid) begin
         beat_present_time = $realtime;
+        beat_present_cycle = cycle;
       end
       if (!ready) begin
         tready_low_since_tag = 1;
@@ -608,6 +621,8 @@ module scawtite_trg_tb;
   int lite_accept_order;
   int lite_last_write_order;
   int lite_last_read_order;
+  int lite_write_responses;
+  int lite_write_errors;
 
   always @(negedge clk_lite) begin
     bit write_taken;
@@ -645,6 +660,11 @@ module scawtite_trg_tb;
         fail("read response changed before it was taken");
       if ((s_axil_bvalid === 1'b1 && s_axil_bready) || (s_axil_rvalid === 1'b1 && s_axil_rready))
         lite_outstanding = 0;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        lite_write_responses++;
+        if (s_axil_bresp !== RESP_OKAY)
+          lite_write_errors++;
+      end
       lite_previous_bvalid = s_axil_bvalid === 1'b1;
       lite_previous_bready = s_axil_bready;
       lite_previous_bresp = s_axil_bresp;
@@ -891,10 +911,58 @@ module scawtite_trg_tb;
     tries = 0;
     do begin
       read_status(status);
+      if (status[0] && !status[1])
+        fail("STATUS.running set without STATUS.disarming after a disarm");
       tries++;
     end while (status[1:0] != 0 && tries < 100);
     if (tries >= 100)
       fail("STATUS.running or STATUS.disarming stayed set");
+  endtask
+
+  // Write CTRL.arm clear and then set, the second write presented while the first completes
+  task automatic ctrl_back_to_back(output longint disarm_accept, output longint arm_accept);
+    int waited;
+    int responses_before;
+    int errors_before;
+    void'(regs.write(REG_CTRL, 0, 4'hf));
+    void'(regs.write(REG_CTRL, 1, 4'hf));
+    lite_quiet();
+    s_axil_awaddr = REG_CTRL;
+    s_axil_wdata = 0;
+    s_axil_wstrb = 4'hf;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    s_axil_bready = 1;
+    responses_before = lite_write_responses;
+    errors_before = lite_write_errors;
+    for (int k = 0; k < 2; k++) begin
+      waited = 0;
+      while (s_axil_awready !== 1'b1 && waited <= lite_timeout) begin
+        lite_quiet();
+        waited++;
+      end
+      if (waited > lite_timeout)
+        fail("CTRL write not accepted");
+      lite_quiet();
+      if (k == 0) begin
+        disarm_accept = cycle;
+        s_axil_wdata = 1;
+      end else begin
+        arm_accept = cycle;
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+      end
+    end
+    waited = 0;
+    while (lite_write_responses < responses_before + 2 && waited <= lite_timeout) begin
+      lite_quiet();
+      waited++;
+    end
+    if (lite_write_responses < responses_before + 2)
+      fail("no response to a back-to-back CTRL write");
+    if (lite_write_errors != errors_before)
+      fail("CTRL write answered with an error");
+    s_axil_bready = 0;
   endtask
 
   // ---------------------------------------------------------------------
@@ -1251,6 +1319,13 @@ module scawtite_trg_tb;
     int replaced_after;
     int stale_after;
     int guard;
+    if (start_cycle > 0) begin
+      note($sformatf("idling until cycle %0d", start_cycle));
+      while (cycle < start_cycle) begin
+        run_cycles(int'((start_cycle - cycle > 65536) ? 65536 : start_cycle - cycle));
+        note($sformatf("cycle %0d", cycle));
+      end
+    end
     set_wave(0, WAVE_TRIANGLE, 1200, 0, 0, 255);
     set_wave(1, WAVE_SQUARE, 1000, 300, 10, 240);
     for (int c = 2; c < 8; c++)
@@ -1427,10 +1502,54 @@ module scawtite_trg_tb;
       note($sformatf("%0d triggers, %0d windows streamed", pulses.size(), windows_streamed));
     end
     disarm();
+    sweep_event_codes();
     invalid_rate = 0;
     drain();
     account();
     check_drop_queue();
+  endtask
+
+  // Count every event code over every window position, so that each event
+  // bit of each word shifts the trigger times when it is wrong
+  task automatic sweep_event_codes();
+    state_fields_t f;
+    int codes[$];
+    int code_index;
+    for (int k = 0; k < 36; k++)
+      codes.push_back(k);
+    codes.push_back(36);
+    codes.push_back(49);
+    codes.push_back(62);
+    codes.push_back(CODE_ONE);
+    for (int c = 0; c < 8; c++) begin
+      set_wave(c, WAVE_NOISE, 2, 0, 0, 255);
+      set_channel(c, 80 + 12 * c, 40 + 6 * c, 150 + 10 * c);
+    end
+    for (int m = 0; m < 4; m++) begin
+      reg_write(REG_PATTERN + 12'(8 * m), (m % 2 == 0) ? 32'(1) << (4 * m) : 32'(1) << (4 * m + 17));
+      reg_write(REG_PATTERN + 12'(8 * m + 4), (32'(1) << (4 * m)) | (32'(1) << (4 * m + 17)));
+    end
+    invalid_rate = 4;
+    code_index = 0;
+    while (code_index < codes.size()) begin
+      for (int t = 0; t < threads; t++) begin
+        f = state_default();
+        f.sel_a = codes[(code_index + t) % codes.size()];
+        f.inv_a = code_index + t >= codes.size();
+        f.count = 1;
+        f.go = GO_COUNT0;
+        f.fire = 1;
+        f.clear = 1;
+        f.next = 200 + t;
+        write_state(200 + t, f);
+        set_thread(t, 200 + t, 50 + 7 * t);
+      end
+      note($sformatf("counting event codes from list entry %0d", code_index));
+      arm();
+      run_cycles(480);
+      disarm();
+      code_index += threads;
+    end
   endtask
 
   // Arming and disarming in every slot, quick disarm and re-arm, table loads racing the pipeline
@@ -1524,6 +1643,50 @@ module scawtite_trg_tb;
     if (!model.begin_armed(arm_cycle))
       fail($sformatf("ARM_CYCLE %0d lies before cycles already stepped", arm_cycle));
     run_cycles(6 * threads);
+
+    // Rewrite arm while armed, which changes nothing
+    note("arm written again while armed");
+    read_cycle_register(REG_STOP_CYCLE_LO, stop_cycle);
+    reg_write(REG_CTRL, 1);
+    run_cycles(3 * threads);
+    read_status(status);
+    if (status[1:0] != 2'b01)
+      fail($sformatf("STATUS %h after writing arm again while armed", status));
+    begin
+      longint arm_again;
+      longint stop_again;
+      read_cycle_register(REG_ARM_CYCLE_LO, arm_again);
+      read_cycle_register(REG_STOP_CYCLE_LO, stop_again);
+      if (arm_again != arm_cycle || stop_again != stop_cycle)
+        fail($sformatf("ARM_CYCLE %0d and STOP_CYCLE %0d moved to %0d and %0d when arm was written again",
+                       arm_cycle, stop_cycle, arm_again, stop_again));
+    end
+
+    // Disarm and re-arm back to back, each pair starting in another slot
+    note("back-to-back disarm and re-arm in every slot");
+    for (int slot = 0; slot < threads; slot++) begin
+      longint rearmed;
+      wait_slot(slot);
+      model.hold_at(cycle);
+      ctrl_back_to_back(written, rearmed);
+      if (slot == 0)
+        note($sformatf("re-arm accepted %0d cycles after the disarm", rearmed - written));
+      tries = 0;
+      do begin
+        read_status(status);
+        read_cycle_register(REG_ARM_CYCLE_LO, arm_cycle);
+        tries++;
+      end while ((status[1:0] != 2'b01 || arm_cycle < written) && tries < 100);
+      if (tries >= 100)
+        fail($sformatf("no load rotation after a disarm and re-arm from slot %0d", slot));
+      read_cycle_register(REG_STOP_CYCLE_LO, stop_cycle);
+      check_stop_cycle(stop_cycle, written - 2, written + threads + 10);
+      check_arm_cycle(arm_cycle, stop_cycle + 1, stop_cycle + 3 * threads + 20);
+      model.end_armed(stop_cycle);
+      if (!model.begin_armed(arm_cycle))
+        fail($sformatf("ARM_CYCLE %0d lies before cycles already stepped", arm_cycle));
+      run_cycles(2 * threads + test_random.below(threads));
+    end
 
     // Table access while armed is refused and changes nothing
     reg_write(REG_TABLE + 12'(8 * 120), 32'h0);
@@ -1901,6 +2064,70 @@ module scawtite_trg_tb;
     disarm();
     drain();
     account();
+
+    // Let a full queue of windows complete during a readout reset, then take
+    // them in a burst. Thread t fires about 24*t cycles after the load
+    // rotation, and the release is timed so that the burst runs from stale
+    // windows to fresh ones.
+    write_state(40, state_edge(CODE_ONE, 255));
+    for (int t = 0; t < threads; t++) begin
+      write_state(20 + t, state_wait(24 * t, 40));
+      set_thread(t, 20 + t);
+    end
+    read_drop(REG_DROP_REPLACED, replaced);
+    read_drop(REG_DROP_STALE, stale);
+    drop_replaced_base += replaced;
+    drop_stale_base += stale;
+    for (int round = 0; round < 6; round++) begin
+      int streamed_before;
+      int pulses_before;
+      int taken;
+      longint release_cycle;
+      note($sformatf("%0d windows completing during a readout reset", threads));
+      streamed_before = windows_streamed;
+      pulses_before = pulses.size();
+      @(posedge clk_readout);
+      #2.5;
+      rst_readout_n = 0;
+      arm();
+      while (pulses.size() < pulses_before + threads / 2 + round)
+        @(posedge clk_sample);
+      release_cycle = pulses[$].last_word + 130;
+      while (cycle < release_cycle)
+        @(posedge clk_sample);
+      @(posedge clk_readout);
+      #4.1;
+      rst_readout_n = 1;
+      note_first_window = 1;
+      disarm();
+      drain();
+      note_first_window = 0;
+      read_drop(REG_DROP_REPLACED, replaced);
+      read_drop(REG_DROP_STALE, stale);
+      taken = windows_streamed - streamed_before + replaced + stale;
+      note($sformatf("%0d triggers, %0d windows streamed, %0d replaced, %0d stale",
+                     pulses.size() - pulses_before, windows_streamed - streamed_before, replaced,
+                     stale));
+      if (taken != pulses.size() - pulses_before)
+        fail($sformatf("%0d windows reached the readout side after the reset, %0d were queued",
+                       taken, pulses.size() - pulses_before));
+
+      // The first window streamed must be the oldest one that was not stale
+      if (windows_streamed > streamed_before) begin
+        for (int i = pulses_before; i < pulses.size(); i++)
+          if (pulses[i].seq < first_window_seq && first_window_cycle - pulses[i].last_word < 175)
+            fail($sformatf("window seq %0d was %0d cycles old when seq %0d streamed first after the readout reset",
+                           pulses[i].seq, first_window_cycle - pulses[i].last_word,
+                           first_window_seq));
+      end
+      if (round < 5) begin
+        read_drop(REG_DROP_REPLACED, replaced);
+        read_drop(REG_DROP_STALE, stale);
+        drop_replaced_base += replaced;
+        drop_stale_base += stale;
+      end
+    end
+    account();
   endtask
 
   // Register access rules
@@ -2007,6 +2234,14 @@ module scawtite_trg_tb;
     reg_write(REG_THREAD + 12'h008, 32'h0000_00ff, 4'b0001);
     reg_check(REG_THREAD + 12'h008);
 
+    note("every thread register");
+    for (int t = 0; t < threads; t++)
+      for (int k = 0; k < 3; k++)
+        reg_write(REG_THREAD + 12'(16 * t + 4 * k), {8'(t + 1), 8'(k + 1), 8'(8'h5a ^ t), 8'(16 * k + t + 1)});
+    for (int t = 0; t < threads; t++)
+      for (int k = 0; k < 3; k++)
+        reg_check(REG_THREAD + 12'(16 * t + 4 * k));
+
     note("state table while armed and disarmed");
     idle_all_threads();
     reg_write(REG_TABLE + 12'h010, 32'h0102_0304);
@@ -2060,6 +2295,8 @@ module scawtite_trg_tb;
     lite_blocked = 0;
     lite_outstanding = 0;
     lite_accept_order = 0;
+    lite_write_responses = 0;
+    lite_write_errors = 0;
     lite_timeout = 400;
     invalid_rate = 0;
     invalid_burst = 0;
@@ -2090,13 +2327,15 @@ module scawtite_trg_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("start_cycle=%d", start_cycle))
+      start_cycle = 0;
     stimulus_random = new(seed);
     test_random = new(seed * 7919 + 17);
     regs = new(MAX_THREADS);
     $display("scawtite_trg_tb: test %s, seed %0d, sample period %0.3f ns", test_name, seed,
              period_ns);
 
-    watchdog_us = 2000.0;
+    watchdog_us = 2000.0 + start_cycle * period_ns / 1000.0;
     fork
       begin
         #(watchdog_us * 1000.0);
