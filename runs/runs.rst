@@ -110,3 +110,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (router)
      - 43,066, 879,300 um2
      - `slew_trial <slew_trial.rst>`_
+   * - signoff-3
+     - ``747126f``, layout of ``cb7c8ce``
+     - whole sign-off, with ``--record``: SIGNOFF OPEN, 28 pass, clocks and electrical on the pending list
+     - +1.467 (worst of all)
+     - 0
+     - +0.047
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 43,157
+     - `mutants <mutants.rst>`_

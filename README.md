@@ -27,9 +27,11 @@ so that the cells, every flop counted as a scan flop, and the nine macros fill
 failing test. Figures below come from commit `cb7c8ce` (route-12b) unless a row
 says otherwise; [runs/runs.rst](runs/runs.rst) lists every run.
 
-Sign-off ran whole on the routed layout at commit `cb7c8ce` (run signoff-2):
-27 checks pass, and `clocks`, `electrical` and `record` fail. The misses stand
-in [signoff/pending](signoff/pending) with their figures.
+Sign-off ran whole on the routed layout of route-12b (run signoff-3, commit
+`747126f`): the verdict is **SIGNOFF OPEN**. 28 checks pass, and `clocks` and
+`electrical` fail on items of the pending list,
+[signoff/pending](signoff/pending), which gives their figures and causes. Of
+the project's own checks, local density misses too and is listed there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,7 +51,7 @@ in [signoff/pending](signoff/pending) with their figures.
 | Readout cycles per window | at most 257 | 257 | signoff-2 bench |
 | Skipped trigger positions | 0 | 0 | signoff-2 bench |
 | Coverage, lines and branches | 90% | met | signoff-2 |
-| Mutants | 26 of 30, 14 of 20 | met, 8 survivors being answered | signoff-2 |
+| Mutants | 26 of 30, 14 of 20 | met, 28 of 30 and 17 of 20; 3 survivors listed in [runs/mutants.rst](runs/mutants.rst) | signoff-3 |
 | DRC, LVS | no marker | clean (extra DRC rules left out, as at a release) | signoff-2 |
 | Power at the workload | | 99.7 mW | signoff-2 |
 
