@@ -285,7 +285,7 @@ expect {$longest - $shortest <= 2} {scan chains of $shortest to $longest flops a
 expect {$seen == $scan_flops} {scan chains hold $seen of $scan_flops scan flops}
 puts "check: scan chain lengths $lengths"
 
-puts "check: $passes passed, $failures failed"
+puts "check: $passes items passed, $failures items failed"
 if {$failures} {
     exit 1
 }
