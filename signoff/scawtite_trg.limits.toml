@@ -73,3 +73,10 @@ max = 0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: a 2:1 die of 2857.68 x 1428.84 um, which gives
+# 52% starting utilization with every flop counted as a scan flop
+[[goal]]
+figure = "die_area_um2"
+min = 4083000
+max = 4083400
