@@ -5,6 +5,7 @@
 include flow/flow.mk
 -include tools/equiv.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci signoff
 
@@ -14,6 +15,7 @@ help:
 	@echo "make place       flow through global placement"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make signoff     the level to GDS, the whole sign-off and the own checks on it"
+	@echo "make handoff     views for chip integration of every signed-off level, in build/handoff"
 
 # Tests that CI runs
 ci: tools-check

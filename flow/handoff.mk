@@ -1,0 +1,234 @@
+# Hand-off views for chip integration
+# Each level's views come from the routed DEF that its sign-off run judged, and
+# from that run's parasitics and reports. The flow is not run from here, so build
+# and sign off the level first, or point its HANDOFF_<LEVEL>_* variables at
+# another layout and run folder.
+
+HANDOFF_DIR ?= $(ROOT_DIR)/build/handoff
+HANDOFF_LEVELS ?= frozen eco
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = $(PNR_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SCRIPTS = $(ROOT_DIR)/flow/handoff
+HANDOFF_STEP = bash $(HANDOFF_SCRIPTS)/step.sh
+HANDOFF_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+PIN_ORDER = $(ROOT_DIR)/doc/pin_order.txt
+
+# Frozen level
+HANDOFF_FROZEN_DEF ?= $(ROUTED_DEF)
+HANDOFF_FROZEN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+HANDOFF_FROZEN_GDS ?= $(GDS_FILE)
+HANDOFF_FROZEN_CHAINS ?= $(SCAN_CHAIN_REPORT)
+HANDOFF_FROZEN_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg
+
+# ECO level
+ECO_BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg_eco
+HANDOFF_ECO_DEF ?= $(ECO_BUILD_DIR)/scawtite_trg_eco.routed.def
+HANDOFF_ECO_NETLIST ?= $(ECO_BUILD_DIR)/scawtite_trg_eco.v
+HANDOFF_ECO_GDS ?= $(ECO_BUILD_DIR)/scawtite_trg_eco.gds
+HANDOFF_ECO_CHAINS ?= $(ECO_BUILD_DIR)/scan_chains.txt
+HANDOFF_ECO_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg_eco
+
+# Corners and modes
+# Each corner is timed with the Liberty files that sign-off reads there, so the
+# typical corner takes the SRAMs' typical views.
+HANDOFF_CORNERS = fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
+HANDOFF_LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+HANDOFF_LIBS_typ_1p20V_25C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+HANDOFF_LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+HANDOFF_FASTER_typ_1p20V_25C = fast_1p32V_m40C
+HANDOFF_FASTER_slow_1p08V_125C = typ_1p20V_25C
+HANDOFF_MODES = func shift
+HANDOFF_REPORTS = setup hold max_slew max_capacitance max_fanout min_pulse_width
+
+# Unread inputs
+# Registers are 32-bit words, so the two low address bits of AXI4-Lite reach no
+# gate. They have no antenna gate area in the abstract and no arc in the model.
+HANDOFF_UNREAD = s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]
+
+.PHONY: handoff pin-order pin-order-check pin-order-check-bad lef-check-bad liberty-check-bad
+.PHONY: handoff-inputs-bad handoff-checks-bad
+.PHONY: handoff-frozen handoff-eco
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+# Pin order
+# The committed pin order is written from the frozen level's routed DEF. Every
+# level must keep it.
+PIN_ORDER_DEF ?= $(HANDOFF_FROZEN_DEF)
+pin-order:
+	python3 $(HANDOFF_SCRIPTS)/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER) "make pin-order"
+
+pin-order-check:
+	@python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(PIN_ORDER_DEF) $(PIN_ORDER)
+
+# Check a pin order with two pins swapped
+pin-order-check-bad:
+	@mkdir -p $(HANDOFF_DIR)/bad
+	@python3 $(ROOT_DIR)/tests/cases/pin_order_swap.py $(PIN_ORDER) $(HANDOFF_DIR)/bad/pin_order.txt
+	@if python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(PIN_ORDER_DEF) $(HANDOFF_DIR)/bad/pin_order.txt \
+	    > $(HANDOFF_DIR)/bad/pin_order.log 2>&1; then \
+	    cat $(HANDOFF_DIR)/bad/pin_order.log; echo "handoff: the pin order check passed swapped pins"; exit 1; \
+	fi; grep -E '^(check |pin_order:)' $(HANDOFF_DIR)/bad/pin_order.log
+	@grep -q '^check pin_order: FAIL (2 lines differ' $(HANDOFF_DIR)/bad/pin_order.log \
+	    && echo "handoff: the pin order check failed on swapped pins, as it must" \
+	    || { echo "handoff: the pin order check did not judge the swapped pins"; exit 1; }
+
+# Views of one level
+# $(1) level, $(2) prefix of its variables
+define handoff_level
+$(1)_OUT = $(HANDOFF_DIR)/$(1)
+$(1)_STAMP = $(HANDOFF_DIR)/$(1)/logs/inputs.sha
+$(1)_VIEWS = $$($(1)_OUT)/scawtite_trg.gds $$($(1)_OUT)/scawtite_trg.v $$($(1)_OUT)/scan_chains.txt \
+    $$($(1)_OUT)/scawtite_trg.lef \
+    $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/liberty/scawtite_trg_$$(corner).lib) \
+    $$($(1)_OUT)/logs/spef.done $$($(1)_OUT)/logs/sdc.done $$($(1)_OUT)/logs/reports.done $$($(1)_OUT)/pin_order.txt
+
+handoff-$(1): $$($(1)_OUT)/MANIFEST
+
+# Check the inputs, and hash them
+$$($(1)_STAMP): FORCE
+	@python3 $(HANDOFF_SCRIPTS)/inputs.py --level $(1) --def $$(HANDOFF_$(2)_DEF) \
+	    --netlist $$(HANDOFF_$(2)_NETLIST) --gds $$(HANDOFF_$(2)_GDS) --chains $$(HANDOFF_$(2)_CHAINS) \
+	    --signoff $$(HANDOFF_$(2)_SIGNOFF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --stamp $$@
+
+# GDS, netlist and scan chains
+$$($(1)_OUT)/scawtite_trg.gds: $$($(1)_STAMP)
+	@$(HANDOFF_STEP) $$($(1)_OUT) gds cp $$(HANDOFF_$(2)_GDS) $$@
+
+$$($(1)_OUT)/scawtite_trg.v: $$($(1)_STAMP)
+	@$(HANDOFF_STEP) $$($(1)_OUT) netlist cp $$(HANDOFF_$(2)_NETLIST) $$@
+
+$$($(1)_OUT)/scan_chains.txt: $$($(1)_STAMP)
+	@$(HANDOFF_STEP) $$($(1)_OUT) chains cp $$(HANDOFF_$(2)_CHAINS) $$@
+
+# Abstract, checked against the layout and the netlist
+$$($(1)_OUT)/scawtite_trg.lef: $$($(1)_STAMP) $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/lef_check.py
+	@$(HANDOFF_STEP) $$($(1)_OUT) lef env HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) \
+	    HANDOFF_LEF=$$@.new $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/abstract.tcl
+	@$(HANDOFF_STEP) $$($(1)_OUT) lef_check python3 $(HANDOFF_SCRIPTS)/lef_check.py $$@.new \
+	    $$(HANDOFF_$(2)_DEF) $$(HANDOFF_$(2)_NETLIST) "$(HANDOFF_UNREAD)"
+	@mv $$@.new $$@
+
+# Functional constraints without driving cells, for the timing models
+$$($(1)_OUT)/logs/func_model.sdc: $(SDC_FILE)
+	@mkdir -p $$(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+	@echo "handoff: $(1) model constraints without $$$$(grep -c '^[[:space:]]*set_driving_cell' $$<) set_driving_cell lines"
+
+# SPEF of every corner, from the sign-off run
+$$($(1)_OUT)/logs/spef.done: $$($(1)_STAMP)
+	@mkdir -p $$($(1)_OUT)/spef
+	@$(HANDOFF_STEP) $$($(1)_OUT) spef sh -c '$$(foreach corner,$(HANDOFF_CORNERS),cp \
+	    $$(HANDOFF_$(2)_SIGNOFF)/parasitics/$$(corner).spef $$($(1)_OUT)/spef/scawtite_trg_$$(corner).spef &&) true'
+	@touch $$@
+
+# Constraints of every mode, as written and as sign-off timed them at each corner
+$$($(1)_OUT)/logs/sdc.done: $$($(1)_STAMP) $(foreach mode,$(HANDOFF_MODES),$(ROOT_DIR)/constraints/$(mode).sdc)
+	@mkdir -p $$($(1)_OUT)/sdc
+	@$(HANDOFF_STEP) $$($(1)_OUT) sdc sh -c '$$(foreach mode,$(HANDOFF_MODES),cp \
+	    $(ROOT_DIR)/constraints/$$(mode).sdc $$($(1)_OUT)/sdc/$$(mode).sdc && $$(foreach corner,$(HANDOFF_CORNERS),cp \
+	    $$(HANDOFF_$(2)_SIGNOFF)/timing/$$(mode)/$$(corner)/effective.sdc $$($(1)_OUT)/sdc/$$(mode)_$$(corner).sdc &&)) true'
+	@touch $$@
+
+# Timing and drop reports of the sign-off run
+$$($(1)_OUT)/logs/reports.done: $$($(1)_STAMP) $(HANDOFF_SCRIPTS)/reports.sh
+	@rm -rf $$($(1)_OUT)/reports && mkdir -p $$($(1)_OUT)/reports/timing $$($(1)_OUT)/reports/ir
+	@$(HANDOFF_STEP) $$($(1)_OUT) reports env REPORTS_RUN=$$(HANDOFF_$(2)_SIGNOFF) REPORTS_OUT=$$($(1)_OUT)/reports \
+	    REPORTS_MODES="$(HANDOFF_MODES)" REPORTS_CORNERS="$(HANDOFF_CORNERS)" REPORTS_NAMES="$(HANDOFF_REPORTS)" \
+	    bash $(HANDOFF_SCRIPTS)/reports.sh
+	@touch $$@
+
+# Pin order, which must match the committed one
+$$($(1)_OUT)/pin_order.txt: $$($(1)_STAMP) $(PIN_ORDER)
+	@$(HANDOFF_STEP) $$($(1)_OUT) pin_order python3 $(HANDOFF_SCRIPTS)/pin_order.py $$(HANDOFF_$(2)_DEF) $$@.new "make handoff"
+	@$(HANDOFF_STEP) $$($(1)_OUT) pin_order_check python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $$(HANDOFF_$(2)_DEF) $(PIN_ORDER)
+	@mv $$@.new $$@
+
+# List the views with their checksums and times
+$$($(1)_OUT)/MANIFEST: $$($(1)_VIEWS)
+	@cd $$($(1)_OUT)/logs && cat $$(foreach step,gds netlist chains lef lef_check spef sdc reports pin_order pin_order_check,$$(step).time) \
+	    $$(foreach corner,$(HANDOFF_CORNERS),liberty_$$(corner).time liberty_check_$$(corner).time) > ../times.txt
+	@cd $$($(1)_OUT) && find . -type f ! -path './logs/*' ! -name MANIFEST ! -name '*.new' | sed 's@^\./@@' | sort \
+	    | xargs sha256sum > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@echo "handoff: $(1) views in $$($(1)_OUT), $$$$(wc -l < $$@) files, $$$$(awk '{ sum += $$$$2 } END { printf "%.0f", sum }' $$($(1)_OUT)/times.txt) s of steps"
+endef
+
+# Timing model of one level at one corner, read back at once
+# $(1) level, $(2) prefix of its variables, $(3) corner
+define handoff_corner
+$$($(1)_OUT)/liberty/scawtite_trg_$(3).lib: $$($(1)_STAMP) $$($(1)_OUT)/logs/func_model.sdc \
+    $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/liberty_check.tcl $(PIN_ORDER) \
+    $(if $(HANDOFF_FASTER_$(3)),$$($(1)_OUT)/liberty/scawtite_trg_$(HANDOFF_FASTER_$(3)).lib)
+	@mkdir -p $$(@D) $$($(1)_OUT)/logs/liberty_$(3)
+	@$(HANDOFF_STEP) $$($(1)_OUT) liberty_$(3) env HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+	    HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) HANDOFF_SDC=$$($(1)_OUT)/logs/func_model.sdc \
+	    HANDOFF_SPEF=$$(HANDOFF_$(2)_SIGNOFF)/parasitics/$(3).spef HANDOFF_LIBERTY=$$@.new \
+	    $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/timing_model.tcl
+	@$(HANDOFF_STEP) $$($(1)_OUT) liberty_check_$(3) env LIBERTY_FILE=$$@.new LIBERTY_CORNER=$(3) \
+	    LIBERTY_PORTS=$(PIN_ORDER) LIBERTY_UNREAD="$(HANDOFF_UNREAD)" LIBERTY_WORK=$$($(1)_OUT)/logs/liberty_$(3) \
+	    LIBERTY_FIGURES=$$($(1)_OUT)/logs/liberty_$(3)/figures.txt \
+	    LIBERTY_FASTER=$(if $(HANDOFF_FASTER_$(3)),$$($(1)_OUT)/logs/liberty_$(HANDOFF_FASTER_$(3))/figures.txt) \
+	    $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/liberty_check.tcl
+	@mv $$@.new $$@
+endef
+
+$(eval $(call handoff_level,frozen,FROZEN))
+$(eval $(call handoff_level,eco,ECO))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,frozen,FROZEN,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,eco,ECO,$(corner))))
+
+# Bad inputs of the view checks
+# They take the frozen level's inputs and views.
+BAD_DIR = $(HANDOFF_DIR)/bad
+handoff-checks-bad:
+	$(call run_targets,handoff-inputs-bad pin-order-check-bad lef-check-bad liberty-check-bad)
+
+# Check inputs whose DEF sign-off did not judge
+handoff-inputs-bad:
+	@mkdir -p $(BAD_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/def_pin_move.py $(HANDOFF_FROZEN_DEF) $(BAD_DIR)/moved.def
+	@if python3 $(HANDOFF_SCRIPTS)/inputs.py --level frozen --def $(BAD_DIR)/moved.def \
+	    --netlist $(HANDOFF_FROZEN_NETLIST) --gds $(HANDOFF_FROZEN_GDS) --chains $(HANDOFF_FROZEN_CHAINS) \
+	    --signoff $(HANDOFF_FROZEN_SIGNOFF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	    --stamp $(BAD_DIR)/inputs.sha \
+	    > $(BAD_DIR)/inputs.log 2>&1; then \
+	    cat $(BAD_DIR)/inputs.log; echo "handoff: the input check passed a DEF that sign-off did not judge"; exit 1; \
+	fi; cat $(BAD_DIR)/inputs.log
+	@grep -q '^handoff: frozen: the sign-off run in .* did not judge the DEF' $(BAD_DIR)/inputs.log \
+	    && echo "handoff: the input check failed on the moved pin, as it must" \
+	    || { echo "handoff: the input check did not judge the moved pin"; exit 1; }
+
+# Check an abstract with one pin left out
+lef-check-bad: $(frozen_OUT)/scawtite_trg.lef
+	@mkdir -p $(BAD_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/lef_drop_pin.py $< $(BAD_DIR)/scawtite_trg.lef
+	@if python3 $(HANDOFF_SCRIPTS)/lef_check.py $(BAD_DIR)/scawtite_trg.lef $(HANDOFF_FROZEN_DEF) \
+	    $(HANDOFF_FROZEN_NETLIST) "$(HANDOFF_UNREAD)" > $(BAD_DIR)/lef_check.log 2>&1; then \
+	    cat $(BAD_DIR)/lef_check.log; echo "handoff: the abstract check passed a missing pin"; exit 1; \
+	fi; grep -E '^(check |lef:)' $(BAD_DIR)/lef_check.log
+	@grep -q '^check lef: FAIL (2 problems' $(BAD_DIR)/lef_check.log \
+	    && echo "handoff: the abstract check failed on the missing pin, as it must" \
+	    || { echo "handoff: the abstract check did not judge the missing pin"; exit 1; }
+
+# Check a model without one clock pin and one input's checks, and a fast model
+# taken for the slow one
+LIBERTY_BAD_RUN = LIBERTY_PORTS=$(PIN_ORDER) LIBERTY_UNREAD="$(HANDOFF_UNREAD)" LIBERTY_WORK=$(BAD_DIR) \
+    LIBERTY_FIGURES=$(BAD_DIR)/figures.txt $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/liberty_check.tcl
+liberty-check-bad: $(frozen_OUT)/liberty/scawtite_trg_slow_1p08V_125C.lib
+	@mkdir -p $(BAD_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/liberty_break.py $< $(BAD_DIR)/broken.lib
+	@if LIBERTY_FILE=$(BAD_DIR)/broken.lib LIBERTY_CORNER=slow_1p08V_125C $(LIBERTY_BAD_RUN) \
+	    > $(BAD_DIR)/liberty_broken.log 2>&1; then \
+	    cat $(BAD_DIR)/liberty_broken.log; echo "handoff: the model check passed a broken model"; exit 1; \
+	fi; grep -E '^(check |liberty:)' $(BAD_DIR)/liberty_broken.log
+	@grep -q '^check liberty_slow_1p08V_125C: FAIL (2 problems' $(BAD_DIR)/liberty_broken.log \
+	    && echo "handoff: the model check failed on the broken model, as it must" \
+	    || { echo "handoff: the model check did not judge the broken model"; exit 1; }
+	@if LIBERTY_FILE=$(frozen_OUT)/liberty/scawtite_trg_fast_1p32V_m40C.lib LIBERTY_CORNER=slow_1p08V_125C \
+	    LIBERTY_FASTER=$(frozen_OUT)/logs/liberty_slow_1p08V_125C/figures.txt $(LIBERTY_BAD_RUN) \
+	    > $(BAD_DIR)/liberty_order.log 2>&1; then \
+	    cat $(BAD_DIR)/liberty_order.log; echo "handoff: the model check passed a fast model as the slow one"; exit 1; \
+	fi; grep -E '^(check |liberty:)' $(BAD_DIR)/liberty_order.log
+	@grep -q '^check liberty_slow_1p08V_125C: FAIL (1 problem: clock-to-output' $(BAD_DIR)/liberty_order.log \
+	    && echo "handoff: the model check failed on the fast model taken for the slow one, as it must" \
+	    || { echo "handoff: the model check did not judge the fast model taken for the slow one"; exit 1; }
