@@ -2,14 +2,18 @@ Scawtite-TRG integration notes
 ==============================
 
 Scawtite-TRG is delivered as a hard block of the acquisition chip. It is a 2:1
-rectangle whose size is set by the first synthesis (about 2,630 x 1,315 um of
-core in the specification's estimate, see the README). Its pins lie on three
-edges: the sample bus on the south edge facing the ADC deserializer, the
+rectangle of 2,857.68 x 1,428.84 um, fixed since RTL freeze. Its pins lie on
+three edges: the sample bus on the south edge facing the ADC deserializer, the
 trigger and the readout stream on the north edge facing the timebase and the
 acquisition memory, and AXI4-Lite, clocks, resets and scan on the west edge.
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The ports and
 registers are specified in *Scawtite-TRG interface*, and the design behind
 them in *Scawtite-TRG specification*.
+
+The block is handed over at two levels. The frozen level is the design as it
+was signed off. The ECO level is the same database after the kit's late update
+(see `The kit's late update`_). Both come as the same set of views, and you
+use the views of one level together.
 
 Clocks
 ------
@@ -39,9 +43,31 @@ domains. Keep it within 50 ps, the hold uncertainty that the block is signed
 off with. A larger skew must be added to the block's uncertainty and the block
 timed again.
 
-Port delays count from the mean clock arrival at the block's registers, so the
-chip balances its neighbours' clocks to that arrival. The clock insertion
-delay of each tree is in the Liberty model (not produced yet).
+Port delays count from the mean clock arrival at the block's registers, so
+balance the clocks of the block's neighbours to that arrival, and let your
+clock tree allow for it. The table gives the mean arrival from each clock pin
+in sign-off run signoff-3. Each timing model also carries the smallest and
+largest arrival of its corner as clock tree arcs on the clock pins.
+
+.. list-table:: Mean clock arrival at the registers (ns), run signoff-3
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_sample``
+     - 1.534
+     - 0.993
+     - 0.678
+   * - ``clk_lite``
+     - 1.515
+     - 0.936
+     - 0.601
+   * - ``clk_readout``
+     - 1.576
+     - 1.026
+     - 0.706
 
 In scan shift drive all three clock ports from one 50 MHz source. The chains
 cross between clock trees through lockup latches, so the skew between the
@@ -52,8 +78,9 @@ Resets
 
 Each reset port is active low and passes through a two-stage synchronizer in
 its own domain, which asserts and releases the reset on that domain's clock.
-At power-up, assert all three resets together with every clock running, and
-hold each one for at least four cycles of its own clock.
+You can therefore drive the reset ports asynchronously to the clocks. At
+power-up, assert all three resets together with every clock running, and hold
+each one for at least four cycles of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -75,19 +102,24 @@ The four cycles let each other domain see a reset before the counts that cross
 to it are cleared. The resets can be released in any order. The AXI4-Lite port
 accepts its first access in the first ``clk_lite`` cycle after both the lite
 and the sample domain are out of reset, and the sample word that counts as
-word 0 follows the release of ``rst_sample_n`` as the interface specification
-states. After power-up each reset can be asserted alone, also in mid-traffic,
-with the effects that the interface specification gives. In normal operation
-tie ``scan_en`` and ``scan_mode`` to 0. With ``scan_mode`` at 1 the reset
-ports act on the flip-flops without their synchronizers.
+word 0 follows the release of ``rst_sample_n`` as *Scawtite-TRG interface*,
+section "Samples, cycles and timestamps", states. After power-up each reset
+can be asserted alone, also in mid-traffic, with the effects given in
+*Scawtite-TRG interface*, section "Resets".
+
+Inside the block the path from each reset pin to its synchronizer is bounded
+to one period of its clock and has no hold check. The timing models show that
+bound as a setup check on the reset pin, and none for hold. In normal
+operation tie ``scan_en`` and ``scan_mode`` to 0. With ``scan_mode`` at 1 the
+reset ports act on the flip-flops without their synchronizers.
 
 Port timing
 -----------
 
-The input and output delays of the interface specification are the chip's
-share of each cycle. The block's share is what is left after the setup
-uncertainty, and it covers the path from the pin to the first flip-flop, or
-from the last flip-flop to the pin.
+The input and output delays of *Scawtite-TRG interface*, section "Port
+timing", are the chip's share of each cycle. The block's share is what is left
+after the setup uncertainty, and it covers the path from the pin to the first
+flip-flop, or from the last flip-flop to the pin.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +150,8 @@ reaches the block's registers, and a neighbour that captures an output must
 need no hold time beyond that arrival. The drivers and loads assumed for the
 neighbours are listed in *Scawtite-TRG specification*, section "Port
 environment". A neighbour that drives more weakly, or a route that loads more,
-must be checked against the block's timing model.
+must be checked against the block's timing model, whose arcs take your drivers
+and loads.
 
 Pins and layers
 ---------------
@@ -130,24 +163,30 @@ Pins and layers
      - Ports
      - Count
      - Layer
+     - Pin shape (um)
    * - south
      - ``smp_data``, ``smp_valid``
      - 257
      - Metal4
+     - 0.2 x 0.72
    * - north
      - ``trig_*``, ``m_axis_*``
      - 185
      - Metal4
+     - 0.2 x 0.72
    * - west
      - ``s_axil_*``, ``clk_*``, ``rst_*_n``, ``scan_*``
      - 130
      - Metal3
+     - 0.72 x 0.2
 
-The north and south pins lie within the western 1,200 um of their edges,
-above and below the block's logic. The south pins follow channel order, with
-channel 0 at the west. On the north edge the trigger pins lie west of the
-stream pins. The exact order and positions are in the pin order file and the
-LEF (both not produced yet). Signals inside the block use Metal1 to Metal5,
+The south and north pins lie between x = 17.8 um and x = 1,429.0 um, above and
+below the block's logic. The south pins follow channel order, with channel 0
+at the west, and ``smp_valid`` sits between channels 3 and 4. On the north edge
+the trigger pins lie west of the stream pins. The west pins run from
+y = 16.8 um to y = 1,412.0 um. Every pin touches the die edge. The pin order
+file gives each pin's edge, index along the edge, layer and centre, and the
+abstract gives the same shapes. Signals inside the block use Metal1 to Metal5,
 and the abstract blocks Metal1 to TopMetal1 over the whole block. The chip can
 cross the block on TopMetal2 only.
 
@@ -156,13 +195,37 @@ Power grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Inside
 the block the grid uses Metal1 rails, Metal5 straps from east to west and
-TopMetal1 straps from north to south, which are the block's supply pins. The
-SRAMs' array supply is joined to ``VDD`` inside the block.
+TopMetal1 straps from north to south. The SRAMs' array supply is joined to
+``VDD`` inside the block. The TopMetal1 straps are the block's supply pins.
 
-The chip's TopMetal2 straps are expected to cross the block from east to west
-at a 150 um pitch, and the chip places TopVia2 wherever they meet the block's
-TopMetal1 straps. The pitch and width of the TopMetal1 straps are set by the
-block's power-grid script and appear in the LEF (not produced yet).
+.. list-table:: Supply pins of route-12b
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First and last strap, x of the west side (um)
+     - Length in y (um)
+   * - ``VDD``
+     - 37
+     - 2.2
+     - 75.6
+     - 65.18 to 2,786.78
+     - 11.12 to 1,417.72
+   * - ``VSS``
+     - 38
+     - 2.2
+     - 75.6
+     - 27.38 to 2,824.58
+     - 10.71 to 1,418.13
+
+``VDD`` and ``VSS`` straps alternate, 37.8 um apart. Run TopMetal2 straps of
+each net from east to west across the whole block at a pitch of 150 um or
+less, and place TopVia2 on every crossing with a TopMetal1 strap of the same
+net. In the abstract the TopMetal1 obstruction also covers these pins, so make
+the connection with your grid generator's vias onto the block's pins and not
+with the signal router.
 
 The static IR-drop limit is 3% per rail, and the drops of the two levels add.
 The limit is therefore shared.
@@ -183,47 +246,204 @@ The limit is therefore shared.
      - 12 mV
      - the supply pads to the block's TopMetal1 straps
 
-The block's power at the sustained workload, and its IR report, are not
-produced yet.
+Sign-off run signoff-3 fed each net at points 150 um apart along every
+TopMetal1 strap of that net (333 points on ``VDD`` and 342 on ``VSS``), as
+the straps above would feed it. It found 99.7 mW at the sustained workload and
+a static drop of 1.1 mV (0.09%) on each rail. Both figures are estimates. The
+power rests on the SRAMs' typical Liberty at the typical corner, and the drop
+analysis sees each SRAM only through its abstract, so the grid inside the
+SRAMs is not included. A sparser feed than the one above no longer matches
+the block's figure.
+
+Scan
+----
+
+Every flip-flop of the block is a scan flip-flop, stitched into eight chains
+that follow the placement. The SRAMs are not scanned, and their test inputs
+are tied off inside the block.
+
+.. list-table:: Scan chains of route-12b
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Flip-flops
+     - Lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,085
+     - 0
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,086
+     - 1
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,085
+     - 1
+   * - 3 and 4
+     - ``scan_in[3]``, ``scan_in[4]``
+     - ``scan_out[3]``, ``scan_out[4]``
+     - 1,086 each
+     - 0
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,085
+     - 0
+   * - 6 and 7
+     - ``scan_in[6]``, ``scan_in[7]``
+     - ``scan_out[6]``, ``scan_out[7]``
+     - 1,086 each
+     - 0
+
+The scan chain file of each level gives the length, lockup latches, and first
+and last flip-flop of every chain. A chain that passes from one clock tree to
+another does so through a lockup latch (``sg13g2_dllrq_1``, open while its
+clock is low). For shift, hold ``scan_en`` and ``scan_mode`` at 1 and all
+three resets released, and drive all three clock ports from one 50 MHz source.
+``scan_en`` drives the test enable of every clock gate, and ``scan_mode``
+bypasses the reset synchronizers. The block's shift constraints launch
+``scan_in`` and sample ``scan_out`` on ``clk_sample``, and leave the chip and
+the test controller 5 ns of the 20 ns shift period on each side. In normal
+operation ``scan_out`` can be unknown, so nothing in the
+chip may depend on it, and ``scan_in`` is not read. The scan shift simulation
+passed through all eight chains of the routed netlist of route-12b. Only
+shift and normal operation are timed. Capture at speed is not.
 
 Hand-off views
 --------------
 
-The Makefile builds every view of both the frozen and the ECO database. None
-of them is produced yet.
+``make handoff`` builds every view of both levels from the routed DEF that the
+level's sign-off run judged, and from that run's parasitics and reports. It
+refuses a layout that the run did not judge. Each level's views lie in
+``build/handoff/frozen`` or ``build/handoff/eco``, and ``MANIFEST`` lists
+their SHA-256 checksums.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 18 30 52
 
    * - View
-     - Contents
-     - Status
+     - File
+     - Contents and use
    * - GDS
-     - the routed block merged with the SRAM layouts
-     - not produced yet
-   * - LEF
-     - abstract with pins, supply straps and obstructions
-     - not produced yet
-   * - Liberty
-     - timing model at the slow, typical and fast corners, each written in a
-       session of its own
-     - not produced yet
-   * - netlist
-     - gate-level Verilog with the scan chains stitched
-     - not produced yet
-   * - SPEF
-     - extracted parasitics at each corner
-     - not produced yet
-   * - SDC
-     - the block's constraints by mode, for timing the block in the chip
-     - not produced yet
-   * - pin order
-     - every pin with its edge, layer and position
-     - not produced yet
-   * - reports
-     - timing and IR reports at sign-off
-     - not produced yet
+     - ``scawtite_trg.gds``
+     - The routed block merged with the cell and SRAM layouts, top cell
+       ``scawtite_trg``. Place it in the chip's layout at the origin of the
+       abstract.
+   * - Abstract
+     - ``scawtite_trg.lef``
+     - ``MACRO scawtite_trg``, class ``BLOCK``, with the die as its size,
+       every signal pin with its antenna areas, the ``VDD`` and ``VSS``
+       straps as pins, and obstructions on Metal1 to TopMetal1 over the whole
+       die. Use it to place and route the chip.
+   * - Timing model
+     - ``liberty/scawtite_trg_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - One cell, ``scawtite_trg``, in a library of each corner. It holds the
+       setup and hold checks of every input, the clock-to-output arcs of
+       every output, pin capacitances and limits, and the clock tree arcs.
+       Use it for chip timing at each corner.
+   * - Netlist
+     - ``scawtite_trg.v``
+     - Gate-level Verilog of the routed block with the scan chains stitched,
+       for simulation and flat timing.
+   * - Parasitics
+     - ``spef/scawtite_trg_<corner>.spef``
+     - Sign-off's extraction at each corner, for flat timing with the
+       netlist.
+   * - Constraints
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - The block's constraints of each mode as written, arranged by clock and
+       interface, with the written reason of every exception. Take the clock
+       relations, case analysis and exceptions from them when you time the
+       block flat.
+   * - Constraints as timed
+     - ``sdc/<mode>_<corner>.sdc``
+     - The same constraints as sign-off applied them at each corner, with
+       the port delays resolved to a register clock pin near the mean
+       arrival. They name pins of that level's netlist and need no helper
+       script.
+   * - Pin order
+     - ``pin_order.txt``
+     - Edge, index, port, layer and centre of every pin, written from the
+       routed DEF. The copy in the repository is checked against each level.
+   * - Scan chains
+     - ``scan_chains.txt``
+     - Length, lockup latches, and first and last flip-flop of each chain.
+   * - Reports
+     - ``reports/``
+     - Sign-off's verdict and figures (``signoff.json``), its timing reports
+       by mode, corner and kind, and its drop reports with the 20 worst nodes
+       of each net.
+
+Before a level is handed over, ``make handoff`` checks its views. The abstract
+must have a pin for every port of the netlist at the layout's place and layer,
+the die as its size, obstructions on every block layer and nothing on
+TopMetal2. Each timing model is read back into the timer, and must have the
+three clock pins marked as clocks with their clock tree arcs, and the checks
+and arcs of every port against its clock. Its clock-to-output from
+``clk_sample`` to ``trig_pulse`` must grow from the fast to the slow corner.
+The pin order of each level must equal the committed one, so the ECO level
+cannot move a pin.
+
+.. list-table:: Model read back, ``clk_sample`` at 0.1 ns slew, ``trig_pulse`` at 60 fF, route-12b with run signoff-3
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_sample`` to ``trig_pulse`` (ns)
+     - ``smp_valid`` setup at the pin (ns)
+   * - fast
+     - 1.127
+     - -0.329
+   * - typical
+     - 1.695
+     - -0.478
+   * - slow
+     - 2.657
+     - -0.714
+
+On the layout of route-12b with run signoff-3, ``make handoff-frozen`` took
+31 s at 4 threads, of which each timing model took 7 s.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models are written in functional mode, with ``scan_en``,
+``scan_mode`` and ``scan_in`` held at 0. They have no arcs on those pins, and
+none on the unread address bits ``s_axil_awaddr[1:0]`` and
+``s_axil_araddr[1:0]``. Time scan shift with the netlist, the parasitics and
+the shift constraints. Each corner was written in a session of its own, from
+the functional constraints without their ``set_driving_cell`` lines, so the
+arcs start at the pins and your drivers and loads apply. Exceptions that name
+``-through`` or ``-to`` points are not in the models, so a model can be
+tighter than sign-off. An example is ``scan_out``, which the block bounds to
+one period and never checks for hold. The arcs include the block's on-chip
+variation of 0.95 and 1.05, so don't derate the block's cell again. Clock
+uncertainty is left to you, except in the minimum period of each clock pin,
+which includes the block's setup uncertainty. Every output has a late arc and
+an early arc, the early one under ``sdf_cond``. The fast model pairs the cells
+at -40 C with the SRAMs' fast view at -55 C, which is the kit's only fast SRAM
+view. The area in the models is not the outline. Take the outline from the
+abstract.
+
+The three SPEF files hold one extraction at the kit's nominal rules. The
+corner is set by the capacitance unit in each header (1.12 pF at slow, 1 pF at
+typical and 0.88 pF at fast), so check that your reader applies a unit that is
+not a power of ten. Coupling capacitances are kept.
+
+The netlist has no supply pins and leaves out the cells without logic, which
+are the fill cells and the 200 antenna diodes (``sg13g2_antennanp``) of
+route-12b. For LVS, write a netlist from the layout or let your LVS ignore
+them. The flow adds no metal fill to the GDS, and the kit's density rules were
+not checked on it, so check density over the block in the chip's layout.
+Sign-off checked DRC and LVS with the SRAMs as black boxes, and left the kit's
+extra DRC rules out.
 
 The kit's late update
 ---------------------
@@ -232,7 +452,8 @@ The kit's late update lands after the block is signed off. It bans the
 AND-OR-invert cells with four or more inputs and the two longest delay cells,
 and raises Metal1 to Metal5 wire capacitance by 10%. The block is updated by
 an ECO on the frozen database, which keeps the outline, the pins and the SRAM
-placement. The ECO's LEF and pin order therefore match the frozen ones, and
-its netlist, SPEF, Liberty and reports replace the frozen ones. Apply the same
+placement, and its pin order is checked against the committed one. Every view
+of the ECO level replaces the frozen one. The abstract keeps its pins and
+obstructions and can differ only in the pins' antenna areas. Apply the same
 don't-use list and the same capacitance scaling at the chip level, so that the
 block's timing model and the chip's extraction agree.
