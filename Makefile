@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/growth.mk
 -include tools/equiv.mk
 include checks/checks.mk
 
