@@ -53,8 +53,16 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Each pin channel keeps its banks' registers and the first read select
+# (groups.tcl). The placement density of 0.45 leaves room in the densest bins
+# for the clock trees, repair and hold cells that come later, so that no 50 um
+# bin ends above 70%.
+export PLACE_DENSITY = 0.45
+# Nets with more than 64 loads get buffer trees (fanout_trees.tcl) before the
+# placement's own repair, which else chains its buffers along the net.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_start.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
+export TREE_MIN_LOADS = 64
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
 
@@ -66,27 +74,31 @@ export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
 # distance of 160 um chained them to a depth of 30 and a latency of 2.8 ns, against
 # 8 and 1.5 ns without it.
 export CTS_CLUSTER_SIZE = 8
+# Sign-off allows 150 ps at clock pins at the typical corner. The cells' slews
+# are 1.54 times slower at the slow corner, where the tree is built, so the tree
+# aims at 0.2 ns there and keeps 13% for the routes.
+export CLOCK_SLEW_SLOW = 0.2
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
 # Hold into the SRAMs needs a margin of 0.1 ns before routing. After detailed
-# routing timing is repaired once more on extracted parasitics. Sign-off's
-# fast corner read hold up to 0.15 ns worse than the router on the scan paths
-# between the state table and the pin channels, so that repair keeps 0.15 ns.
+# routing timing is repaired once more on extracted parasitics. Slew and
+# capacitance keep 10% of their limits for the kit update's ECO.
 export HOLD_SLACK_MARGIN = 0.1
-export ROUTED_HOLD_MARGIN = 0.15
-export ROUTED_MAX_SLEW = 0.95
+export ROUTED_HOLD_MARGIN = 0.05
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+MAX_RC_SCALE = 1.12
 export POST_DETAIL_ROUTE_TCL = $(ROOT_DIR)/tools/route_repair.tcl
 
 # Routing
-# Timing is not repaired on global routes. Clock nets that cross the crowded pin
-# channels read up to 1 ns later there than once routed, and hold repair on them
-# laid chains of delay cells that cost 0.2 ns of setup after detailed routing.
+# Timing is repaired on the global routes, which read setup within 0.06 ns of
+# the routed layout since the passage beside the state table was widened.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed $(OR_SEED) -verbose 1
 
 # Fill

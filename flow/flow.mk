@@ -22,18 +22,20 @@ ORFS_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 PLACED_DEF = $(BUILD_DIR)/scawtite_trg.placed.def
 KIT_UPDATE_RCX = $(BUILD_DIR)/kit_update/rcx_patterns.rules
 
+ROUTED_RCX = $(BUILD_DIR)/rcx/max_rc.rules
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_THREADS=$(FLOW_THREADS) \
-    KIT_UPDATE=$(KIT_UPDATE) $(if $(filter 1,$(KIT_UPDATE)),RCX_RULES=$(KIT_UPDATE_RCX))
+    KIT_UPDATE=$(KIT_UPDATE) $(if $(filter 1,$(KIT_UPDATE)),RCX_RULES=$(KIT_UPDATE_RCX)) \
+    ROUTED_RCX_RULES=$(ROUTED_RCX)
 
 # Settings of each stage
 # config.mk up to its clock tree section holds the floorplan and placement.
 EARLY_SETTINGS = $(shell sed '/^\# Clock trees/,/^\# Kit update/d' $(ROOT_DIR)/flow/config.mk | sha256sum | cut -c1-16)
 stage_settings = $(foreach name,$(1),$(name)=$($(name)))
 DETAIL_PLACE_SETTINGS = $(call stage_settings,CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN)
-CTS_SETTINGS = $(call stage_settings,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
+CTS_SETTINGS = $(call stage_settings,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS CLOCK_SLEW_SLOW SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
 GRT_SETTINGS = $(call stage_settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR)
-ROUTE_SETTINGS = $(call stage_settings,DETAILED_ROUTE_ARGS FILL_CELLS ROUTED_HOLD_MARGIN ROUTED_MAX_SLEW)
+ROUTE_SETTINGS = $(call stage_settings,DETAILED_ROUTE_ARGS FILL_CELLS ROUTED_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN)
 
 # Hash a stage's inputs
 # $(1) files, $(2) settings
@@ -94,11 +96,11 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/scawtite_trg.v
 	@touch $@
 
 # Placement, through global placement
-PLACE_INPUTS = $(STAMPS)/floorplan.sha $(addprefix $(ROOT_DIR)/flow/scripts/,scan_stitch.tcl)
+PLACE_INPUTS = $(STAMPS)/floorplan.sha $(addprefix $(ROOT_DIR)/flow/scripts/,global_place_start.tcl groups.tcl fanout_trees.tcl global_place_done.tcl scan_stitch.tcl)
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.sha
-	$(call stamp_inputs,$(PLACE_INPUTS),PLACE)
+	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -150,8 +152,8 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha $(STAMPS)/cts.done
 # Detailed routing and fill cells
 route: $(STAMPS)/route.done
 
-$(STAMPS)/route.sha: FORCE $(STAMPS)/grt.sha
-	$(call stamp_inputs,$(STAMPS)/grt.sha $(POST_DETAIL_ROUTE_TCL),$(ROUTE_SETTINGS))
+$(STAMPS)/route.sha: FORCE $(STAMPS)/grt.sha $(ROUTED_RCX)
+	$(call stamp_inputs,$(STAMPS)/grt.sha $(POST_DETAIL_ROUTE_TCL) $(ROUTED_RCX),$(ROUTE_SETTINGS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/grt.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -196,12 +198,15 @@ $(PICTURE): $(ROUTED_DEF) $(ROOT_DIR)/flow/scripts/picture.tcl
 	@echo "flow: wrote $@"
 
 # Figures of one stage
-# STAGE names a database of the flow, such as 3_place or 5_1_grt.
+# STAGE names a database of the flow, such as 3_place or 5_1_grt. Routed
+# databases are extracted; REPORT_WIRES=global estimates the others from their
+# global routes, else from the placement.
 STAGE ?= 3_place
-stage-report:
+REPORT_WIRES ?= placement
+stage-report: $(ROUTED_RCX)
 	cd $(ROOT_DIR) && REPORT_DB=$(ORFS_RESULTS)/$(STAGE).odb REPORT_SDC=$(SDC_FILE) \
 	    SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) HOLD_PATTERN='hold*' \
-	    REPORT_RCX=$(if $(filter 1,$(KIT_UPDATE)),$(KIT_UPDATE_RCX),$(PLATFORM_DIR)/rcx_patterns.rules) \
+	    REPORT_RCX=$(ROUTED_RCX) REPORT_WIRES=$(REPORT_WIRES) \
 	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/report_stage.tcl
 
 # Floorplan and scan check on the placed design
@@ -217,6 +222,15 @@ $(KIT_UPDATE_RCX): $(PLATFORM_DIR)/rcx_patterns.rules $(ROOT_DIR)/flow/kit_updat
 ifeq ($(KIT_UPDATE),1)
 $(STAMPS)/floorplan.done: $(KIT_UPDATE_RCX)
 endif
+
+# Maximum-RC extraction rules for the routed repair
+# Sign-off times the slow corner with wire capacitance 1.12 times the rules'
+# (and the fast corner with 0.88 times). The routed repair, which binds slew and
+# setup at the slow corner, extracts with the same scaling.
+$(ROUTED_RCX): $(if $(filter 1,$(KIT_UPDATE)),$(KIT_UPDATE_RCX),$(PLATFORM_DIR)/rcx_patterns.rules) \
+    $(ROOT_DIR)/flow/kit_update/scale_rcx.py
+	@mkdir -p $(@D)
+	python3 $(ROOT_DIR)/flow/kit_update/scale_rcx.py $(MAX_RC_SCALE) $< $@
 
 flow-versions:
 	@$(TOOL_VERSIONS)

@@ -25,7 +25,7 @@ def main(scale, source, target):
         out.append(line)
     with open(target, "w") as handle:
         handle.writelines(out)
-    print("kit update: %d capacitance rows of Metal1 to Metal5 scaled by %g" % (scaled, scale))
+    print("extraction rules: %d capacitance rows of Metal1 to Metal5 scaled by %g" % (scaled, scale))
 
 
 if __name__ == "__main__":

@@ -154,6 +154,15 @@ foreach entry $::sram_clock_pins {
     }
     [$inst findITerm $pin] connect [$block findNet $chosen]
     puts "cts: [$inst getName]/$pin on $chosen ($how), [dict size $votes] leaves among its registers"
+
+    # Drive the SRAM pin's longer wire with the strongest leaf buffer
+    # A small leaf buffer that took an SRAM pin 360 um away slewed at 175 ps at
+    # the typical corner, over sign-off's 150 ps.
+    foreach iterm [[$block findNet $chosen] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        }
+    }
 }
 puts "cts: $shared of [llength $::sram_clock_pins] SRAM clock pins share a leaf with their registers"
 
@@ -168,19 +177,26 @@ proc read_constraints {} {
 }
 read_constraints
 
-# Balance clk_lite to clk_sample
-# Paths between the two clocks are timed as synchronous, but the lite tree is the
-# smaller one and ends earlier. Buffers at its root delay it until its mean
-# latency at the slow corner is within 50 ps of the sample tree's. The mean
-# comes from the helper that the constraints source for the port budgets.
-for {set added 0} {$added < 6} {incr added} {
-    set lag [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival clk_lite slow]}]
-    puts [format "cts: clk_lite leads clk_sample by %.3f ns" $lag]
-    if {$lag < 0.05} break
-    insert_buffer -buffer_cell sg13g2_buf_8 -net clk_lite -buffer_name clk_lite_delay -net_name clk_lite_delayed
-    estimate_parasitics -placement
+# Balance clk_lite and clk_readout to clk_sample
+# Paths between clk_lite and clk_sample are timed as synchronous, and in shift
+# mode the tester drives all three clocks from one edge, so that the readout
+# pointers into the sample synchronizers have a hold check. Both trees are
+# smaller than the sample tree and end earlier. Buffers at their roots delay each
+# until its mean latency at the slow corner is within 50 ps of the sample
+# tree's. The mean comes from the helper that the constraints source for the
+# port budgets.
+set balanced 0
+foreach clock {clk_lite clk_readout} {
+    for {set added 0} {$added < 12} {incr added} {
+        set lag [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival $clock slow]}]
+        puts [format "cts: %s leads clk_sample by %.3f ns" $clock $lag]
+        if {$lag < 0.05} break
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $clock -buffer_name ${clock}_delay -net_name ${clock}_delayed
+        estimate_parasitics -placement
+        incr balanced
+    }
 }
-if {$added} {
+if {$balanced} {
     read_constraints
 }
 

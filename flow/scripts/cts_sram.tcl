@@ -14,3 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins set aside for the tree"
+
+# Aim the tree at the clock-pin slew of sign-off
+set_max_transition $::env(CLOCK_SLEW_SLOW) -clock_path [all_clocks]

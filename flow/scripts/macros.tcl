@@ -48,9 +48,10 @@ foreach inst [concat $banks $tables] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Keep logic out of the back-to-back gaps
-# The gap between the two pairs and the gap between the columns carry wires only;
-# logic placed there would crowd their mouths. Soft blockages leave room for
+# Keep logic out of the gaps
+# The gap between the two pairs, the gap between the columns and the passage
+# between the state table and the west column carry wires only; logic placed
+# there would crowd their mouths. Soft blockages leave room for
 # buffers that repair puts there.
 lassign [dict get $plan core] core_llx core_lly core_urx core_ury
 lassign [dict get $plan bank_size] bank_width bank_height
@@ -59,9 +60,12 @@ set gap_low [expr {[lindex [dict get $plan rows] 1 0] + $bank_height}]
 set gap_high [lindex [dict get $plan rows] 2 0]
 set column_low [lindex [dict get $plan rows] 0 0]
 set column_high [expr {[lindex [dict get $plan rows] 3 0] + $bank_height}]
+lassign [dict get $plan table] table_x table_y
+lassign [dict get $plan table_size] table_width table_height
 foreach box [list \
     [list $west_x $gap_low $core_urx $gap_high] \
-    [list [expr {$west_x + $bank_width}] $column_low $east_x $column_high]] {
+    [list [expr {$west_x + $bank_width}] $column_low $east_x $column_high] \
+    [list [expr {$table_x + $table_width}] $table_y $west_x [expr {$table_y + $table_height}]]] {
     set blockage [odb::dbBlockage_create $block {*}[lmap value $box { expr {round($value * $dbu)} }]]
     $blockage setSoft
 }

@@ -8,7 +8,9 @@ set ::plan_table_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set ::plan_pin_channel 120.0
 set ::plan_pair_gap 40.0
 set ::plan_column_gap 20.0
-set ::plan_spine_gap 20.0
+set ::plan_spine_gap 100.0
+set ::plan_mouth 50.0
+set ::plan_pin_inset 20.0
 set ::plan_halo 10.0
 set ::plan_min_free_spine 400.0
 set ::plan_scan_twins {
@@ -42,7 +44,7 @@ proc plan_snap {value origin pitch} {
 # Compute the plan
 proc plan_geometry {} {
     global plan_bank_master plan_table_master plan_pin_channel plan_pair_gap
-    global plan_column_gap plan_spine_gap plan_min_free_spine
+    global plan_column_gap plan_spine_gap plan_min_free_spine plan_pin_inset
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set llx [plan_micron [$core xMin]]
@@ -91,5 +93,5 @@ proc plan_geometry {} {
     return [dict create core [list $llx $lly $urx $ury] site_width $site_width row_height $row_height \
         bank_size [list $bank_width $bank_height] table_size [list $table_width $table_height] \
         columns [list $west_x $east_x] rows $rows table [list $table_x $table_y R0] \
-        spine [list $llx [expr {$west_x - $plan_spine_gap}]] free_spine $free_spine]
+        spine [list $llx [expr {$west_x - $plan_pin_inset}]] free_spine $free_spine]
 }

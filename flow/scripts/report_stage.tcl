@@ -41,6 +41,9 @@ if {$routed} {
     write_spef $spef
     read_spef $spef
     set wires extracted
+} elseif {[info exists ::env(REPORT_WIRES)] && $::env(REPORT_WIRES) eq "global"} {
+    estimate_parasitics -global_routing
+    set wires "estimated from the global routes"
 } else {
     estimate_parasitics -placement
     set wires "estimated from the placement"

@@ -10,6 +10,8 @@ cut_rows -halo_width_x $::plan_halo -halo_width_y $::plan_halo
 # Metal2 and Metal4 are blocked over the banks on both sides, so a cell in the
 # gap reaches either pin channel only around a bank. A clock buffer placed there
 # fed both channels through 4.8 mm of wire and broke the clock slew limit.
+# A row that reaches into the gap goes whole, also its part in the passage
+# beside the state table, which carries wires only.
 set plan [plan_geometry]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,9 +22,34 @@ set column_west [expr {round(([lindex [dict get $plan columns] 0] - $::plan_halo
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $gap_low && [$box yMax] <= $gap_high && [$box xMin] >= $column_west} {
+    if {[$box yMin] >= $gap_low && [$box yMax] <= $gap_high && [$box xMax] > $column_west} {
         odb::dbRow_destroy $row
         incr removed
     }
 }
 puts "rows: $removed rows cleared from the gap between the bank pairs"
+
+# Clear the strips beyond the columns
+# North of the top pair and south of the bottom one, the SRAMs block Metal2 and
+# Metal4 between a cell and its pin channel, and the die edge closes the way
+# round. The placer, which sees only wire length, put read selects there and
+# their wires went round the whole column. Rows that reach into a strip keep
+# their part west of the columns.
+set column_low [expr {round(([lindex [dict get $plan rows] 0 0] - $::plan_halo) * $dbu)}]
+set column_high [expr {round(([lindex [dict get $plan rows] 3 0] + $bank_height + $::plan_halo) * $dbu)}]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $column_west || ([$box yMin] >= $column_low && [$box yMax] <= $column_high)} continue
+    set site [$row getSite]
+    set sites [expr {($column_west - [$box xMin]) / [$site getWidth]}]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]
+    }
+    incr trimmed
+}
+puts "rows: $trimmed rows cut back to the spine beyond the columns"

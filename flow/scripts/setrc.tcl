@@ -3,8 +3,27 @@
 # and clock wire is scaled as the kit's late update asks.
 
 set platform_rc [file join $::env(PLATFORM_DIR) setRC.tcl]
+
+# Keep the via resistance of the technology LEF
+# The platform's file sets every cut to a tenth of the LEF's value (2 ohm for
+# 20 ohm on Via1 to Via4). Sign-off extracts with the LEF's values, and a long
+# net with 160 vias then reads 2.6 times the resistance that the router sees.
+proc keep_cut_resistance {} {
+    global cut_resistance
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        if {[info exists cut_resistance([$layer getName])]} {
+            $layer setResistance $cut_resistance([$layer getName])
+        } else {
+            set cut_resistance([$layer getName]) [$layer getResistance]
+        }
+    }
+}
+keep_cut_resistance
+
 if {![info exists ::env(KIT_UPDATE)] || $::env(KIT_UPDATE) ne "1"} {
     source $platform_rc
+    keep_cut_resistance
     return
 }
 
@@ -28,3 +47,4 @@ foreach line [split [read $rc_file] "\n"] {
     {*}$words
 }
 close $rc_file
+keep_cut_resistance

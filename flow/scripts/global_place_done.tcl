@@ -1,0 +1,25 @@
+# After global placement
+# The channel regions have put their cells in place. They go before any later
+# legalization, because the legalizer keeps every other cell out of a region, and
+# clock, repair and hold buffers for the channels' registers were pushed out of
+# the channels and over the SRAMs' far side.
+set block [ord::get_db_block]
+set released 0
+foreach group [$block getGroups] {
+    if {[string match channel_* [$group getName]]} {
+        odb::dbGroup_destroy $group
+        incr released
+    }
+}
+foreach region [$block getRegions] {
+    if {[string match channel_* [$region getName]]} {
+        odb::dbRegion_destroy $region
+    }
+}
+puts "groups: $released channel groups released after global placement"
+
+# Rebuild the fanout trees from the loads' places
+set ::tree_rebuild 1
+source [file join [file dirname [info script]] fanout_trees.tcl]
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
