@@ -90,6 +90,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
+# The routed repair runs repair_design only where a limit is broken, so the
+# 10% kept for the ECO is set there as the target itself: 1.35 ns for the
+# constraints' 1.5 ns.
+export ROUTED_SLEW_TARGET = 1.35
 MAX_RC_SCALE = 1.12
 export POST_DETAIL_ROUTE_TCL = $(ROOT_DIR)/tools/route_repair.tcl
 

@@ -6,20 +6,29 @@ set platform_rc [file join $::env(PLATFORM_DIR) setRC.tcl]
 
 # Keep the via resistance of the technology LEF
 # The platform's file sets every cut to a tenth of the LEF's value (2 ohm for
-# 20 ohm on Via1 to Via4). Sign-off extracts with the LEF's values, and a long
-# net with 160 vias then reads 2.6 times the resistance that the router sees.
+# 20 ohm on Via1 to Via4), and the detailed placement step sources it again on
+# its own. Sign-off extracts with the LEF's values, and a long net with 160 vias
+# then read 2.6 times the resistance that the router saw. The values are read
+# from the LEF itself, since a database may already hold the platform's.
 proc keep_cut_resistance {} {
-    global cut_resistance
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] ne "CUT"} continue
-        if {[info exists cut_resistance([$layer getName])]} {
-            $layer setResistance $cut_resistance([$layer getName])
-        } else {
-            set cut_resistance([$layer getName]) [$layer getResistance]
+    set layer ""
+    set cut 0
+    set lef [open $::env(TECH_LEF)]
+    foreach line [split [read $lef] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
         }
     }
+    close $lef
 }
-keep_cut_resistance
 
 if {![info exists ::env(KIT_UPDATE)] || $::env(KIT_UPDATE) ne "1"} {
     source $platform_rc
