@@ -1,9 +1,12 @@
 # Timing repair on the routed design
 
 # Repair on extracted parasitics
-# Slew and capacitance are repaired to the constraints' limits less the margins
-# of the placement repair. The clock nets into the pin channels route later than
-# their estimate, which moves hold at the SRAM pins, so hold is repaired once more.
+# The extraction takes the maximum-RC rules, as sign-off's slow corner does.
+# repair_design runs only where a limit is broken, so the slew limit is set to
+# the target that keeps the ECO's margin. The clock nets into the pin channels
+# route later than their estimate, which moves hold at the SRAM pins, so hold is
+# repaired once more.
+set_max_transition $::env(ROUTED_SLEW_TARGET) [current_design]
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)] \
-    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+    -design_args [list -cap_margin $::env(CAP_MARGIN)]
