@@ -564,6 +564,16 @@ follow::
     height = 4 * 219.77 + 2 * 120 + about 40 um of halos    = 1,160 um
 
 The columns fit the 1,315 um core height with about 75 um above and below.
+These strips beyond the columns, like the gap where the backs of the pairs
+meet, have no placement rows. A cell there reaches its pin channel only round a
+column, because the SRAMs block Metal2 and Metal4 and the die edge closes the
+other way.
+
+During global placement each pin channel is a region that holds the registers
+of its four banks and the first stage of the read select, which takes the read
+data of two banks of the same channel (0 and 4, 1 and 5, 2 and 6, 3 and 7).
+The regions are released before legalization, so that clock, repair and hold
+buffers can join the registers in the channel.
 
 The spine runs along the west side of the core and takes the rest of its
 width, ``2,630 - 1,390 - 40 = 1,200 um`` after halos at the columns' west and
@@ -572,9 +582,20 @@ all other logic in data-flow order from south to north: sample input registers
 under the south pins, event generation, event line, thread pipeline, trigger
 output registers, window manager and stream output registers under the north
 pins. The register file lies next to the west pins. The state-table SRAM sits
-in the spine beside the thread pipeline with its pins toward it. It leaves
-``1,200 - 784.48 = 415 um`` of the spine free, and at least 400 um must stay
-free for the north-south traffic past it.
+in the spine beside the thread pipeline with its pins toward it.
+
+A passage between the state table and the west column carries the north-south
+nets of the spine's east part and of the channels' mouths, on Metal2 and Metal4
+(0.48 um pitch). It holds no logic (a soft blockage), so nearly all of its
+tracks are free. The routed layout passes 371 nets through it (run route-19),
+which with nine tenths of the tracks usable gives::
+
+    passage width = 371 * 0.48 um / (2 layers * 0.9) = 99 um, so 100 um
+
+A 20 um gap took 74 nets on all of its tracks and sent the rest round the west
+end of the table. With the west column at x = 1,451.52 um the table starts at
+``1,451.52 - 100 - 784.48 = 567 um``, which leaves 552 um of the spine free west
+of it, against the 400 um that the north-south traffic there needs.
 
 Pins
 ~~~~

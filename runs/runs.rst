@@ -120,3 +120,83 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,157
      - `mutants <mutants.rst>`_
+   * - route-13a
+     - before ``1dd852c``
+     - global route failed (975 nets into the gap between the pairs)
+     -
+     -
+     -
+     - failed
+     -
+     -
+     - `closure <closure.rst>`_
+   * - route-13b
+     - before ``1dd852c``
+     - global route failed (1,097 nets into the strip north of the columns)
+     -
+     -
+     -
+     - failed
+     -
+     -
+     - `closure <closure.rst>`_
+   * - route-14
+     - before ``1dd852c``
+     - detailed route; sign-off slack, electrical, clocks
+     - +1.531 (worst of all, sign-off)
+     - 0
+     - -0.035 (shift, sign-off)
+     - 0
+     - 0 (router)
+     - 42,880
+     - `closure <closure.rst>`_
+   * - route-15
+     - before ``1dd852c``
+     - detailed route; sign-off slack, electrical, clocks
+     - +0.977 (worst of all, sign-off)
+     - 0
+     - +0.003 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - `closure <closure.rst>`_
+   * - route-16
+     - before ``1dd852c``
+     - detailed route; sign-off slack, electrical, clocks
+     - +1.588 (worst of all, sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - 0
+     - 0 (router)
+     - 42,902, 879,911 um2
+     - `closure <closure.rst>`_
+   * - route-17
+     - ``d3b9279``
+     - detailed route; sign-off slack, electrical, clocks
+     - +1.580 (worst of all, sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - `closure <closure.rst>`_
+   * - route-18
+     - between ``d3b9279`` and ``522a570``
+     - detailed route
+     - +1.487 (router, worst of all)
+     - 0
+     - +0.057 (router)
+     - 0
+     - 0 (router)
+     -
+     - `closure <closure.rst>`_
+   * - route-19
+     - ``a6c6f4d``
+     - detailed route; sign-off slack, electrical, clocks
+     - +1.97, +1.51, +2.21; sign-off +1.594 (worst of all)
+     - 0
+     - +0.010 (router); sign-off +0.027
+     - 0
+     - 0 (router)
+     - 43,170, 881,325 um2
+     - `closure <closure.rst>`_, `cell_growth <cell_growth.rst>`_
