@@ -201,7 +201,7 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 43,170, 881,325 um2
      - `closure <closure.rst>`_, `cell_growth <cell_growth.rst>`_
    * - signoff-4
-     - ``fb6e2ab``, layout of route-19
+     - ``a6c6f4d``, layout of route-19
      - ``make signoff``: 29 checks pass, ``record`` fails (wire length and excepted endpoints moved from signoff-3's); own checks pass
      - +1.594 (worst of all)
      - 0
@@ -211,7 +211,7 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 43,170
      - `closure <closure.rst>`_
    * - signoff-5
-     - ``fb6e2ab``, layout of route-19
+     - ``d9edb9c``, layout of route-19
      - whole sign-off with ``--record``: **SIGNOFF PASS**, 29 pass, ``runs/signoff.csv`` written
      - +1.594 (worst of all)
      - 0
