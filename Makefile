@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include eco/eco.mk
 -include tools/equiv.mk
 include checks/checks.mk
 
@@ -14,6 +15,8 @@ help:
 	@echo "make place       flow through global placement"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make signoff     the level to GDS, the whole sign-off and the own checks on it"
+	@echo "make eco         the kit update ECO on the frozen routed database (FROZEN_RESULTS names its folder)"
+	@echo "make signoff-eco the whole sign-off of the ECO level and its own checks"
 
 # Tests that CI runs
 ci: tools-check
