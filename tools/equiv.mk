@@ -27,7 +27,7 @@ EQUIV_RUN = EQUIV_EXE=$(EQUIV_EXE) EQUIV_TOP=scawtite_trg EQUIV_REFERENCE=$(EQUI
 # THREADS of the reference, for its message
 RTL_THREADS = $(shell sed -n 's/^ *parameter int THREADS *= *\([0-9][0-9]*\).*/\1/p' $(ROOT_DIR)/rtl/scawtite_trg.sv)
 
-.PHONY: equiv equiv-synth equiv-bad placed-netlist
+.PHONY: equiv equiv-synth equiv-bad equiv-eco placed-netlist
 
 # Reference from the RTL
 $(EQUIV_REFERENCE): $(RTL_FILES) $(RTL_FILELIST) $(ROOT_DIR)/tools/equiv.mk
@@ -59,6 +59,10 @@ equiv: $(PLACED_NETLIST) $(EQUIV_REFERENCE)
 # Prove the synthesized netlist
 equiv-synth: $(SYNTH_DIR)/scawtite_trg.v $(EQUIV_REFERENCE)
 	@$(EQUIV_RUN) $(EQUIV_DIR)/synth $(SYNTH_DIR)/scawtite_trg.v
+
+# Prove the netlist of the kit update ECO
+equiv-eco: $(ECO_NETLIST) $(EQUIV_REFERENCE)
+	@$(EQUIV_RUN) $(ECO_DIR)/equiv $(ECO_NETLIST)
 
 # Check a netlist with one gate's inputs swapped
 # Only a verdict of not equivalent counts, so a check that cannot run fails here too.
