@@ -113,3 +113,65 @@ density-bad: $(CHECK_LAYOUT)
 	@grep -q '^check density: FAIL ([0-9.]*% in the densest' $(CHECKS_DIR)/density_bad.log \
 	    && echo "checks: the density check failed on crowded cells, as it must" \
 	    || { echo "checks: the density check did not judge the crowded cells"; exit 1; }
+
+# Kit update ECO checks
+# They judge the ECO's layout from make eco against the frozen one it started from.
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_CHECK_TARGETS = banned-cells hold-cells-eco sram-places
+ECO_BAD_TARGETS = banned-cells-bad hold-cells-eco-bad sram-places-bad
+
+.PHONY: eco-checks eco-checks-bad banned-cells banned-cells-bad hold-cells-eco hold-cells-eco-bad
+.PHONY: sram-places sram-places-bad
+
+eco-checks:
+	$(call run_targets,$(ECO_CHECK_TARGETS))
+
+eco-checks-bad:
+	$(call run_targets,$(ECO_BAD_TARGETS))
+
+# No banned cell in the ECO netlist
+banned-cells: $(ECO_NETLIST) $(ECO_DONT_USE)
+	@python3 $(ROOT_DIR)/checks/banned_cells.py $(ECO_NETLIST) $(ECO_DONT_USE)
+
+# Check a netlist with one cell turned into a banned one
+banned-cells-bad: $(ECO_NETLIST) $(ECO_DONT_USE)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/banned_insert.py $(ECO_NETLIST) $(ECO_CHECKS_DIR)/banned.v
+	@if python3 $(ROOT_DIR)/checks/banned_cells.py $(ECO_CHECKS_DIR)/banned.v $(ECO_DONT_USE) \
+	    > $(ECO_CHECKS_DIR)/banned_cells_bad.log 2>&1; then \
+	    cat $(ECO_CHECKS_DIR)/banned_cells_bad.log; echo "checks: the banned cell check passed a banned cell"; exit 1; \
+	fi; cat $(ECO_CHECKS_DIR)/banned_cells_bad.log
+	@grep -q '^check banned_cells: FAIL (1 of' $(ECO_CHECKS_DIR)/banned_cells_bad.log \
+	    && echo "checks: the banned cell check failed on the banned cell, as it must" \
+	    || { echo "checks: the banned cell check did not judge the banned cell"; exit 1; }
+
+# Hold cells under 10% of cell area after the ECO
+hold-cells-eco: HOLD_RULES = eco
+hold-cells-eco: $(ECO_DB)
+	@HOLD_LAYOUT=$(ECO_DB) $(HOLD_RUN)
+
+hold-cells-eco-bad: HOLD_RULES = eco
+hold-cells-eco-bad:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@if HOLD_LAYOUT=$(ROOT_DIR)/tests/cases/hold_over_limit.def $(HOLD_RUN) > $(ECO_CHECKS_DIR)/hold_cells_bad.log 2>&1; then \
+	    cat $(ECO_CHECKS_DIR)/hold_cells_bad.log; echo "checks: the hold cell check passed hold cells over 10%"; exit 1; \
+	fi; grep -E '^(check |hold:)' $(ECO_CHECKS_DIR)/hold_cells_bad.log
+	@grep -q '^check hold_limit: FAIL' $(ECO_CHECKS_DIR)/hold_cells_bad.log \
+	    && echo "checks: the hold cell check failed on hold cells over 10%, as it must" \
+	    || { echo "checks: the hold cell check did not judge the hold cells over 10%"; exit 1; }
+
+# SRAM places equal to the frozen layout's
+sram-places: $(ECO_DEF)
+	@python3 $(ROOT_DIR)/checks/sram_places.py $(ECO_FROZEN_DEF) $(ECO_DEF) --macros $(SRAM_MACROS)
+
+# Check a layout with one SRAM moved by a site
+sram-places-bad: $(ECO_DEF)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/sram_shift.py $(ECO_DEF) $(ECO_CHECKS_DIR)/sram_shift.def
+	@if python3 $(ROOT_DIR)/checks/sram_places.py $(ECO_FROZEN_DEF) $(ECO_CHECKS_DIR)/sram_shift.def \
+	    --macros $(SRAM_MACROS) > $(ECO_CHECKS_DIR)/sram_places_bad.log 2>&1; then \
+	    cat $(ECO_CHECKS_DIR)/sram_places_bad.log; echo "checks: the SRAM place check passed a moved SRAM"; exit 1; \
+	fi; cat $(ECO_CHECKS_DIR)/sram_places_bad.log
+	@grep -q '^check sram_places: FAIL (1 of' $(ECO_CHECKS_DIR)/sram_places_bad.log \
+	    && echo "checks: the SRAM place check failed on the moved SRAM, as it must" \
+	    || { echo "checks: the SRAM place check did not judge the moved SRAM"; exit 1; }
