@@ -19,6 +19,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $kept cells of the frozen layout keep their size and place"
 
+# Buffers from weakest to strongest
+set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Find pins over the slew limit
 proc slew_violators {} {
     with_output_to_variable text {
@@ -87,6 +90,23 @@ for {set round 1} {1} {incr round} {
     }
     hold_test_controls
     note_figure "round $round: $repeaters repeaters added"
+
+    # Size up clock leaves over the clock slew limit
+    # The frozen tree misses sign-off's 150 ps at the typical corner on a few
+    # leaves that cross a bank's pin channel to an SRAM, and more at the new
+    # capacitance. Each of their buffers grows by one size a round.
+    set sized {}
+    foreach item [slow_clock_pins $::env(ECO_CLOCK_SLEW)] {
+        set driver [lindex $item 2]
+        set at [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+        if {$driver in $sized || $at < 0 || $at == [llength $clock_buffers] - 1} continue
+        $driver setDoNotTouch 0
+        replace_cell [$driver getName] [lindex $clock_buffers [expr {$at + 1}]]
+        $driver setDoNotTouch 1
+        lappend sized $driver
+    }
+    set sized [llength $sized]
+    note_figure "round $round: $sized clock leaf buffers sized up"
 
     # Repair setup, then hold
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)

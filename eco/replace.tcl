@@ -15,10 +15,10 @@ puts "eco: frozen layout $::env(ECO_FROZEN_DB), [llength [$block getInsts]] inst
 set kit_rules $::env(ECO_RCX_RULES)
 set ::env(ECO_RCX_RULES) $::env(ECO_KIT_RCX_RULES)
 read_extracted_parasitics $work/frozen_kit
-report_figures "frozen, kit rules:"
+report_figures "frozen at the old capacitance:"
 set ::env(ECO_RCX_RULES) $kit_rules
 read_extracted_parasitics $work/frozen
-report_figures "frozen, scaled rules:"
+report_figures "frozen at the new capacitance:"
 
 # Count the banned and hold cells
 set banned [banned_cells]

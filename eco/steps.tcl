@@ -4,12 +4,11 @@
 # The frozen database already holds the built clock trees, so the constraints
 # are read with the tree in place and every clock propagated.
 proc read_design {db} {
-    define_corners slow fast
-    foreach lib $::env(SLOW_LIBS) {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $::env(FAST_LIBS) {
-        read_liberty -corner fast $lib
+    define_corners slow typ fast
+    foreach corner {slow typ fast} {
+        foreach lib $::env([string toupper $corner]_LIBS) {
+            read_liberty -corner $corner $lib
+        }
     }
     read_db $db
     set ::clock_tree_built 1
@@ -100,7 +99,8 @@ proc scale_spef {source target scale} {
 
 # Extract with the scaled rules and read the parasitics of each corner
 # As in sign-off, the layout is extracted once, and the slow and fast corners
-# are timed at that capacitance times their factors.
+# are timed at that capacitance times their factors. The typical corner serves
+# the clock slew limit.
 proc read_extracted_parasitics {stem} {
     set tech [ord::get_db_tech]
     set kept {}
@@ -118,7 +118,7 @@ proc read_extracted_parasitics {stem} {
     dict for {layer ohms} $kept {
         [$tech findLayer $layer] setResistance $ohms
     }
-    foreach {corner scale} [list slow $::env(ECO_SLOW_RC_FACTOR) fast $::env(ECO_FAST_RC_FACTOR)] {
+    foreach {corner scale} [list slow $::env(ECO_SLOW_RC_FACTOR) typ 1.0 fast $::env(ECO_FAST_RC_FACTOR)] {
         scale_spef $stem.spef $stem.$corner.spef $scale
         read_spef -corner $corner $stem.$corner.spef
     }
@@ -181,6 +181,40 @@ proc limit_violations {} {
     return $counts
 }
 
+# Find register clock pins over a slew at the typical corner
+# The constraints' clock path limit is tightened to the given slew for the
+# report alone, and put back from the constraints as written. Returns
+# {pin slew driver} of every pin over it, macros aside, as sign-off counts.
+proc slow_clock_pins {limit} {
+    set written [file join $::env(ECO_WORK) clock_limits.sdc]
+    write_sdc $written
+    set file [open $written]
+    set restore [lsearch -all -inline -regexp [split [read $file] "\n"] {^set_max_transition .*-clock_path}]
+    close $file
+    set_max_transition -clock_path $limit [all_clocks]
+    with_output_to_variable text {
+        report_check_types -max_slew -corner typ -violators -digits 4
+    }
+    foreach line $restore {
+        eval $line
+    }
+    set block [ord::get_db_block]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+        if {[[[$block findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
+        set net [$block findNet [get_full_name [get_property $pin net]]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend found [list $name $slew [$iterm getInst]]
+            }
+        }
+    }
+    return $found
+}
+
 # Report the timing and limits of the layout
 # Each line goes to the log and to the figures file of the stage.
 proc report_figures {label} {
@@ -192,19 +226,27 @@ proc report_figures {label} {
     }
     regexp {(-?[0-9.]+)\s*$} [string trim $text] -> tns
     set limits [limit_violations]
+    set clock_worst 0.0
+    set clock_pins [slow_clock_pins $::env(ECO_CLOCK_SLEW)]
+    foreach item $clock_pins {
+        set clock_worst [expr {max($clock_worst, [lindex $item 1])}]
+    }
+    set clock_over [llength $clock_pins]
     set lines [list \
         [format "eco: %s setup slack at slow %.3f ns, TNS %s ns" $label $setup $tns] \
         [format "eco: %s hold slack at fast %.3f ns, at slow %.3f ns" $label $hold_fast $hold_slow] \
         [format "eco: %s %d pins over the slew limit, worst slew %s ns, %d over capacitance, %d over fanout" \
             $label [dict get $limits max_slew] [dict get $limits worst_slew] \
-            [dict get $limits max_capacitance] [dict get $limits max_fanout]]]
+            [dict get $limits max_capacitance] [dict get $limits max_fanout]] \
+        [format "eco: %s %d register clock pins over %.0f ps at typical%s" $label $clock_over \
+            [expr {1000 * $::env(ECO_CLOCK_SLEW)}] [expr {$clock_over ? [format ", worst %.0f ps" [expr {1000 * $clock_worst}]] : ""}]]]
     set figures [open $::env(ECO_FIGURES) a]
     foreach line $lines {
         puts $line
         puts $figures $line
     }
     close $figures
-    return [expr {$setup >= 0 && $hold_fast >= 0 && $hold_slow >= 0
+    return [expr {$setup >= 0 && $hold_fast >= 0 && $hold_slow >= 0 && $clock_over == 0
                   && [dict get $limits max_slew] == 0 && [dict get $limits max_capacitance] == 0
                   && [dict get $limits max_fanout] == 0}]
 }
