@@ -24,11 +24,14 @@ rcx = "build/scawtite_trg_eco/kit_update/rcx_patterns.rules"
 name = "fast_1p32V_m40C"
 rcx = "build/scawtite_trg_eco/kit_update/rcx_patterns_fast.rules"
 
-# The ECO starts from the frozen layout, which make eco writes as DEF
+# The ECO starts from the frozen layout, which make eco writes as DEF. Clock
+# leaf buffers that miss the clock slew limit at the new capacitance are
+# sized up, and one that no longer fits moves to the nearest free sites.
 [frozen]
 start = "build/scawtite_trg_eco/frozen.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the kit update replaces cells and adds buffers; the outline, the pins and every placed cell of the frozen layout, the SRAMs among them, stay"
+except = ["clkbuf_leaf_*"]
+reason = "the kit update replaces cells and adds buffers; the outline, the pins and every other placed cell of the frozen layout, the SRAMs among them, stay"
 
 [[mode]]
 name = "func"
