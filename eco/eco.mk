@@ -39,7 +39,8 @@ ECO_HOLD_MARGIN ?= 0.04
 ECO_SLEW_MARGIN ?= 5
 
 # Register clock pins are held to 140 ps at the typical corner, 10 ps under
-# sign-off's limit; the router read the worst leaf 5 ps slower than sign-off.
+# sign-off's limit, because the router and sign-off read the same clock pin
+# up to 5 ps apart.
 ECO_CLOCK_SLEW ?= 0.14
 ECO_SETUP_MARGIN ?= 0.05
 ECO_ROUNDS ?= 3
@@ -50,12 +51,15 @@ ECO_ROUNDS ?= 3
 ECO_SLOW_RC_FACTOR = 1.12
 ECO_FAST_RC_FACTOR = 0.88
 
-ECO_RUN = cd $(ROOT_DIR) && KIT_UPDATE=1 ECO_SLOW_RC_FACTOR=$(ECO_SLOW_RC_FACTOR) ECO_FAST_RC_FACTOR=$(ECO_FAST_RC_FACTOR) \
-    TYP_LIBS="$(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)" ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
-    ECO_CONSTRAINTS=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-    ECO_DONT_USE=$(ECO_DONT_USE) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_KIT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+# Settings of every ECO session
+ECO_RUN = cd $(ROOT_DIR) && KIT_UPDATE=1 SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
+    TYP_LIBS="$(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)" \
+    ECO_CONSTRAINTS=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) ECO_DONT_USE=$(ECO_DONT_USE) \
+    ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_KIT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    ECO_SLOW_RC_FACTOR=$(ECO_SLOW_RC_FACTOR) ECO_FAST_RC_FACTOR=$(ECO_FAST_RC_FACTOR) \
     ECO_WORK=$(ECO_WORK) HOLD_PATTERN='hold*' ECO_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS)
 ECO_PNR = $(PNR_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit
 
 .PHONY: eco eco-kit-update
@@ -114,8 +118,10 @@ $(ECO_WORK)/1_replace.odb: $(ECO_STAMPS)/replace.sha
 	@cat $(ECO_WORK)/replace.figures
 
 # Repair at the new capacitance
+ECO_REPAIR_SETTINGS = $(call stage_settings,ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_ROUNDS)
+
 $(ECO_STAMPS)/repair.sha: FORCE $(ECO_STAMPS)/replace.sha
-	$(call stamp_inputs,$(ECO_STAMPS)/replace.sha $(ROOT_DIR)/eco/repair.tcl,$(call stage_settings,ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_ROUNDS))
+	$(call stamp_inputs,$(ECO_STAMPS)/replace.sha $(ROOT_DIR)/eco/repair.tcl,$(ECO_REPAIR_SETTINGS))
 
 $(ECO_WORK)/2_repair.odb: $(ECO_STAMPS)/repair.sha $(ECO_WORK)/1_replace.odb
 	@echo "eco: repairing timing and limits at the new capacitance"
