@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include flow/growth.mk
+include eco/eco.mk
 -include tools/equiv.mk
 include checks/checks.mk
 include flow/handoff.mk
@@ -15,7 +16,10 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make place       flow through global placement"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
-	@echo "make signoff     the level to GDS, the whole sign-off and the own checks on it"
+	@echo "make signoff     both levels to GDS, both whole sign-offs and the own checks of each"
+	@echo "make signoff-frozen   the frozen level alone"
+	@echo "make eco         the kit update ECO on the frozen routed database (FROZEN_RESULTS names its folder)"
+	@echo "make signoff-eco the whole sign-off of the ECO level and its own checks"
 	@echo "make handoff     views for chip integration of every signed-off level, in build/handoff"
 
 # Tests that CI runs
@@ -27,11 +31,32 @@ ci: tools-check
 power-sources: $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def
 	python3 signoff/power_sources.py $< signoff/power_sources.toml
 
-# Whole sign-off of the routed level, and the project's own checks on it
+# Whole sign-off of both levels, and the project's own checks on each
+# The ECO starts from the frozen level's routed database. The two sign-off runs
+# are independent, so they run side by side, each with SIGNOFF_JOBS jobs.
 FINAL_DIR = $(ROOT_DIR)/build/scawtite_trg/orfs/results/ihp-sg13g2/scawtite_trg/base
-signoff: route gds routed-def picture
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LOGS = $(ROOT_DIR)/build/signoff_logs
+FROZEN_CHECKS = $(MAKE) --no-print-directory checks SCAN_NETLIST=$(FINAL_DIR)/6_final.v \
+    RESET_NETLIST=$(FINAL_DIR)/6_final.v CHECK_LAYOUT=$(FINAL_DIR)/6_final.odb
+
+.PHONY: signoff-frozen
+signoff: route gds routed-def picture eco
 	python3 signoff/power_sources.py $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def signoff/power_sources.toml
-	@verdict=0; signoff run signoff/scawtite_trg.toml || verdict=$$?; \
-	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(FINAL_DIR)/6_final.v \
-	    RESET_NETLIST=$(FINAL_DIR)/6_final.v CHECK_LAYOUT=$(FINAL_DIR)/6_final.odb || verdict=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: scawtite_trg and scawtite_trg_eco side by side, logs in $(SIGNOFF_LOGS)"
+	@signoff run signoff/scawtite_trg.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/scawtite_trg.log 2>&1 & frozen=$$!; \
+	signoff run signoff/scawtite_trg_eco.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/scawtite_trg_eco.log 2>&1 & eco=$$!; \
+	verdict=0; wait $$frozen || verdict=1; wait $$eco || verdict=1; \
+	cat $(SIGNOFF_LOGS)/scawtite_trg.log $(SIGNOFF_LOGS)/scawtite_trg_eco.log; \
+	$(FROZEN_CHECKS) || verdict=1; \
+	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/scawtite_trg.log $(SIGNOFF_LOGS)/scawtite_trg_eco.log; \
+	exit $$verdict
+
+# Whole sign-off of the frozen level alone
+signoff-frozen: route gds routed-def picture
+	python3 signoff/power_sources.py $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def signoff/power_sources.toml
+	@verdict=0; signoff run signoff/scawtite_trg.toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
+	$(FROZEN_CHECKS) || verdict=1; \
 	exit $$verdict
