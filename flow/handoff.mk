@@ -21,11 +21,12 @@ HANDOFF_FROZEN_CHAINS ?= $(SCAN_CHAIN_REPORT)
 HANDOFF_FROZEN_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg
 
 # ECO level
-ECO_BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg_eco
-HANDOFF_ECO_DEF ?= $(ECO_BUILD_DIR)/scawtite_trg_eco.routed.def
-HANDOFF_ECO_NETLIST ?= $(ECO_BUILD_DIR)/scawtite_trg_eco.v
-HANDOFF_ECO_GDS ?= $(ECO_BUILD_DIR)/scawtite_trg_eco.gds
-HANDOFF_ECO_CHAINS ?= $(ECO_BUILD_DIR)/scan_chains.txt
+# The ECO keeps every scan flop and lockup latch in place, so its chains are the
+# frozen level's.
+HANDOFF_ECO_DEF ?= $(ECO_DEF)
+HANDOFF_ECO_NETLIST ?= $(ECO_NETLIST)
+HANDOFF_ECO_GDS ?= $(ECO_GDS)
+HANDOFF_ECO_CHAINS ?= $(SCAN_CHAIN_REPORT)
 HANDOFF_ECO_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg_eco
 
 # Corners and modes

@@ -24,13 +24,12 @@ rcx = "build/scawtite_trg_eco/kit_update/rcx_patterns.rules"
 name = "fast_1p32V_m40C"
 rcx = "build/scawtite_trg_eco/kit_update/rcx_patterns_fast.rules"
 
-# The ECO starts from the frozen layout, which make eco writes as DEF. Clock
-# leaf buffers that miss the clock slew limit at the new capacitance are
-# sized up, and one that no longer fits moves to the nearest free sites.
+# The ECO starts from the frozen layout, which make eco writes as DEF. On the
+# frozen layout of route-19 no clock leaf buffer needs a larger size at the new
+# capacitance, so the whole tree is held.
 [frozen]
 start = "build/scawtite_trg_eco/frozen.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clkbuf_leaf_*"]
 reason = "the kit update replaces cells and adds buffers; the outline, the pins and every other placed cell of the frozen layout, the SRAMs among them, stay"
 
 [[mode]]
