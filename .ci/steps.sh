@@ -42,6 +42,7 @@ step "flow through global placement" make place placed-def
 step "floorplan and scan rules" make floorplan-check
 step "floorplan check fails on a bad case" make floorplan-check-bad
 step "cell growth table fails on an unparsed layout" make cell-growth-bad
+step "ECO hold cell check fails over 10% of cell area" make hold-cells-eco-bad
 step "early sign-off on the placed layout" signoff_step build/ci/early.log signoff/scawtite_trg.toml \
     --early build/scawtite_trg/scawtite_trg.placed.def --out build/signoff/ci_early
 step "equivalence of the placed netlist" make equiv
