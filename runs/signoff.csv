@@ -15,3 +15,19 @@ scawtite_trg,setup_slack_ns,1.59399
 scawtite_trg,synth_cells,30891
 scawtite_trg,timed_endpoints,36489
 scawtite_trg,wire_length_um,4.08358e+06
+scawtite_trg_eco,bench_skipped_positions,0
+scawtite_trg_eco,bench_trigger_latency_cycles,7
+scawtite_trg_eco,bench_window_cycles,257
+scawtite_trg_eco,cell_area_um2,949102
+scawtite_trg_eco,core_area_um2,3.97685e+06
+scawtite_trg_eco,die_area_um2,4.08317e+06
+scawtite_trg_eco,excepted_endpoints,356
+scawtite_trg_eco,exceptions,24
+scawtite_trg_eco,hold_slack_ns,0.032305
+scawtite_trg_eco,max_delays_ns,36.086
+scawtite_trg_eco,period_ns,8.695
+scawtite_trg_eco,power_mw,100.562
+scawtite_trg_eco,setup_slack_ns,1.45128
+scawtite_trg_eco,synth_cells,30891
+scawtite_trg_eco,timed_endpoints,36489
+scawtite_trg_eco,wire_length_um,4.12342e+06
