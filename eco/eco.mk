@@ -165,3 +165,16 @@ signoff-eco: eco
 	@verdict=0; signoff run signoff/scawtite_trg_eco.toml -j $(ECO_THREADS) || verdict=$$?; \
 	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
 	exit $$verdict
+
+# Layout picture of the ECO
+# OpenROAD draws it from the ECO's DEF, as for the frozen level.
+ECO_PICTURE = $(ECO_DIR)/scawtite_trg_eco.png
+.PHONY: picture-eco
+picture-eco: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_DEF) $(ROOT_DIR)/flow/scripts/picture.tcl
+	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 \
+	    PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	    $(VIEW_EXE) -no_init -no_splash -exit $(ROOT_DIR)/flow/scripts/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@echo "eco: wrote $@"

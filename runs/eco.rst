@@ -10,10 +10,86 @@ database and leaves the ECO's database, DEF, netlist, SDC and GDS in
 ``make signoff-eco`` runs the sign-off of the ECO level
 (``signoff/scawtite_trg_eco.toml``) and its own checks.
 
-The runs below started from the snapshot of run route-12b (commit
-``cb7c8ce``), given as ``FROZEN_RESULTS``, because the frozen layout was still
-being changed. Run eco-1 is commit ``f478314``, and run eco-2 is commit
-``eb5c0de``, which added the repair of clock leaves.
+Run eco-3 is the ECO of the frozen layout of route-19, which sign-off passed
+(run signoff-5), at commit ``f4ff83e``. Runs eco-1 and eco-2 came first, on
+the snapshot of route-12b (commit ``cb7c8ce``), given as ``FROZEN_RESULTS``,
+while the frozen layout was still being changed. Run eco-1 is commit
+``f478314``, and run eco-2 is commit ``eb5c0de``, which added the repair of
+clock leaves.
+
+Run eco-3
+---------
+
+.. list-table:: Run eco-3 on the frozen layout of route-19 (``eco_report.txt`` and sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, old capacitance
+     - Frozen, new capacitance
+     - ECO, router
+     - ECO, sign-off
+   * - Setup slack, slow (ns)
+     - +1.511
+     - +1.444
+     - +1.356
+     - +1.451 (worst of all)
+   * - Hold slack, fast (ns)
+     - +0.027
+     - +0.020
+     - +0.073
+     - +0.032 (worst of all)
+   * - Worst slew, slow (ns)
+     - 1.32
+     - 1.44
+     - 1.31
+     - 1.315
+   * - Register clock pins at typical
+     - 0 over 140 ps
+     - 0 over 140 ps
+     - 0 over 140 ps
+     - 98 ps at worst
+   * - Hold cells, share of cell area
+     - 1,328, 1.87%
+     -
+     - 3,720, 3.62%
+     - ``make eco-checks``: 3.62%
+
+The frozen layout met every limit at the new capacitance before the ECO, with
+setup 0.07 ns and hold 7 ps less. The split cells cost 0.09 ns of setup. The
+swapped delay cells left 0.148 ns of hold missing at the fast corner, which
+the first repair round mended with hold buffers; no repeater and no clock leaf
+was needed.
+
+.. list-table:: Layout changes of eco-3, fill cells aside
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Banned instances
+     - 7,462 before (6,066 ``sg13g2_a22oi_1``, 815 ``sg13g2_a221oi_1``, 497
+       ``sg13g2_dlygate4sd3_1``, 84 ``sg13g2_dlygate4sd2_1``), 0 after
+   * - Cells added
+     - 9,273 (the second gates of 6,881 split cells, and 2,392 hold buffers)
+   * - Cells removed, moved
+     - 0, 0
+   * - Cells resized
+     - 7,462, the replaced cells, which keep their names and places
+   * - Nets rerouted
+     - 22,111 of 44,011 (26,200 touched by the replacement, 3,227 by repair)
+   * - SRAMs moved
+     - 0 of 9 (``make sram-places``, and ``frozen`` of sign-off)
+   * - Cells, cell area
+     - 43,179 to 52,452; 881,325 to 949,102 um2 (+7.7%)
+
+The ECO netlist was proved equal to the RTL (``make equiv-eco``). Sign-off of
+eco-3 gave **SIGNOFF PASS** on ``scawtite_trg_eco``, with ``--record``: every
+``[frozen]`` item held with no exception (ports, pins, pin order, outline,
+placement, clock tree), DRC and LVS clean, static drop 0.16% (1.94 mV), power
+100.6 mW at the workload. ``make eco`` took 3 min 54 s at 4 threads, and the
+sign-off 23 minutes at ``-j 8``.
+
+Runs eco-1 and eco-2
+--------------------
 
 How it runs
 -----------
@@ -194,16 +270,10 @@ fill and views, and 12 s for the GDS. The whole sign-off of eco-2 took
 What failed or went unchecked
 -----------------------------
 
-- ``record`` has no row of ``scawtite_trg_eco`` in ``runs/signoff.csv``. It
-  needs a run with ``--record`` on the final frozen layout.
-- ``lock`` compared nothing, because these runs were made outside the
-  project's checkout beside the locked files.
-- The ECO ran on the route-12b snapshot only, not on the final frozen layout.
 - The ECO repairs in the functional mode alone. Shift mode is judged by
-  sign-off only.
-- The router leaves one ring of Metal1 on net ``_03733_``, which it does not
-  count as a violation. Sign-off's routing check passed.
-- The except list of the frozen table names every clock leaf buffer, so a
-  moved leaf buffer is not reported by that check. On a frozen layout whose
-  leaves need no sizing, the entry matches no change, and sign-off fails it
-  (item ``listed``) until it is removed.
+  sign-off only, and passed on eco-3 (hold +0.032 ns).
+- The router leaves one ring of Metal1 on net ``_03733_`` of eco-2, which it
+  does not count as a violation. Sign-off's routing check passed on eco-2 and
+  eco-3.
+- Runs eco-1 and eco-2 excepted every clock leaf buffer in the ``[frozen]``
+  table. Eco-3 sized no leaf, so the entry is gone and the whole tree is held.

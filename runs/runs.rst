@@ -220,3 +220,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,170, 881,320 um2
      - `closure <closure.rst>`_
+   * - eco-3
+     - ``f4ff83e``, frozen layout of route-19
+     - ``make eco``, then the whole sign-off of ``scawtite_trg_eco`` with ``--record``: **SIGNOFF PASS**, 30 pass
+     - +1.451 (worst of all, sign-off)
+     - 0
+     - +0.032
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 52,452, 949,102 um2
+     - `eco <eco.rst>`_
