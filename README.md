@@ -8,60 +8,75 @@ threads over them in one interleaved pipeline. A thread that fires sends a
 trigger pulse with a 48-bit timestamp, and the window of 128 sample words
 around it is streamed out over AXI4-Stream on a 100 MHz readout clock. The
 block is configured over AXI4-Lite. It is one flat level, `scawtite_trg`, with
-nine SRAM macros.
+nine SRAM macros, and it is delivered in two layouts: the frozen design, and
+`scawtite_trg_eco`, the same design updated by ECO for the kit's late update.
 
-![Routed layout: the spine of logic in the west, the state table in it, and the eight history banks in two columns of facing pairs in the east](doc/layout.png)
+![ECO layout: the spine of logic in the west with the state table in it, the passage east of the table, and the eight history banks in two columns of facing pairs](doc/layout.png)
 
-The picture is the routed layout of run route-12b (commit `cb7c8ce`), drawn by
-`make picture` and reduced to 640 pixels.
+The picture is the ECO layout of run eco-3 (commit `f4ff83e`), drawn by
+`make picture-eco` and reduced to 560 pixels.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at `THREADS` = 12, every
-testbench run passes, and the block has been routed to GDS.
+Both levels are signed off by the whole sign-off run, **SIGNOFF PASS** on
+`scawtite_trg` (run signoff-5, commit `d9edb9c`, layout of route-19) and on
+`scawtite_trg_eco` (run eco-3, commit `f4ff83e`), and the project's own checks
+pass on both. The release run from a clean checkout is described under
+"Release" below.
 
-**RTL freeze** is at commit `da08089`. The outline is fixed from then on: die
-2857.68 x 1428.84 um (4.083 mm2), core 2828.64 x 1406.16 um (3.977 mm2), sized
-so that the cells, every flop counted as a scan flop, and the nine macros fill
-52.00% of the core. Later RTL changes need a reason from a report, a review or a
-failing test. Figures below come from commit `cb7c8ce` (route-12b) unless a row
-says otherwise; [runs/runs.rst](runs/runs.rst) lists every run.
+**RTL freeze** is at commit `da08089`, and the outline has not moved since:
+die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
+utilization. The **frozen database** from which the ECO starts is the routed
+layout of route-19, which `make route` rebuilds from commit `a6c6f4d` or any
+later commit (the flow's files have not changed since). The ECO changes no RTL
+and no flow file of the frozen design. [runs/runs.rst](runs/runs.rst) lists
+every run.
 
-Sign-off ran whole on the routed layout of route-12b (run signoff-3, commit
-`747126f`): the verdict is **SIGNOFF OPEN**. 28 checks pass, and `clocks` and
-`electrical` fail on items of the pending list,
-[signoff/pending](signoff/pending), which gives their figures and causes. Of
-the project's own checks, local density misses too and is listed there.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen (signoff-5) | ECO (eco-3) |
 |---|---|---|---|
-| Sample clock, setup at slow with 5% OCV and 3% uncertainty | 8.695 ns | met, worst slack of all clocks +1.467 ns | signoff-2 |
-| Lite and readout clocks | 17.391 ns, 10.0 ns | met (flow: +3.22 ns, +1.52 ns) | signoff-2, route-12b |
-| Hold, every corner, 50 ps uncertainty | 0 | met, worst +0.047 ns | signoff-2 |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met; port-register skew 73 ps | signoff-2 |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | **12 pins over, worst 1.67 ns** | signoff-2 |
-| Clock pin slew at typical | 150 ps | **159 ps on 6 pins** | signoff-2 |
-| Signal layers | Metal1 to Metal5 | met | signoff-2 |
-| Static IR drop per rail | 3% (block share 2%) | 0.09% (1.1 mV), fed at the 333 crossings of the chip's TopMetal2 straps | `signoff --only power,ir` at `e8b04d9` |
-| Hold buffers | under 10% of cell area (5% frozen, 9% weighted) | 2.25%, weighted 4.90% | route-12b, `make hold-cells` |
-| Local density kept for the ECO | under 70% | **78.9%** | route-12b, `make density` |
-| Starting utilization, outline | 52%, 2:1 | 52.00%, die 2857.68 x 1428.84 um | route-12b |
-| Size | about 32,000 cells planned | 30,891 synthesized (43,157 placed with buffers and tree) | signoff-2 |
-| Trigger latency | at most 10 cycles | 7 cycles | signoff-2 bench |
-| Readout cycles per window | at most 257 | 257 | signoff-2 bench |
-| Skipped trigger positions | 0 | 0 | signoff-2 bench |
-| Coverage, lines and branches | 90% | met | signoff-2 |
-| Mutants | 26 of 30, 14 of 20 | met, 28 of 30 and 17 of 20; 3 survivors listed in [runs/mutants.rst](runs/mutants.rst) | signoff-3 |
-| DRC, LVS | no marker | clean (extra DRC rules left out, as at a release) | signoff-2 |
-| Power at the workload | | 99.7 mW | signoff-2 |
+| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns |
+| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | |
+| Lite and readout clocks | 17.391 ns, 10.0 ns | met | met |
+| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns |
+| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | |
+| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps |
+| Signal layers | Metal1 to Metal5 | met | met |
+| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) |
+| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) |
+| Local density kept for the ECO | every 50 um bin under 70% | 61.7% (`make density`) | |
+| Banned cells after the kit update | none | | none of 7,462 left (`make eco-checks`) |
+| SRAM places, outline, pins, pin order | unchanged by the ECO | | unchanged (sign-off `frozen`, `make sram-places`) |
+| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` |
+| Outline, starting utilization | 52%, 2:1 | 52.00%, die 2857.68 x 1428.84 um | same die |
+| Size | about 32,000 cells planned | 30,891 synthesized, 43,170 routed | 52,452 routed |
+| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles |
+| Readout cycles per window | at most 257 | 257 | 257 |
+| Skipped trigger positions | 0 | 0 | 0 |
+| Coverage, lines and branches | 90% | 99.6%, 96.9% | 99.6%, 96.9% |
+| Mutants, all and control | 85% and 70% | 28 of 30, 19 of 20; survivors listed in [runs/mutants.rst](runs/mutants.rst) | 28 of 30, 19 of 20 |
+| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise |
+| Power at the workload | | 99.1 mW | 100.6 mW |
 
-What is open: the slew and clock-slew misses, the local density, the record of
-the sign-off figures, and the kit update's ECO with its own sign-off
-configuration, which has not been started. The project's own checks pass on
-the routed layout of route-12b: the scan shift simulation through all eight
-chains of the final netlist (1,085 to 1,086 flops each, two lockup latches), the
-four-state reset simulation, and the hold-cell areas. The block is flat, so flat
-timing across a hierarchy does not apply.
+The figures come from the runs named in the header, recorded in
+[runs/signoff.csv](runs/signoff.csv). The own checks of the frozen level are
+the scan shift simulation through all eight chains of the final netlist
+(1,085 to 1,086 flops each, two lockup latches), the four-state reset
+simulation, the hold-cell areas and the local density; those of the ECO level
+check its netlist for banned cells, its hold-cell area and its SRAM places.
+The block is flat, so flat timing across a hierarchy does not apply.
+
+What is open: the ECO repairs the functional mode only, and shift mode is
+judged by sign-off alone (it passes). The scan chains are not checked by the
+equivalence proofs, only by the shift simulation. Three mutants survive, each
+with its reason in [runs/mutants.rst](runs/mutants.rst).
+
+## Release
+
+Release 1.0 is declared once `make signoff` from a clean checkout, with
+`build/` empty, gives SIGNOFF PASS on both levels and every own check passes.
+That run is in progress at commit `c13dc9c`.
 
 ## Documents
 
@@ -70,8 +85,10 @@ timing across a hierarchy does not apply.
 | [doc/spec.rst](doc/spec.rst) | specification: data flow, pipeline, clocks, floorplan, sizes and margins |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, timing, resets and access rules |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration, and the hand-off views |
+| [doc/pin_order.txt](doc/pin_order.txt) | pin order of both levels, written by `make pin-order` |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs, with records of the runs that decided something |
+| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst) | closure of the frozen design, and the kit update's ECO |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -86,17 +103,22 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks of the lock, design, testbench and mutants, the four-state reset
 simulation, the flow through global placement, the floorplan and scan rules,
 an early sign-off on the placed layout, and the equivalence of the placed
-netlist with the RTL. Each of the project's own checks also runs once on a bad
-input, where it must fail. It ends with a line such as `9 passed, 0 failed`.
+netlist with the RTL. Each of the project's own checks that CI can reach also
+runs once on a bad input, where it must fail. It ends with a line such as
+`11 passed, 0 failed`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the tests that CI runs |
 | `bash tb/run.sh` | every testbench run on the RTL |
 | `make synth`, `make place` | synthesis, and the flow through global placement |
-| `make route gds routed-def picture` | the flow to the routed layout, GDS and picture |
-| `make equiv` | equivalence of the placed netlist with the RTL |
-| `make checks` | the project's own checks: scan shift, reset from X, hold cells, density |
-| `signoff run signoff/scawtite_trg.toml` | the whole sign-off of the routed layout |
+| `make route gds routed-def picture` | the frozen level to the routed layout, GDS and picture |
+| `make eco` | the kit update's ECO on the frozen routed database, to GDS |
+| `make signoff` | both levels from RTL to GDS, both whole sign-offs side by side, and the own checks of each (about an hour) |
+| `make signoff-frozen`, `make signoff-eco` | one level's sign-off and own checks |
+| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC, reports and pin order of both levels, in `build/handoff` |
+| `make equiv`, `make equiv-eco` | equivalence of the placed and of the ECO netlist with the RTL |
+| `make checks`, `make eco-checks` | the project's own checks of each level; `checks-bad` and `eco-checks-bad` run them on bad inputs |
+| `make stage-report STAGE=...`, `make cell-growth` | timing and cells of one stage, cell growth by kind |
 
 Every result goes to `build/`, which may be a link to a scratch folder.
