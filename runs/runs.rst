@@ -220,6 +220,26 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,170, 881,320 um2
      - `closure <closure.rst>`_
+   * - eco-1
+     - ``f478314``, frozen layout of route-12b
+     - ``make eco`` and the whole sign-off of ``scawtite_trg_eco``: ``clocks`` failed (12 pins at 169 ps at typical), ``record`` had no row
+     - sign-off +1.46
+     - 0
+     -
+     - 0
+     - 0 (DRC deck, LVS clean)
+     -
+     - `eco <eco.rst>`_
+   * - eco-2
+     - ``eb5c0de``, frozen layout of route-12b
+     - ``make eco`` with clock leaves sized; whole sign-off: all pass but ``record``
+     - sign-off +1.462
+     - 0
+     - +0.043 (shift)
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 8,676 cells added
+     - `eco <eco.rst>`_
    * - eco-3
      - ``f4ff83e``, frozen layout of route-19
      - ``make eco``, then the whole sign-off of ``scawtite_trg_eco`` with ``--record``: **SIGNOFF PASS**, 30 pass
