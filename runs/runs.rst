@@ -223,7 +223,7 @@ global routing's hard overflow. Area is standard-cell area without fill.
    * - eco-1
      - ``f478314``, frozen layout of route-12b
      - ``make eco`` and the whole sign-off of ``scawtite_trg_eco``: ``clocks`` failed (12 pins at 169 ps at typical), ``record`` had no row
-     - sign-off +1.46
+     -
      - 0
      -
      - 0
