@@ -12,8 +12,30 @@ them in *Scawtite-TRG specification*.
 
 The block is handed over at two levels. The frozen level is the design as it
 was signed off. The ECO level is the same database after the kit's late update
-(see `The kit's late update`_). Both come as the same set of views, and you
-use the views of one level together.
+(see `The kit's late update`_). Both come as the same set of views, with the
+same top cell, outline, pins, SRAM placement and scan chains, and you use the
+views of one level together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Sign-off run
+     - Views
+   * - ECO
+     - run eco-3 on the layout of route-19
+     - eco-3, SIGNOFF PASS
+     - ``build/handoff/eco``
+   * - frozen
+     - route-19
+     - signoff-5, SIGNOFF PASS
+     - ``build/handoff/frozen``
+
+Integrate the ECO level. It is the one built with the kit's late update, so
+its timing models and parasitics match a chip that uses the updated kit. The
+frozen level's views are kept for reference. Where a figure below differs
+between the levels, both are given.
 
 Clocks
 ------
@@ -46,28 +68,50 @@ timed again.
 Port delays count from the mean clock arrival at the block's registers, so
 balance the clocks of the block's neighbours to that arrival, and let your
 clock tree allow for it. The table gives the mean arrival from each clock pin
-in sign-off run signoff-3. Each timing model also carries the smallest and
-largest arrival of its corner as clock tree arcs on the clock pins.
+in functional mode, from sign-off runs eco-3 and signoff-5. The clock trees
+are the same at both levels, but with the higher wire capacitance of the
+kit's update the ECO level's arrivals are 14 to 80 ps later. Each timing model
+also carries the smallest and largest arrival of its corner as clock tree arcs
+on the clock pins.
 
-.. list-table:: Mean clock arrival at the registers (ns), run signoff-3
+.. list-table:: Mean clock arrival at the registers (ns)
    :header-rows: 1
 
    * - Clock
+     - Level (run)
      - Slow
      - Typical
      - Fast
    * - ``clk_sample``
-     - 1.534
-     - 0.993
-     - 0.678
+     - ECO (eco-3)
+     - 1.616
+     - 1.055
+     - 0.734
+   * - ``clk_sample``
+     - frozen (signoff-5)
+     - 1.553
+     - 1.015
+     - 0.708
    * - ``clk_lite``
-     - 1.515
-     - 0.936
-     - 0.601
+     - ECO (eco-3)
+     - 1.597
+     - 1.011
+     - 0.688
+   * - ``clk_lite``
+     - frozen (signoff-5)
+     - 1.558
+     - 0.987
+     - 0.675
    * - ``clk_readout``
-     - 1.576
-     - 1.026
-     - 0.706
+     - ECO (eco-3)
+     - 1.565
+     - 0.989
+     - 0.657
+   * - ``clk_readout``
+     - frozen (signoff-5)
+     - 1.485
+     - 0.939
+     - 0.624
 
 In scan shift drive all three clock ports from one 50 MHz source. The chains
 cross between clock trees through lockup latches, so the skew between the
@@ -198,7 +242,7 @@ the block the grid uses Metal1 rails, Metal5 straps from east to west and
 TopMetal1 straps from north to south. The SRAMs' array supply is joined to
 ``VDD`` inside the block. The TopMetal1 straps are the block's supply pins.
 
-.. list-table:: Supply pins of route-12b
+.. list-table:: Supply pins of both levels, layout of route-19
    :header-rows: 1
 
    * - Net
@@ -218,7 +262,7 @@ TopMetal1 straps from north to south. The SRAMs' array supply is joined to
      - 2.2
      - 75.6
      - 27.38 to 2,824.58
-     - 10.71 to 1,418.13
+     - 10.71 to 1,418.13 (19 west straps), 11.12 to 1,417.72 (19 east straps)
 
 ``VDD`` and ``VSS`` straps alternate, 37.8 um apart. Run TopMetal2 straps of
 each net from east to west across the whole block at a pitch of 150 um or
@@ -246,14 +290,31 @@ The limit is therefore shared.
      - 12 mV
      - the supply pads to the block's TopMetal1 straps
 
-Sign-off run signoff-3 fed each net at points 150 um apart along every
-TopMetal1 strap of that net (333 points on ``VDD`` and 342 on ``VSS``), as
-the straps above would feed it. It found 99.7 mW at the sustained workload and
-a static drop of 1.1 mV (0.09%) on each rail. Both figures are estimates. The
-power rests on the SRAMs' typical Liberty at the typical corner, and the drop
-analysis sees each SRAM only through its abstract, so the grid inside the
-SRAMs is not included. A sparser feed than the one above no longer matches
-the block's figure.
+Sign-off runs eco-3 and signoff-5 fed each net at points 150 um apart along
+every TopMetal1 strap of that net (333 points on ``VDD`` and 342 on ``VSS``),
+as the straps above would feed it. They found the power and static drop below
+at the sustained workload.
+
+.. list-table:: Power and static drop at the workload (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - ECO (eco-3)
+     - frozen (signoff-5)
+   * - Power
+     - 100.6 mW
+     - 99.1 mW
+   * - Drop on ``VDD``
+     - 1.94 mV (0.16%)
+     - 1.82 mV (0.15%)
+   * - Drop on ``VSS``
+     - 1.38 mV (0.12%)
+     - 1.30 mV (0.11%)
+
+Every figure in this table is an estimate. The power rests on the SRAMs'
+typical Liberty at the typical corner, and the drop analysis sees each SRAM
+only through its abstract, so the grid inside the SRAMs is not included. A
+sparser feed than the one above no longer matches the block's figure.
 
 Scan
 ----
@@ -262,7 +323,7 @@ Every flip-flop of the block is a scan flip-flop, stitched into eight chains
 that follow the placement. The SRAMs are not scanned, and their test inputs
 are tied off inside the block.
 
-.. list-table:: Scan chains of route-12b
+.. list-table:: Scan chains of both levels, layout of route-19
    :header-rows: 1
 
    * - Chain
@@ -312,8 +373,11 @@ bypasses the reset synchronizers. The block's shift constraints launch
 the test controller 5 ns of the 20 ns shift period on each side. In normal
 operation ``scan_out`` can be unknown, so nothing in the
 chip may depend on it, and ``scan_in`` is not read. The scan shift simulation
-passed through all eight chains of the routed netlist of route-12b. Only
-shift and normal operation are timed. Capture at speed is not.
+passed through all eight chains of the routed netlist of route-19. It was not
+run on the netlist of eco-3, whose equivalence proof does not cover the
+chains either. The ECO keeps every scan flip-flop and lockup latch in place,
+and sign-off run eco-3 timed shift mode on its layout. Only shift and normal
+operation are timed. Capture at speed is not.
 
 Hand-off views
 --------------
@@ -392,24 +456,41 @@ and arcs of every port against its clock. Its clock-to-output from
 The pin order of each level must equal the committed one, so the ECO level
 cannot move a pin.
 
-.. list-table:: Model read back, ``clk_sample`` at 0.1 ns slew, ``trig_pulse`` at 60 fF, route-12b with run signoff-3
+.. list-table:: Model read back, ``clk_sample`` at 0.1 ns slew, ``trig_pulse`` at 60 fF
    :header-rows: 1
 
    * - Corner
+     - Level (run)
      - ``clk_sample`` to ``trig_pulse`` (ns)
      - ``smp_valid`` setup at the pin (ns)
    * - fast
-     - 1.127
-     - -0.329
+     - ECO (eco-3)
+     - 1.214
+     - -0.270
+   * - fast
+     - frozen (signoff-5)
+     - 1.181
+     - -0.250
    * - typical
-     - 1.695
-     - -0.478
+     - ECO (eco-3)
+     - 1.834
+     - -0.343
+   * - typical
+     - frozen (signoff-5)
+     - 1.779
+     - -0.312
    * - slow
-     - 2.657
-     - -0.714
+     - ECO (eco-3)
+     - 2.902
+     - -0.443
+   * - slow
+     - frozen (signoff-5)
+     - 2.809
+     - -0.397
 
-On the layout of route-12b with run signoff-3, ``make handoff-frozen`` took
-31 s at 4 threads, of which each timing model took 7 s.
+``make handoff-frozen`` took 28 s on the layout of route-19 with run
+signoff-5, of which each timing model took 7 s. ``make handoff-eco`` took 21 s
+on eco-3, of which each timing model took 5 s.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,23 +506,28 @@ arcs start at the pins and your drivers and loads apply. Exceptions that name
 tighter than sign-off. An example is ``scan_out``, which the block bounds to
 one period and never checks for hold. The arcs include the block's on-chip
 variation of 0.95 and 1.05, so don't derate the block's cell again. Clock
-uncertainty is left to you, except in the minimum period of each clock pin,
-which includes the block's setup uncertainty. Every output has a late arc and
-an early arc, the early one under ``sdf_cond``. The fast model pairs the cells
-at -40 C with the SRAMs' fast view at -55 C, which is the kit's only fast SRAM
-view. The area in the models is not the outline. Take the outline from the
-abstract.
+uncertainty is left to you, except in the minimum period of ``clk_sample``
+and ``clk_readout``, which includes the block's setup uncertainty. Every
+output has a late arc and an early arc, the early one under ``sdf_cond``. The
+fast model pairs the cells at -40 C with the SRAMs' fast view at -55 C, which
+is the kit's only fast SRAM view. The area in the models is not the outline.
+Take the outline from the abstract.
 
-The three SPEF files hold one extraction at the kit's nominal rules. The
-corner is set by the capacitance unit in each header (1.12 pF at slow, 1 pF at
-typical and 0.88 pF at fast), so check that your reader applies a unit that is
-not a power of ten. Coupling capacitances are kept.
+The three SPEF files of the ECO level are three extractions. Their rules
+carry the kit update's capacitance, 1.1 times the nominal value on Metal1 to
+Metal5, scaled once more by 1.12 at the slow corner and 0.88 at the fast one,
+and every header gives a capacitance unit of 1 pF. The frozen level's three
+files hold one extraction at the kit's nominal rules, and the corner is set
+by the capacitance unit in each header (1.12 pF at slow, 1 pF at typical and
+0.88 pF at fast). If you use them, check that your reader applies a unit that
+is not a power of ten. Coupling capacitances are kept at both levels.
 
 The netlist has no supply pins and leaves out the cells without logic, which
-are the fill cells and the 200 antenna diodes (``sg13g2_antennanp``) of
-route-12b. For LVS, write a netlist from the layout or let your LVS ignore
-them. The flow adds no metal fill to the GDS, and the kit's density rules were
-not checked on it, so check density over the block in the chip's layout.
+are the fill cells and the 74 antenna diodes (``sg13g2_antennanp``) of
+route-19, which the ECO keeps. For LVS, write a netlist from the layout or let
+your LVS ignore them. The flow adds no metal fill to the GDS, and the kit's
+density rules were not checked on it, so check density over the block in the
+chip's layout.
 Sign-off checked DRC and LVS with the SRAMs as black boxes, and left the kit's
 extra DRC rules out.
 
