@@ -373,10 +373,11 @@ bypasses the reset synchronizers. The block's shift constraints launch
 the test controller 5 ns of the 20 ns shift period on each side. In normal
 operation ``scan_out`` can be unknown, so nothing in the
 chip may depend on it, and ``scan_in`` is not read. The scan shift simulation
-passed through all eight chains of the routed netlist of route-19. It was not
-run on the netlist of eco-3, whose equivalence proof does not cover the
-chains either. The ECO keeps every scan flip-flop and lockup latch in place,
-and sign-off run eco-3 timed shift mode on its layout. Only shift and normal
+passed through all eight chains of the routed netlist of route-19, and of
+eco-3 (``make scan-shift SCAN_NETLIST=build/scawtite_trg_eco/6_final.v``, run
+by hand, since the ECO's own checks do not include it). The ECO's equivalence
+proof does not cover the chains. The ECO keeps every scan flip-flop and lockup
+latch in place, and sign-off run eco-3 timed shift mode on its layout. Only shift and normal
 operation are timed. Capture at speed is not.
 
 Hand-off views

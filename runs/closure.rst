@@ -7,7 +7,8 @@ at the typical corner and on the own density check. Each finding below was
 read from the reports of that layout, fixed at its cause and judged at
 placement or global route before a detailed route. Runs route-13a to route-19
 are flow runs at 8 threads. Sign-off figures come from ``signoff run --only
-slack,electrical,clocks`` on each layout, then from the whole run signoff-4.
+slack,electrical,clocks`` on each layout, then from the whole runs signoff-4
+and signoff-5 on route-19.
 
 .. list-table:: Figures before and after
    :header-rows: 1

@@ -79,7 +79,7 @@ was needed.
    * - SRAMs moved
      - 0 of 9 (``make sram-places``, and ``frozen`` of sign-off)
    * - Cells, cell area
-     - 43,179 to 52,452; 881,325 to 949,102 um2 (+7.7%)
+     - 43,170 to 52,443, the SRAMs aside; 881,325 to 949,102 um2 (+7.7%)
 
 The ECO netlist was proved equal to the RTL (``make equiv-eco``). Sign-off of
 eco-3 gave **SIGNOFF PASS** on ``scawtite_trg_eco``, with ``--record``: every

@@ -248,5 +248,5 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - +0.032
      - 0
      - 0 (DRC deck, LVS clean)
-     - 52,452, 949,102 um2
+     - 52,443, 949,102 um2
      - `eco <eco.rst>`_

@@ -50,7 +50,7 @@ every run.
 | SRAM places, outline, pins, pin order | unchanged by the ECO | | unchanged (sign-off `frozen`, `make sram-places`) |
 | Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` |
 | Outline, starting utilization | 52%, 2:1 | 52.00%, die 2857.68 x 1428.84 um | same die |
-| Size | about 32,000 cells planned | 30,891 synthesized, 43,170 routed | 52,452 routed |
+| Size | about 32,000 cells planned | 30,891 synthesized, 43,170 routed | 52,443 routed |
 | Trigger latency | at most 10 cycles | 7 cycles | 7 cycles |
 | Readout cycles per window | at most 257 | 257 | 257 |
 | Skipped trigger positions | 0 | 0 | 0 |
@@ -64,7 +64,8 @@ The figures come from the runs named in the header, recorded in
 the scan shift simulation through all eight chains of the final netlist
 (1,085 to 1,086 flops each, two lockup latches), the four-state reset
 simulation, the hold-cell areas and the local density; those of the ECO level
-check its netlist for banned cells, its hold-cell area and its SRAM places.
+check its netlist for banned cells, its hold-cell area and its SRAM places,
+and the scan shift simulation also passes on its netlist (run by hand).
 The block is flat, so flat timing across a hierarchy does not apply.
 
 What is open: the ECO repairs the functional mode only, and shift mode is
