@@ -250,3 +250,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 52,443, 949,102 um2
      - `eco <eco.rst>`_
+   * - release-1.0
+     - ``c13dc9c``, clean checkout, ``build/`` empty
+     - ``make signoff``: both levels rebuilt from the RTL; **SIGNOFF PASS** on ``scawtite_trg`` (30 pass) and ``scawtite_trg_eco`` (31 pass), own checks pass; 38 minutes
+     - +1.594 frozen, +1.451 ECO
+     - 0
+     - +0.027 frozen, +0.032 ECO
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 43,170 and 52,443
+     - `closure <closure.rst>`_, `eco <eco.rst>`_

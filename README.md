@@ -18,11 +18,10 @@ The picture is the ECO layout of run eco-3 (commit `f4ff83e`), drawn by
 
 ## Status
 
-Both levels are signed off by the whole sign-off run, **SIGNOFF PASS** on
-`scawtite_trg` (run signoff-5, commit `d9edb9c`, layout of route-19) and on
-`scawtite_trg_eco` (run eco-3, commit `f4ff83e`), and the project's own checks
-pass on both. The release run from a clean checkout is described under
-"Release" below.
+Both levels are signed off: **SIGNOFF PASS** on `scawtite_trg` (run
+signoff-5, commit `d9edb9c`, layout of route-19) and on `scawtite_trg_eco`
+(run eco-3, commit `f4ff83e`), with the project's own checks passing on both,
+and again in the release run from a clean checkout (see "Release").
 
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
@@ -75,9 +74,13 @@ with its reason in [runs/mutants.rst](runs/mutants.rst).
 
 ## Release
 
-Release 1.0 is declared once `make signoff` from a clean checkout, with
-`build/` empty, gives SIGNOFF PASS on both levels and every own check passes.
-That run is in progress at commit `c13dc9c`.
+**Release 1.0 is at commit `c13dc9c`.** At that commit `make signoff`, run
+from a clean checkout with `build/` empty, rebuilt both levels from the RTL
+and gave **SIGNOFF PASS** on `scawtite_trg` (30 checks pass, `record` among
+them, so its figures equal signoff-5's within 2%) and on `scawtite_trg_eco`
+(31 pass, `record` and `frozen` among them). The own checks passed on both
+(frozen: 5 of 5; ECO: 3 of 3, and `make equiv-eco`). The run took 38 minutes
+on 15 cores. Later commits change documents only.
 
 ## Documents
 
