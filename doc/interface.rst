@@ -146,6 +146,34 @@ Port delays count from the mean clock arrival at the block's registers.
      - 8.7
      - 8.7
 
+Readout clock
+~~~~~~~~~~~~~
+
+``clk_readout`` is asynchronous to ``clk_sample``, but it must not be much
+slower. With ``Ts`` and ``Tr`` the periods of ``clk_sample`` and
+``clk_readout``, the block needs::
+
+    Tr <= 1.16 * Ts
+
+At 115 MHz on ``clk_sample`` that is a readout clock of 99.2 MHz or more. The
+nominal 100 MHz gives ``Tr / Ts`` = 1.150, and so does any set of clocks
+scaled from the nominal ones by one factor. A faster readout clock has no
+functional limit; the block's timing is closed at the nominal frequencies.
+Within the requirement, a window that starts within the 190-cycle limit and
+streams with ``m_axis_tready`` high never gets a flagged beat (section
+Readout).
+
+With a slower readout clock the block keeps working up to ``Tr = 1.4 * Ts``,
+but the history overtakes a streaming window sooner: the last words of a
+window that started more than about ``487 - 254 * Tr / Ts`` sample cycles
+after its last word are flagged, even with ``m_axis_tready`` held high
+(about 106 cycles at ``Tr = 1.5 * Ts``). A beat that is not flagged is still
+correct. Beyond ``1.4 * Ts`` the block is not specified.
+
+``clk_readout`` must not stop while ``rst_readout_n`` is high. To stop it,
+hold ``rst_readout_n`` low for at least three ``clk_readout`` cycles first,
+and keep it low until the clock runs again.
+
 Samples, cycles and timestamps
 ------------------------------
 
@@ -404,7 +432,8 @@ reads a word only while it is more than 24 sample cycles from being
 overwritten, as far as the synchronized write position shows, and sets
 ``m_axis_tuser`` on both beats of a word for which that check failed. The
 content of such a beat is undefined. A window that starts within the 190-cycle
-limit and streams with ``m_axis_tready`` high never gets a flagged beat.
+limit and streams with ``m_axis_tready`` high never gets a flagged beat, with
+a readout clock that meets its requirement (section Readout clock).
 
 The AXI4-Stream rules hold: once ``m_axis_tvalid`` is set, the beat and its
 flags stay until ``m_axis_tready`` is sampled high.

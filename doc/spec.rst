@@ -101,7 +101,8 @@ Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
 aligned at the pins. The constraints define it as a generated clock on the
 ``clk_lite`` port, so every path between the two domains is timed, and the two
 clock trees are balanced to each other. ``clk_readout`` is asynchronous to
-both.
+both, and its period must be at most 1.16 times that of ``clk_sample`` so
+that windows stream clean (section Memories and windows).
 
 There are two modes. In ``func`` the block runs normally with ``scan_en`` and
 ``scan_mode`` at 0. In ``shift`` the tester drives all three clock ports at
@@ -329,19 +330,54 @@ made up as follows.
    * - Guard
      - 24
 
-At full readout speed a word takes two beats, which is 20 ns or 2.3 sample
-cycles. While a window streams the history therefore moves 1.3 words further
-for every word read. Word ``k`` of a window that started ``W`` cycles after it
-was complete is read when its age is about ``128 + W + 1.3*k``. The last word
-(``k`` = 127) must stay short of the guard::
+Let ``Ts`` and ``Tr`` be the periods of ``clk_sample`` and ``clk_readout``,
+and ``r = Tr / Ts``. At full readout speed a word takes two beats, which is
+``2*Tr`` or ``2*r`` sample cycles. While a window streams the history
+therefore moves ``2*r - 1`` words further for every word read. Word ``k`` of
+a window that started ``W`` cycles after it was complete is read when its age
+is about ``128 + W + (2*r - 1)*k``. The last word (``k`` = 127) must stay
+short of the guard::
 
-    128 + W + 1.3 * 127 < 512 - 24,   so  W < 195 cycles
+    128 + W + (2*r - 1) * 127 < 512 - 24,   so  W < 487 - 254 * r
+
+With the clocks of this specification, ``Ts`` = 8.695 ns and ``Tr`` =
+10.0 ns, ``r`` is 1.150: a word takes 20 ns or 2.3 sample cycles, the
+history moves 1.3 words further for every word read, and ``W < 195`` cycles.
 
 The readout side therefore discards a window that has waited more than 190
 cycles. The position it compares against is exact only to a block and the
 synchronizer delay, which is why the interface specification allows 180 to
-200 cycles. A window that starts inside the limit and streams at full speed
-never has a flagged beat.
+200 cycles. The flags are judged against the same synchronized position as
+the limit, so a window that starts inside the limit and streams at full speed
+never has a flagged beat as long as the bound stays above 190 cycles, that is
+for ``r`` up to 1.169. The interface specification makes this its readout
+clock requirement, ``Tr <= 1.16 * Ts``, which leaves 2.4 cycles of the bound
+above the limit at ``r`` = 1.16. The clocks of this specification meet it
+with ``r`` = 1.150, and so does any set of clocks scaled from them by one
+factor. A faster readout clock only lowers ``r``.
+
+Outside the requirement the block keeps working, but windows stream clean
+less often:
+
+- The last words of a window that started more than ``487 - 254 * r``
+  cycles after it was complete are flagged, even with ``m_axis_tready``
+  held high. At ``r`` = 1.5, for example, that is a window started more than
+  about 106 cycles after it was complete.
+- The flags stay correct while the guard covers the synchronizer and the
+  read latency, three readout cycles each: ``8 + 6*r`` of the 24 cycles,
+  which leaves a phase margin of ``16 - 6*r`` cycles (7.6 at ``r`` = 1.4).
+- After a sample reset, the write side of the descriptor FIFO waits 15
+  sample cycles before it writes again, and the read side discards entries
+  for up to about 11 readout cycles (synchronizer and seven settling
+  cycles). The first new descriptor is safe while ``15*Ts > 10*Tr``, that is
+  for ``r`` below 1.5.
+
+The block is specified for ``r`` up to 1.4 in this sense, and tested only
+within the requirement. A readout clock that stops is outside it too: after
+a stop, the synchronized write position is stale for the first readout
+cycles, so a word read then can be overwritten and unflagged. The interface
+specification asks for the readout side to be held in reset while its clock
+stops.
 
 The readout cannot keep up with a trigger in every rotation, so windows are
 thinned in two places. The window queue holds ``THREADS`` descriptors, and a
