@@ -14,8 +14,12 @@ fi
 
 design=designs/scawtite_trg.json
 out=${BENCH_OUT:-build/tb}
+logs=${BENCH_LOGS:-$out}
 jobs=${JOBS:-4}
-period_ns=8.695
+
+# Clock periods, the specification's unless given
+sample_period_ns=${SAMPLE_PERIOD_NS:-8.695}
+readout_period_ns=${READOUT_PERIOD_NS:-10.0}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 for tool in verilator make python3; do
@@ -102,14 +106,17 @@ elapsed() {
   python3 -c 'import sys, time; print(f"{time.time() - float(sys.argv[1]):.1f}")' "$1"
 }
 
+mkdir -p "$logs"
+echo "clk_sample $sample_period_ns ns, clk_lite twice that, clk_readout $readout_period_ns ns"
 passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-  log="$out/run.$name.log"
+  log="$logs/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/bench" +verilator+seed+1 $plusargs +period_ns=$period_ns > "$log" 2>&1 || true
+  "$out/obj/bench" +verilator+seed+1 $plusargs +readout_period_ns=$readout_period_ns \
+    +period_ns=$sample_period_ns > "$log" 2>&1 || true
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
   if [ "$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
     passed=$((passed + 1))
@@ -117,7 +124,7 @@ for plusargs in "${runs[@]}"; do
   else
     failed=$((failed + 1))
     echo "FAIL  $name  $(elapsed "$start") s  ($log)"
-    grep -m 5 '^ERROR' "$log" | sed 's/^/      /' || true
+    grep -m 5 -E '^(ERROR|BENCH FAIL)' "$log" | sed 's/^/      /' || true
   fi
   grep '^FIGURE' "$log" | sed 's/^/      /' || true
 done

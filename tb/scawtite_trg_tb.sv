@@ -132,11 +132,16 @@ module scawtite_trg_tb;
   // ---------------------------------------------------------------------
   // Clocks
 
+  // Both periods come from plusargs. The readout period must meet the
+  // requirement of the interface specification, section Readout clock,
+  // which the run checks at its start.
   initial begin
     period_ns = 8.695;
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
     readout_period_ns = 10.0;
+    if ($value$plusargs("readout_period_ns=%f", readout_period_ns))
+      ;
     clk_sample = 0;
     clk_lite = 0;
     forever begin
@@ -419,8 +424,39 @@ module scawtite_trg_tb;
   int beats_flagged;
   longint window_first_edge;
 
-  // Time from a sample reset until the readout side must flag or discard old windows
-  localparam realtime OLD_EPOCH_MARGIN_NS = 100.0;
+  // Readout clock requirement and the bounds that rest on the clock ratio.
+  // The interface specification, section Readout clock, asks for a readout
+  // period of at most 1.16 sample periods. The specification, section
+  // Memories and windows, bounds the start of a window that streams clean at
+  // 487 - 254 * Tr / Ts cycles, above the stale limit's 180 to 200 within
+  // the requirement. The readout side learns of a sample reset within about
+  // two sample and three readout cycles (interface specification, section
+  // Resets), allowed twice over here.
+  localparam real READOUT_RATIO_MAX = 1.16;
+  localparam int STALE_AGE_LOW = 180;
+  localparam int STALE_AGE_HIGH = 200;
+  localparam int TAG_READOUT_CYCLES = 8;
+  real readout_ratio;
+  int fresh_age_max;
+  int start_age_max;
+  realtime old_epoch_margin_ns;
+
+  task automatic check_clocks();
+    real clean_bound;
+    readout_ratio = readout_period_ns / period_ns;
+    clean_bound = 487.0 - 254.0 * readout_ratio;
+    fresh_age_max = (clean_bound < STALE_AGE_LOW) ? int'($floor(clean_bound)) : STALE_AGE_LOW;
+    start_age_max = STALE_AGE_HIGH + int'($ceil(TAG_READOUT_CYCLES * readout_ratio));
+    old_epoch_margin_ns = 2.0 * (2.0 * period_ns + 3.0 * readout_period_ns);
+    $display("scawtite_trg_tb: readout period %0.3f ns, %0.4f sample periods", readout_period_ns,
+             readout_ratio);
+    if (readout_ratio > READOUT_RATIO_MAX) begin
+      $display("ERROR: the readout period of %0.3f ns is %0.4f sample periods of %0.3f ns, more than the %0.2f of the readout clock requirement",
+               readout_period_ns, readout_ratio, period_ns, READOUT_RATIO_MAX);
+      $display("BENCH FAIL: the clocks break the readout clock requirement");
+      $fatal(1, "clocks outside the requirement");
+    end
+  endtask
 
   function automatic realtime word_time(int e, longint n);
     return epoch_word0_time[e] + n * period_ns;
@@ -497,16 +533,16 @@ module scawtite_trg_tb;
     if (gap)
       windows_gap++;
     if (e != epoch) begin
-      if (beat_present_time > epoch_reset_time[e] + OLD_EPOCH_MARGIN_NS)
+      if (beat_present_time > epoch_reset_time[e] + old_epoch_margin_ns)
         fail($sformatf("window seq %0d of a reset epoch started after the sample reset", pulse.seq));
     end else begin
       // Count the age in sample cycles, because the simulated clock period
       // differs from period_ns by its rounding to the time precision
       age = beat_present_cycle - pulse.last_word;
       window_age = age;
-      if (age > 210)
+      if (age > start_age_max)
         fail($sformatf("window seq %0d started %0d cycles after its last word", pulse.seq, age));
-      window_fresh = age <= 180;
+      window_fresh = age <= fresh_age_max;
     end
 
     // Measure the distance between windows that follow each other
@@ -538,7 +574,7 @@ module scawtite_trg_tb;
                        window_pulse.seq, k, n, cycle - n));
       return;
     end
-    if (old_epoch && beat_present_time > epoch_reset_time[window_epoch] + OLD_EPOCH_MARGIN_NS)
+    if (old_epoch && beat_present_time > epoch_reset_time[window_epoch] + old_epoch_margin_ns)
       fail($sformatf("window seq %0d beat %0d of a reset epoch streamed unflagged",
                      window_pulse.seq, k));
     if (!window_model.word_valid(n))
@@ -1130,7 +1166,7 @@ module scawtite_trg_tb;
   // Change m_axis_tready away from the readout clock edge
   task automatic set_tready(bit value);
     @(posedge clk_readout);
-    #1.0;
+    #(0.1 * readout_period_ns);
     m_axis_tready = value;
   endtask
 
@@ -2028,7 +2064,7 @@ module scawtite_trg_tb;
     drop_stale_base += stale;
     discard_allowance += 1 + 4 + 2;
     @(posedge clk_readout);
-    #2.5;
+    #(0.25 * readout_period_ns);
     rst_readout_n = 0;
     run_cycles(100);
     read_drop(REG_DROP_REPLACED, replaced);
@@ -2037,7 +2073,7 @@ module scawtite_trg_tb;
       fail($sformatf("drop counts %0d and %0d during the readout reset", replaced, stale));
     run_cycles(200);
     @(posedge clk_readout);
-    #4.1;
+    #(0.41 * readout_period_ns);
     rst_readout_n = 1;
     released_edge = readout_edge;
     fresh = 0;
@@ -2087,7 +2123,7 @@ module scawtite_trg_tb;
       streamed_before = windows_streamed;
       pulses_before = pulses.size();
       @(posedge clk_readout);
-      #2.5;
+      #(0.25 * readout_period_ns);
       rst_readout_n = 0;
       arm();
       while (pulses.size() < pulses_before + threads / 2 + round)
@@ -2096,7 +2132,7 @@ module scawtite_trg_tb;
       while (cycle < release_cycle)
         @(posedge clk_sample);
       @(posedge clk_readout);
-      #4.1;
+      #(0.41 * readout_period_ns);
       rst_readout_n = 1;
       note_first_window = 1;
       disarm();
@@ -2335,6 +2371,7 @@ module scawtite_trg_tb;
     $display("scawtite_trg_tb: test %s, seed %0d, sample period %0.3f ns", test_name, seed,
              period_ns);
 
+    check_clocks();
     watchdog_us = 2000.0 + start_cycle * period_ns / 1000.0;
     fork
       begin
