@@ -15,7 +15,29 @@ Run eco-3 is the ECO of the frozen layout of route-19, which sign-off passed
 the snapshot of route-12b (commit ``cb7c8ce``), given as ``FROZEN_RESULTS``,
 while the frozen layout was still being changed. Run eco-1 is commit
 ``f478314``, and run eco-2 is commit ``eb5c0de``, which added the repair of
-clock leaves.
+clock leaves. The method comes first below, then each run in a section of its
+own, newest first.
+
+How it runs
+-----------
+
+The don't-use list is derived again from the slow Liberty and must equal the
+committed list. The extraction rules are scaled by 1.1 on Metal1 to Metal5,
+and once more by 1.12 and 0.88 for the slow and fast corners of sign-off,
+which takes a project's own rules as given. The ECO itself extracts once with
+the 1.1 rules and the LEF's via resistances, and times the slow corner at
+1.12 and the fast one at 0.88 times that capacitance, as sign-off does with
+the kit's rules.
+
+Each banned AND-OR-invert cell is split in two. The pair of inputs with the
+least setup slack goes straight into an ``sg13g2_a21oi_1``, which takes the
+old cell's name and place. The other pair, with ``C1`` of an
+``sg13g2_a221oi_1``, is gathered by an ``sg13g2_and2_1`` or an
+``sg13g2_a21o_1`` beside it. The banned delay cells become
+``sg13g2_dlygate4sd1_1``, which has the same pins and is no wider, and hold
+repair then adds buffers. Every cell of the frozen layout is locked during
+legalization and keeps its size during repair, so only the ECO's own cells
+move. Only nets whose pins changed or moved are routed again.
 
 Run eco-3
 ---------
@@ -88,29 +110,11 @@ placement, clock tree), DRC and LVS clean, static drop 0.16% (1.94 mV), power
 100.6 mW at the workload. ``make eco`` took 3 min 54 s at 4 threads, and the
 sign-off 23 minutes at ``-j 8``.
 
-Runs eco-1 and eco-2
---------------------
+Run eco-2
+---------
 
-How it runs
------------
-
-The don't-use list is derived again from the slow Liberty and must equal the
-committed list. The extraction rules are scaled by 1.1 on Metal1 to Metal5,
-and once more by 1.12 and 0.88 for the slow and fast corners of sign-off,
-which takes a project's own rules as given. The ECO itself extracts once with
-the 1.1 rules and the LEF's via resistances, and times the slow corner at
-1.12 and the fast one at 0.88 times that capacitance, as sign-off does with
-the kit's rules.
-
-Each banned AND-OR-invert cell is split in two. The pair of inputs with the
-least setup slack goes straight into an ``sg13g2_a21oi_1``, which takes the
-old cell's name and place. The other pair, with ``C1`` of an
-``sg13g2_a221oi_1``, is gathered by an ``sg13g2_and2_1`` or an
-``sg13g2_a21o_1`` beside it. The banned delay cells become
-``sg13g2_dlygate4sd1_1``, which has the same pins and is no wider, and hold
-repair then adds buffers. Every cell of the frozen layout is locked during
-legalization and keeps its size during repair, so only the ECO's own cells
-move. Only nets whose pins changed or moved are routed again.
+Run eco-2, at commit ``eb5c0de``, is the ECO of the snapshot of route-12b,
+whose banned cells were these:
 
 .. list-table:: Banned cells in the frozen layout of route-12b
    :header-rows: 1
@@ -131,8 +135,13 @@ move. Only nets whose pins changed or moved are routed again.
      - 171
      - ``sg13g2_dlygate4sd1_1``, and hold buffers
 
+Run eco-2 added the repair of clock leaves: the repair rounds time a typical
+corner as well, and size up each leaf buffer whose register clock pins read
+over 140 ps, one size a round. Run eco-2 sized up six leaf ``sg13g2_buf_1`` and ``sg13g2_buf_2``, and three of
+them no longer fitted and moved to the nearest free sites, by 0.5 to 14 um.
+
 Timing and limits
------------------
+~~~~~~~~~~~~~~~~~
 
 The first four columns are the router's timing on its own extraction, with the
 corner factors above. Sign-off's column is run eco-2. Slew counts include the
@@ -194,23 +203,8 @@ long net whose frozen driver may not grow, and a repeater halfway along the
 load's wire relieved it. The router's setup slack was 0.1 ns below sign-off's
 and its hold slack within 7 ps of it.
 
-Run eco-1 had no repair of clock leaves. Its sign-off failed ``clocks`` with
-12 register clock pins at 169 ps at the typical corner, on the leaves
-``clkbuf_leaf_20_clk_readout`` and ``clkbuf_leaf_283_clk_sample``, which reach
-the read and write address registers of banks 5 and 3 across their pin
-channels:
-
-.. code-block:: text
-
-   fail slew/func/typ_1p20V_25C: 168.98 ps (at most 150), history[5].bank.read_address[7]$_DFFE_PP_/CLK; 12 of 8687 pins over
-
-The repair rounds now time a typical corner as well, and size up each leaf
-buffer whose register clock pins read over 140 ps, one size a round. Run
-eco-2 sized up six leaf ``sg13g2_buf_1`` and ``sg13g2_buf_2``, and three of
-them no longer fitted and moved to the nearest free sites, by 0.5 to 14 um.
-
 Layout changes
---------------
+~~~~~~~~~~~~~~
 
 .. list-table:: Run eco-2 against the frozen layout, fill cells aside
    :header-rows: 1
@@ -240,7 +234,7 @@ Layout changes
 The netlist was proved equal to the RTL by ``make equiv-eco`` in 8 s.
 
 Sign-off
---------
+~~~~~~~~
 
 Run eco-2 passed every check but ``record``, so its verdict is SIGNOFF FAIL:
 
@@ -257,15 +251,31 @@ Run eco-2 passed every check but ``record``, so its verdict is SIGNOFF FAIL:
    SIGNOFF FAIL scawtite_trg_eco (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
 
 Power at the workload rose from 99.7 to 101.1 mW, static drop from 0.09% to
-0.11%, and slow-corner wire capacitance from 760 to 846 pF. Run eco-1 failed
-``clocks`` as shown above, and ``record`` alike. The project's own checks
-(``make eco-checks``) passed on eco-2 and failed on their bad inputs
-(``make eco-checks-bad``).
+0.11%, and slow-corner wire capacitance from 760 to 846 pF. The project's
+own checks (``make eco-checks``) passed on eco-2 and failed on their bad
+inputs (``make eco-checks-bad``).
 
-``make eco`` took 4.5 to 5.5 minutes at 4 threads: about 160 s to replace the
-cells and reroute 26,259 touched nets, 60 s for the repair rounds, 15 s for
-fill and views, and 12 s for the GDS. The whole sign-off of eco-2 took
-35 minutes at ``-j 4``.
+``make eco`` took 4.5 to 5.5 minutes at 4 threads over runs eco-1 and eco-2:
+about 160 s to replace the cells and reroute 26,259 touched nets, 60 s for
+the repair rounds, 15 s for fill and views, and 12 s for the GDS. The whole
+sign-off of eco-2 took 35 minutes at ``-j 4``.
+
+Run eco-1
+---------
+
+Run eco-1, at commit ``f478314``, is the ECO of the same snapshot of
+route-12b, with the method of eco-2 but no repair of clock leaves. Its
+sign-off failed ``clocks`` with 12 register clock pins at 169 ps at the typical corner, on the leaves
+``clkbuf_leaf_20_clk_readout`` and ``clkbuf_leaf_283_clk_sample``, which reach
+the read and write address registers of banks 5 and 3 across their pin
+channels:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 168.98 ps (at most 150), history[5].bank.read_address[7]$_DFFE_PP_/CLK; 12 of 8687 pins over
+
+Its sign-off failed ``record`` as eco-2's did, since ``runs/signoff.csv`` had
+no row for the level yet.
 
 What failed or went unchecked
 -----------------------------
