@@ -7,7 +7,8 @@ cd "$root"
 
 test_name=${1:-}
 seed=${2:-1}
-period_ns=${PERIOD_NS:-8.695}
+period_ns=${PERIOD_NS:-${SAMPLE_PERIOD_NS:-8.695}}
+readout_period_ns=${READOUT_PERIOD_NS:-10.0}
 out=${BENCH_OUT:-build/tb_poppy}
 design=designs/scawtite_trg.json
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -42,7 +43,8 @@ echo "sim_bench: running $test_name with seed $seed, log in $log"
 timeout 1800 poppy sim --top "$top" --seed "$seed" --threads 4 --build-threads 4 \
     --cache "$out/cache" --timescale 1ns/1ps +define+FUNCTIONAL -nospecify \
     -Irtl -Imodel -Itb "${models[@]}" "${rtl[@]}" "${bench[@]}" \
-    "+test=$test_name" "+seed=$seed" "+period_ns=$period_ns" > "$log" 2>&1
+    "+test=$test_name" "+seed=$seed" "+readout_period_ns=$readout_period_ns" "+period_ns=$period_ns" \
+    > "$log" 2>&1
 status=$?
 grep -E '^(ERROR|FIGURE|BENCH)' "$log" | head -20
 last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
