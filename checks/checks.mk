@@ -117,11 +117,11 @@ density-bad: $(CHECK_LAYOUT)
 # Kit update ECO checks
 # They judge the ECO's layout from make eco against the frozen one it started from.
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
-ECO_CHECK_TARGETS = banned-cells hold-cells-eco sram-places
-ECO_BAD_TARGETS = banned-cells-bad hold-cells-eco-bad sram-places-bad
+ECO_CHECK_TARGETS = banned-cells hold-cells-eco sram-places scan-shift-eco
+ECO_BAD_TARGETS = banned-cells-bad hold-cells-eco-bad sram-places-bad scan-shift-eco-bad
 
 .PHONY: eco-checks eco-checks-bad banned-cells banned-cells-bad hold-cells-eco hold-cells-eco-bad
-.PHONY: sram-places sram-places-bad
+.PHONY: sram-places sram-places-bad scan-shift-eco scan-shift-eco-bad
 
 eco-checks:
 	$(call run_targets,$(ECO_CHECK_TARGETS))
@@ -175,3 +175,34 @@ sram-places-bad: $(ECO_DEF)
 	@grep -q '^check sram_places: FAIL (1 of' $(ECO_CHECKS_DIR)/sram_places_bad.log \
 	    && echo "checks: the SRAM place check failed on the moved SRAM, as it must" \
 	    || { echo "checks: the SRAM place check did not judge the moved SRAM"; exit 1; }
+
+# Scan shift simulation of the ECO netlist
+# The ECO must keep the frozen level's chains. They are traced through the ECO
+# netlist and held to the frozen chain report before the shift runs on them.
+ECO_FROZEN_CHAINS ?= $(SCAN_CHAIN_REPORT)
+SCAN_TRACE = python3 $(ROOT_DIR)/checks/scan_chains.py --cells $(CELL_MODEL_DIR)/sg13g2_stdcell.v
+
+scan-shift-eco: $(ECO_NETLIST)
+	@mkdir -p $(ECO_CHECKS_DIR)/scan_shift
+	@$(SCAN_TRACE) $(ECO_NETLIST) --expect $(ECO_FROZEN_CHAINS) --out $(ECO_CHECKS_DIR)/scan_shift/scan_chains.txt
+	@$(SCAN_RUN) $(ECO_NETLIST) $(ECO_CHECKS_DIR)/scan_shift/scan_chains.txt $(ECO_CHECKS_DIR)/scan_shift
+
+# Trace and shift an ECO netlist with two chain links swapped
+# Both must fail: the trace on the chains, the shift at a scan output.
+ECO_SWAPPED = $(ECO_CHECKS_DIR)/scan_shift_bad/swapped.v
+scan-shift-eco-bad: $(ECO_NETLIST)
+	@mkdir -p $(dir $(ECO_SWAPPED)) && rm -f $(dir $(ECO_SWAPPED))sim.log
+	@python3 $(ROOT_DIR)/tests/cases/scan_swap.py $(ECO_NETLIST) $(ECO_SWAPPED)
+	@if $(SCAN_TRACE) $(ECO_SWAPPED) --expect $(ECO_FROZEN_CHAINS) --out $(dir $(ECO_SWAPPED))scan_chains.txt \
+	    > $(dir $(ECO_SWAPPED))trace.log 2>&1; then \
+	    cat $(dir $(ECO_SWAPPED))trace.log; echo "checks: the chain trace passed swapped chain links"; exit 1; \
+	fi; tail -2 $(dir $(ECO_SWAPPED))trace.log
+	@grep -q '^check scan_chains: FAIL (chain [0-7] ' $(dir $(ECO_SWAPPED))trace.log \
+	    && echo "checks: the chain trace failed on swapped chain links, as it must" \
+	    || { echo "checks: the chain trace did not judge the swapped chain links"; exit 1; }
+	@if $(SCAN_RUN) $(ECO_SWAPPED) $(ECO_FROZEN_CHAINS) $(dir $(ECO_SWAPPED)); then \
+	    echo "checks: the scan shift simulation passed swapped chain links"; exit 1; \
+	elif grep -q '^scan: chain [0-7] FAIL' $(dir $(ECO_SWAPPED))sim.log; then \
+	    echo "checks: the scan shift simulation failed on swapped chain links, as it must"; \
+	else echo "checks: the scan shift simulation did not reach a verdict on swapped chain links"; exit 1; fi
+
