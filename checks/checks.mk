@@ -117,11 +117,11 @@ density-bad: $(CHECK_LAYOUT)
 # Kit update ECO checks
 # They judge the ECO's layout from make eco against the frozen one it started from.
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
-ECO_CHECK_TARGETS = banned-cells hold-cells-eco sram-places scan-shift-eco
-ECO_BAD_TARGETS = banned-cells-bad hold-cells-eco-bad sram-places-bad scan-shift-eco-bad
+ECO_CHECK_TARGETS = banned-cells hold-cells-eco sram-places scan-shift-eco reset-x-eco
+ECO_BAD_TARGETS = banned-cells-bad hold-cells-eco-bad sram-places-bad scan-shift-eco-bad reset-x-eco-bad
 
 .PHONY: eco-checks eco-checks-bad banned-cells banned-cells-bad hold-cells-eco hold-cells-eco-bad
-.PHONY: sram-places sram-places-bad scan-shift-eco scan-shift-eco-bad
+.PHONY: sram-places sram-places-bad scan-shift-eco scan-shift-eco-bad reset-x-eco reset-x-eco-bad
 
 eco-checks:
 	$(call run_targets,$(ECO_CHECK_TARGETS))
@@ -206,3 +206,21 @@ scan-shift-eco-bad: $(ECO_NETLIST)
 	    echo "checks: the scan shift simulation failed on swapped chain links, as it must"; \
 	else echo "checks: the scan shift simulation did not reach a verdict on swapped chain links"; exit 1; fi
 
+# Reset simulation of the ECO netlist
+reset-x-eco: $(ECO_NETLIST)
+	@$(RESET_RUN) $(ECO_CHECKS_DIR)/reset_x $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(ECO_NETLIST)
+
+# Reset simulation of an ECO netlist with the reset cut from one flop
+# The flop drives s_axil_rvalid and holds its value while idle, so the output
+# must show unknown after reset.
+ECO_RESET_CUT = $(ECO_CHECKS_DIR)/reset_x_bad/reset_cut.v
+reset-x-eco-bad: $(ECO_NETLIST)
+	@mkdir -p $(dir $(ECO_RESET_CUT)) && rm -f $(dir $(ECO_RESET_CUT))sim.log
+	@python3 $(ROOT_DIR)/tests/cases/reset_cut.py $(ECO_NETLIST) $(ECO_RESET_CUT)
+	@if $(RESET_RUN) $(dir $(ECO_RESET_CUT)) $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	    $(ECO_RESET_CUT); then \
+	    echo "checks: the reset simulation passed a flop without reset"; exit 1; \
+	elif grep -q '^reset: FAIL, [1-9]' $(dir $(ECO_RESET_CUT))sim.log \
+	    && grep -q '^reset: s_axil_rvalid is x' $(dir $(ECO_RESET_CUT))sim.log; then \
+	    echo "checks: the reset simulation failed on the flop without reset, as it must"; \
+	else echo "checks: the reset simulation did not reach the verdict on the flop without reset"; exit 1; fi
