@@ -373,12 +373,16 @@ bypasses the reset synchronizers. The block's shift constraints launch
 the test controller 5 ns of the 20 ns shift period on each side. In normal
 operation ``scan_out`` can be unknown, so nothing in the
 chip may depend on it, and ``scan_in`` is not read. The scan shift simulation
-passed through all eight chains of the routed netlist of route-19, and of
-eco-3 (``make scan-shift SCAN_NETLIST=build/scawtite_trg_eco/6_final.v``, run
-by hand, since the ECO's own checks do not include it). The ECO's equivalence
-proof does not cover the chains. The ECO keeps every scan flip-flop and lockup
-latch in place, and sign-off run eco-3 timed shift mode on its layout. Only shift and normal
-operation are timed. Capture at speed is not.
+passed through all eight chains of the routed netlist of route-19. On the ECO
+level, ``make scan-shift-eco`` first traces the chains through the ECO netlist
+and fails unless each one's length, lockup latches and first and last
+flip-flop equal the frozen chain file, so the frozen file also serves the ECO
+level. It then shifts through them. Both passed at commit ``b01defb`` on the
+ECO netlist built from route-19, which has 19 more buffers on the shift paths
+of chains 4 to 6 than the frozen one. The ECO's equivalence proof does not
+cover the chains. The ECO keeps every scan flip-flop and lockup latch in
+place, and sign-off run eco-3 timed shift mode on its layout. Only shift and
+normal operation are timed. Capture at speed is not.
 
 Hand-off views
 --------------

@@ -64,7 +64,12 @@ the scan shift simulation through all eight chains of the final netlist
 (1,085 to 1,086 flops each, two lockup latches), the four-state reset
 simulation, the hold-cell areas and the local density; those of the ECO level
 check its netlist for banned cells, its hold-cell area and its SRAM places,
-and the scan shift simulation also passes on its netlist (run by hand).
+and run the scan shift and the four-state reset simulations on its netlist.
+Before the shift, the ECO's chains are traced through its netlist and must
+equal the frozen chain file. At commit `b01defb`, `make eco-checks` passed all
+five on the ECO netlist built from route-19, and `make eco-checks-bad` saw
+each of them fail on its bad input. That was a run of the checks alone, not of
+`make signoff`.
 The block is flat, so flat timing across a hierarchy does not apply.
 
 What is open: the ECO repairs the functional mode only, and shift mode is
