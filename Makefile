@@ -8,6 +8,7 @@ include eco/eco.mk
 -include tools/equiv.mk
 include checks/checks.mk
 include flow/handoff.mk
+include tb/bench.mk
 
 .PHONY: help ci signoff
 
@@ -16,6 +17,7 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make place       flow through global placement"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
+	@echo "make bench       every testbench run at the specification's clocks (bench-scaled: all clocks x 115/150)"
 	@echo "make signoff     both levels to GDS, both whole sign-offs and the own checks of each"
 	@echo "make signoff-frozen   the frozen level alone"
 	@echo "make eco         the kit update ECO on the frozen routed database (FROZEN_RESULTS names its folder)"

@@ -36,6 +36,8 @@ mkdir -p build/ci
 
 step "function" signoff_step build/ci/function.log signoff/scawtite_trg.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+step "bench with every clock scaled to 150 MHz on clk_sample" make bench-scaled
+step "bench fails at its start on clocks that break the readout clock requirement" make bench-clocks-bad
 step "reset from unknown state on the RTL" make reset-x
 step "reset simulation fails on a missing reset" make reset-x-bad
 step "flow through global placement" make place placed-def
