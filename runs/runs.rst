@@ -89,7 +89,7 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0
      - 0
      - 43,157, 877,961 um2
-     - 
+     -
    * - signoff-2
      - ``cb7c8ce``
      - whole sign-off: 27 pass; clocks, electrical, record fail
@@ -260,3 +260,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,170 and 52,443
      - `closure <closure.rst>`_, `eco <eco.rst>`_
+   * - bench-clk-0 to 5
+     - ``e024ad0`` (bench-clk-0), ``9bf281d``
+     - testbench alone at other clock periods; the readout clock requirement fails a run at its start
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_clocks <bench_clocks.rst>`_
