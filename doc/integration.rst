@@ -56,7 +56,14 @@ Clocks
        within 50 ps.
    * - ``clk_readout``
      - 100 MHz
-     - Any source. It is asynchronous to the other two.
+     - Any source, asynchronous to the other two, with a period of at most
+       1.16 times that of ``clk_sample`` (99.2 MHz or more at 115 MHz). It
+       must not stop while ``rst_readout_n`` is high.
+
+The readout clock requirement comes from the stale limit of the window
+manager: a slower readout clock lets the history overtake a streaming window,
+whose last beats then come flagged (the interface specification, section
+Readout clock). Scaling all three clocks by one factor keeps the ratio.
 
 The block times every path between ``clk_sample`` and ``clk_lite`` as
 synchronous, with ``clk_lite`` defined as a divided clock on its own pin. Any
