@@ -1346,6 +1346,63 @@ module scawtite_trg_tb;
     drain();
     account();
     check_drop_queue();
+
+    // Run the bursts twice, the second time one descriptor later, so that
+    // the bursts start at descriptor positions of both parities
+    note("bursts of four windows leaving at the queue boundary");
+    queue_bursts(0);
+    note("the same bursts after one more window");
+    queue_bursts(1);
+    drain();
+    account();
+    check_drop_queue();
+  endtask
+
+  // Threads fire in waves of four consecutive slots, wave w one rotation
+  // after wave w - 1, so that the descriptors of a wave leave the queue in
+  // four consecutive cycles. Each thread fires again in the first cycle in
+  // which the queue may take a trigger into its last entry, because the timer
+  // period plus PRETRIG is 130 cycles and every trigger is stamped at the
+  // first position of its window. The queue is full at each refire, so a
+  // descriptor that leaves late drops the trigger behind it.
+  task automatic queue_bursts(bit lead_window);
+    state_fields_t f;
+    int steps;
+    int period;
+    int shift;
+    steps = 130 / threads;
+    period = steps * threads;
+    shift = lead_window ? 1 : 0;
+
+    // Fire every period
+    f = state_wait(period, 50);
+    f.sel_a = CODE_ONE;
+    f.fire = 1;
+    write_state(50, f);
+
+    // Take one step first, firing once or not
+    f = state_edge(CODE_ONE, 50);
+    write_state(51, f);
+    f.fire = 0;
+    write_state(52, f);
+
+    // Hold each later wave back by one more rotation
+    for (int wave = 1; 4 * wave < threads; wave++)
+      write_state(52 + wave, state_wait((wave + shift) * threads, 50));
+
+    for (int t = 0; t < threads; t++)
+      if (t >= 4)
+        set_thread(t, 52 + t / 4);
+      else if (lead_window)
+        set_thread(t, (t == 0) ? 51 : 52);
+      else
+        set_thread(t, 50);
+    reg_write(REG_PRETRIG, 130 - period);
+    arm();
+    run_cycles(7 * period / 2);
+    disarm();
+    note($sformatf("%0d triggers so far", pulses.size()));
+    check_drop_queue();
   endtask
 
   // Back-pressure, replaced and stale windows
