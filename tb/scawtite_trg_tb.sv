@@ -565,7 +565,8 @@ module scawtite_trg_tb;
     if (window_model == null)
       return;
     n = window_pulse.first_word + k / 2;
-    old_epoch = window_epoch != epoch;
+    // Treat a window as old from the sample reset pin of its epoch, not only from the next word 0
+    old_epoch = window_epoch != epoch || epoch_reset_time[window_epoch] > 0.0;
     if (user) begin
       beats_flagged++;
       window_flagged = 1;
@@ -625,7 +626,8 @@ module scawtite_trg_tb;
         end else begin
           stream_data(beat_index - 1, m_axis_tdata, m_axis_tuser === 1'b1, m_axis_tlast === 1'b1);
           if (m_axis_tlast === 1'b1 || beat_index == 256) begin
-            if (window_fresh && !window_tready_low && window_flagged)
+            if (window_fresh && !window_tready_low && window_flagged &&
+                epoch_reset_time[window_epoch] == 0.0)
               fail($sformatf("window seq %0d started %0d cycles old and streamed with tready high, but has flagged beats",
                              window_pulse.seq, window_age));
             beat_index = 0;
