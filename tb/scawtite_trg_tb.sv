@@ -2019,6 +2019,69 @@ module scawtite_trg_tb;
     disarm();
     drain();
     account();
+    reset_sweep_address_zero();
+  endtask
+
+  // Rise of channel 0 for the reset sweep
+  localparam int RISE_WORD = 512;
+  localparam int RISE_PERIOD = 4096;
+
+  // Put the rise at the first position of word RISE_WORD of the new epoch
+  task automatic place_rise();
+    longint position;
+    while (high_edges < 4)
+      @(negedge clk_sample);
+    position = 4 * (epoch_word0_edge[epoch] + RISE_WORD);
+    set_wave(0, WAVE_SQUARE, RISE_PERIOD, int'((RISE_PERIOD - position % RISE_PERIOD) % RISE_PERIOD),
+             20, 230);
+  endtask
+
+  // Sweep sample resets across the read of history address 0 by an old
+  // window. Each epoch has one trigger, at the rise of channel 0 in word 512,
+  // whose window holds that word at index 64 with PRETRIG at 64. Every round
+  // asserts the reset one beat later against the stream, from 14 beats before
+  // the word's first beat to 1 beat after it, so that the read of the word
+  // meets every step of the reset on its way to the readout side.
+  task automatic reset_sweep_address_zero();
+    int guard;
+    int lead;
+    note("sample resets swept across the read of history address 0");
+    for (int c = 1; c < 8; c++)
+      set_wave(c, WAVE_NOISE, 2, 0, 0, 255);
+    set_channel(0, 128, 0, 255);
+    idle_all_threads();
+    write_state(60, state_edge(code_rise(0), 255));
+    set_thread(0, 60);
+    reg_write(REG_PRETRIG, 64);
+    save_drop_queue();
+    sample_reset(6, !release_with_lite_edge);
+    place_rise();
+    arm();
+    for (int round = 0; round < 16; round++) begin
+      lead = 14 - round;
+
+      // Wait for the window, then take DROP_QUEUE before its beats come near the word
+      guard = 0;
+      while (!(window_model != null && window_epoch == epoch &&
+               window_pulse.first_word == RISE_WORD - 64) && guard < 20000) begin
+        @(posedge clk_readout);
+        guard++;
+      end
+      if (guard >= 20000) begin
+        fail($sformatf("the window of word %0d did not stream in round %0d", RISE_WORD, round));
+        break;
+      end
+      save_drop_queue();
+      while (beat_index < 2 * 64 + 1 - lead && window_model != null)
+        @(posedge clk_readout);
+      note($sformatf("round %0d: reset at beat %0d, the word's first beat is %0d", round,
+                     beat_index - 1, 2 * 64));
+      sample_reset(6, round[0]);
+      place_rise();
+    end
+    disarm();
+    drain();
+    account();
   endtask
 
   // Lite reset in each slot of a rotation under a counter-limit program
