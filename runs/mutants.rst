@@ -9,6 +9,12 @@ specification. The draw after them (commit ``747126f``, ``--only
 bench,mutants``) caught 28 of 30, with 2 set aside by the tool's rule, and
 17 of 20.
 
+The draw at commit ``eafa1ec`` (``--only lock,design,bench,mutants``) caught
+29 of 30, with the same 2 set aside, and 19 of 20, two of them by a hang.
+Mutant 26 is caught by the queue bursts of ``+test=queue_full``. Mutants 19
+and 105 survive, for the reasons in the table. All runs together took 14.3 s
+of simulation in the bench check.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 42 20 30
@@ -47,17 +53,45 @@ bench,mutants``) caught 28 of 30, with 2 set aside by the tool's rule, and
    * - 26
      - one bit of the synchronized read pointer stuck at 0 in the write
        side's full detection
-     - survives
-     - The readout side takes each descriptor within about three readout
-       cycles, so the FIFO never fills, even in a burst of twelve windows that
-       complete during a readout reset (added to ``+test=reset_readout``). A
-       real overwrite would lose one descriptor among windows that are
-       replaced or stale anyway. Listed as a weakness of the bench.
+     - ``+test=queue_full``
+     - Threads fire in waves of four consecutive slots, and each thread fires
+       again in the first cycle in which the queue may take a trigger into its
+       last entry, with the queue full. At read positions 5 and 7 the mutant
+       sees the FIFO full with three entries and holds the fourth descriptor
+       of a wave for two or three cycles, so a trigger is dropped that the
+       queue model accepts (``DROP_QUEUE 1681, expected 1680``). The waves
+       run twice, one descriptor apart, to start at positions of both
+       parities.
    * - 105
      - the write enable of history bank 0 stuck at 1
      - survives
-     - It writes one word at address 0 during a sample reset, which is
-       rewritten after the release before any checked read. Words before
-       word 0 are not compared. It shows only if an old window reads that
-       address within a window of about 10 ns. Listed as a weakness of the
-       bench.
+     - ``+test=reset_sample`` sweeps sixteen sample resets, one beat apart,
+       across the read of word 512 (address 0) by a window streaming at full
+       speed. The mutant writes 0 at address 0 from the second sample edge
+       after the synchronized reset rises, because the write address register
+       clears first. A word leaves unflagged only if the memory read it by the
+       first readout edge after that same synchronized reset, which comes
+       within one readout period. Any readout clock below twice the sample
+       period therefore reads the zero only into flagged beats, and after the
+       release word 0 rewrites the address before any window holds it. A
+       trial build, not committed, with the enable of every bank stuck and two
+       more readout stages on the reset level fails the sweep at rounds 7 and
+       8 with zero data on beat 128, so the sweep does reach the word.
+
+Mutant 26 loses no descriptor within the readout clock requirement. At read
+positions 4 to 7 it also lets the write side pass a full FIFO, but the entry
+that such a write replaces was written at least four sample cycles earlier,
+and the read side, which takes every entry as soon as the write pointer shows
+it, has read it by then. A trial of the FIFO alone, with bursts of 8 to 60
+descriptors from all eight positions at nine clock phases and readout periods
+of 8.0, 10.0 and 10.08 ns, lost or repeated none, so only the held-back
+descriptor shows at the ports.
+
+The waves are four long because the design itself holds the fifth descriptor
+of a longer burst for one or two cycles while the pointers make their round
+trip. That descriptor leaves the queue later than the interface
+specification's ``THREADS + 8`` cycles, and with the queue full a trigger that
+the specification lets into its entry is dropped. ``+test=queue_full`` passes
+all the same, because with a trigger in every cycle the number of drops still
+matches the queue model. This difference between the design and the
+specification is open.
