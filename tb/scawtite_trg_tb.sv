@@ -565,7 +565,8 @@ module scawtite_trg_tb;
     if (window_model == null)
       return;
     n = window_pulse.first_word + k / 2;
-    old_epoch = window_epoch != epoch;
+    // Treat a window as old from the sample reset pin of its epoch, not only from the next word 0
+    old_epoch = window_epoch != epoch || epoch_reset_time[window_epoch] > 0.0;
     if (user) begin
       beats_flagged++;
       window_flagged = 1;
@@ -625,7 +626,8 @@ module scawtite_trg_tb;
         end else begin
           stream_data(beat_index - 1, m_axis_tdata, m_axis_tuser === 1'b1, m_axis_tlast === 1'b1);
           if (m_axis_tlast === 1'b1 || beat_index == 256) begin
-            if (window_fresh && !window_tready_low && window_flagged)
+            if (window_fresh && !window_tready_low && window_flagged &&
+                epoch_reset_time[window_epoch] == 0.0)
               fail($sformatf("window seq %0d started %0d cycles old and streamed with tready high, but has flagged beats",
                              window_pulse.seq, window_age));
             beat_index = 0;
@@ -1346,6 +1348,63 @@ module scawtite_trg_tb;
     drain();
     account();
     check_drop_queue();
+
+    // Run the bursts twice, the second time one descriptor later, so that
+    // the bursts start at descriptor positions of both parities
+    note("bursts of four windows leaving at the queue boundary");
+    queue_bursts(0);
+    note("the same bursts after one more window");
+    queue_bursts(1);
+    drain();
+    account();
+    check_drop_queue();
+  endtask
+
+  // Threads fire in waves of four consecutive slots, wave w one rotation
+  // after wave w - 1, so that the descriptors of a wave leave the queue in
+  // four consecutive cycles. Each thread fires again in the first cycle in
+  // which the queue may take a trigger into its last entry, because the timer
+  // period plus PRETRIG is 130 cycles and every trigger is stamped at the
+  // first position of its window. The queue is full at each refire, so a
+  // descriptor that leaves late drops the trigger behind it.
+  task automatic queue_bursts(bit lead_window);
+    state_fields_t f;
+    int steps;
+    int period;
+    int shift;
+    steps = 130 / threads;
+    period = steps * threads;
+    shift = lead_window ? 1 : 0;
+
+    // Fire every period
+    f = state_wait(period, 50);
+    f.sel_a = CODE_ONE;
+    f.fire = 1;
+    write_state(50, f);
+
+    // Take one step first, firing once or not
+    f = state_edge(CODE_ONE, 50);
+    write_state(51, f);
+    f.fire = 0;
+    write_state(52, f);
+
+    // Hold each later wave back by one more rotation
+    for (int wave = 1; 4 * wave < threads; wave++)
+      write_state(52 + wave, state_wait((wave + shift) * threads, 50));
+
+    for (int t = 0; t < threads; t++)
+      if (t >= 4)
+        set_thread(t, 52 + t / 4);
+      else if (lead_window)
+        set_thread(t, (t == 0) ? 51 : 52);
+      else
+        set_thread(t, 50);
+    reg_write(REG_PRETRIG, 130 - period);
+    arm();
+    run_cycles(7 * period / 2);
+    disarm();
+    note($sformatf("%0d triggers so far", pulses.size()));
+    check_drop_queue();
   endtask
 
   // Back-pressure, replaced and stale windows
@@ -1957,6 +2016,69 @@ module scawtite_trg_tb;
     run_cycles(1500);
     if (windows_gap == gap_before)
       fail("no window reaching back before the sample reset carried the gap flag");
+    disarm();
+    drain();
+    account();
+    reset_sweep_address_zero();
+  endtask
+
+  // Rise of channel 0 for the reset sweep
+  localparam int RISE_WORD = 512;
+  localparam int RISE_PERIOD = 4096;
+
+  // Put the rise at the first position of word RISE_WORD of the new epoch
+  task automatic place_rise();
+    longint position;
+    while (high_edges < 4)
+      @(negedge clk_sample);
+    position = 4 * (epoch_word0_edge[epoch] + RISE_WORD);
+    set_wave(0, WAVE_SQUARE, RISE_PERIOD, int'((RISE_PERIOD - position % RISE_PERIOD) % RISE_PERIOD),
+             20, 230);
+  endtask
+
+  // Sweep sample resets across the read of history address 0 by an old
+  // window. Each epoch has one trigger, at the rise of channel 0 in word 512,
+  // whose window holds that word at index 64 with PRETRIG at 64. Every round
+  // asserts the reset one beat later against the stream, from 14 beats before
+  // the word's first beat to 1 beat after it, so that the read of the word
+  // meets every step of the reset on its way to the readout side.
+  task automatic reset_sweep_address_zero();
+    int guard;
+    int lead;
+    note("sample resets swept across the read of history address 0");
+    for (int c = 1; c < 8; c++)
+      set_wave(c, WAVE_NOISE, 2, 0, 0, 255);
+    set_channel(0, 128, 0, 255);
+    idle_all_threads();
+    write_state(60, state_edge(code_rise(0), 255));
+    set_thread(0, 60);
+    reg_write(REG_PRETRIG, 64);
+    save_drop_queue();
+    sample_reset(6, !release_with_lite_edge);
+    place_rise();
+    arm();
+    for (int round = 0; round < 16; round++) begin
+      lead = 14 - round;
+
+      // Wait for the window, then take DROP_QUEUE before its beats come near the word
+      guard = 0;
+      while (!(window_model != null && window_epoch == epoch &&
+               window_pulse.first_word == RISE_WORD - 64) && guard < 20000) begin
+        @(posedge clk_readout);
+        guard++;
+      end
+      if (guard >= 20000) begin
+        fail($sformatf("the window of word %0d did not stream in round %0d", RISE_WORD, round));
+        break;
+      end
+      save_drop_queue();
+      while (beat_index < 2 * 64 + 1 - lead && window_model != null)
+        @(posedge clk_readout);
+      note($sformatf("round %0d: reset at beat %0d, the word's first beat is %0d", round,
+                     beat_index - 1, 2 * 64));
+      sample_reset(6, round[0]);
+      place_rise();
+    end
     disarm();
     drain();
     account();
