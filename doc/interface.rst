@@ -381,8 +381,14 @@ Each trigger puts a descriptor into a queue of ``THREADS`` entries. A
 descriptor leaves the queue in order of entry, ``THREADS + 8`` cycles after
 the last word of its window was on the pins, once that word is in the history,
 and goes to the readout side. Its entry can then take a trigger whose pulse
-leaves ``THREADS + 9`` or more cycles after that word. A
-trigger that finds the queue full is dropped and counted in ``DROP_QUEUE``.
+leaves ``THREADS + 9`` or more cycles after that word. At most four
+descriptors are on their way to the readout side at a time, and one that would
+be the fifth stays in the queue until the readout side has taken one. With a
+readout clock that meets its requirement, this happens only in a burst of more
+than four descriptors leaving in consecutive cycles, and holds a descriptor
+for a few cycles; its entry takes a new trigger from the cycle after it
+leaves. A trigger that finds the queue full is dropped and counted in
+``DROP_QUEUE``.
 Its trigger pulse still leaves. An older descriptor is never replaced, so
 windows keep completing however often the threads fire.
 
