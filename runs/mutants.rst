@@ -89,9 +89,10 @@ descriptor shows at the ports.
 
 The waves are four long because the design itself holds the fifth descriptor
 of a longer burst for one or two cycles while the pointers make their round
-trip. That descriptor leaves the queue later than the interface
-specification's ``THREADS + 8`` cycles, and with the queue full a trigger that
-the specification lets into its entry is dropped. ``+test=queue_full`` passes
-all the same, because with a trigger in every cycle the number of drops still
-matches the queue model. This difference between the design and the
-specification is open.
+trip. That descriptor leaves the queue later than ``THREADS + 8`` cycles, and
+with the queue full a trigger that would otherwise take its entry is dropped.
+A probe, not committed, showed it. The interface specification, section
+Queue, now states this hold; the bench's queue model still leaves it out, and
+no run checks a held descriptor against a full queue. ``+test=queue_full``
+passes all the same, because with a trigger in every cycle the number of
+drops still matches the queue model. This is a weakness of the bench.
