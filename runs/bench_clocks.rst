@@ -60,6 +60,11 @@ repeat bench-clk-2 and bench-clk-3.
      - 1.500
      - 11 passed, 0 failed with the bounds of the specification; flagged
        beats as below
+   * - bench-clk-6 to 8
+     - the clocks of bench-clk-1, -2 and -4, at commit ``b36163c``
+     - 1.150, 1.150, 1.160
+     - 11 passed, 0 failed at each, with the queue bursts and the sample
+       reset sweep added since (``make bench``, ``make bench-scaled``)
 
 The failing line of bench-clk-3, the same in every run:
 
