@@ -384,8 +384,9 @@ passed through all eight chains of the routed netlist of route-19. On the ECO
 level, ``make scan-shift-eco`` first traces the chains through the ECO netlist
 and fails unless each one's length, lockup latches and first and last
 flip-flop equal the frozen chain file, so the frozen file also serves the ECO
-level. It then shifts through them. Both passed at commit ``b01defb`` on the
-ECO netlist built from route-19, which has 19 more buffers on the shift paths
+level. It then shifts through them. Both passed in run release-1.0.1
+(``make signoff`` at commit ``7ba6ab7``) on the ECO netlist built from
+route-19, which has 19 more buffers on the shift paths
 of chains 4 to 6 than the frozen one. The ECO's equivalence proof does not
 cover the chains. The ECO keeps every scan flip-flop and lockup latch in
 place, and sign-off run eco-3 timed shift mode on its layout. Only shift and

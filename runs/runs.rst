@@ -270,3 +270,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      -
      -
      - `bench_clocks <bench_clocks.rst>`_
+   * - release-1.0.1
+     - ``7ba6ab7``, clean checkout, ``build/`` empty
+     - ``make signoff``: both levels rebuilt from the RTL; **SIGNOFF PASS** on ``scawtite_trg`` (30 pass) and ``scawtite_trg_eco`` (31 pass), own checks pass (5 and 5, the ECO's with scan shift and reset simulation), mutants 29 of 30 and 19 of 20; 41 minutes
+     - +1.594 frozen, +1.451 ECO
+     - 0
+     - +0.027 frozen, +0.032 ECO
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 43,170 and 52,443
+     - `mutants <mutants.rst>`_, `bench_clocks <bench_clocks.rst>`_

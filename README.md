@@ -21,7 +21,8 @@ The picture is the ECO layout of run eco-3 (commit `f4ff83e`), drawn by
 Both levels are signed off: **SIGNOFF PASS** on `scawtite_trg` (run
 signoff-5, commit `d9edb9c`, layout of route-19) and on `scawtite_trg_eco`
 (run eco-3, commit `f4ff83e`), with the project's own checks passing on both,
-and again in the release run from a clean checkout (see "Release").
+and again in the release run of 1.0.1 from a clean checkout (run
+release-1.0.1, see "Release"), which rebuilt the same layouts.
 
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
@@ -53,8 +54,9 @@ every run.
 | Trigger latency | at most 10 cycles | 7 cycles | 7 cycles |
 | Readout cycles per window | at most 257 | 257 | 257 |
 | Skipped trigger positions | 0 | 0 | 0 |
-| Coverage, lines and branches | 90% | 99.6%, 96.9% | 99.6%, 96.9% |
-| Mutants, all and control | 85% and 70% | 28 of 30, 19 of 20; survivors listed in [runs/mutants.rst](runs/mutants.rst) | 28 of 30, 19 of 20 |
+| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench |
+| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench |
 | DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise |
 | Power at the workload | | 99.1 mW | 100.6 mW |
 
@@ -66,26 +68,66 @@ simulation, the hold-cell areas and the local density; those of the ECO level
 check its netlist for banned cells, its hold-cell area and its SRAM places,
 and run the scan shift and the four-state reset simulations on its netlist.
 Before the shift, the ECO's chains are traced through its netlist and must
-equal the frozen chain file. At commit `b01defb`, `make eco-checks` passed all
-five on the ECO netlist built from route-19, and `make eco-checks-bad` saw
-each of them fail on its bad input. That was a run of the checks alone, not of
-`make signoff`.
+equal the frozen chain file. In run release-1.0.1, `make signoff` ran all of
+them: 5 of 5 on each level. At commit `b01defb`, `make eco-checks-bad` saw
+each of the ECO level's checks fail on its bad input.
 The block is flat, so flat timing across a hierarchy does not apply.
 
 What is open: the ECO repairs the functional mode only, and shift mode is
-judged by sign-off alone (it passes). The scan chains are not checked by the
-equivalence proofs, only by the shift simulation. Three mutants survive, each
-with its reason in [runs/mutants.rst](runs/mutants.rst).
+judged by sign-off alone (it passes; hold in shift mode is the thinnest
+margin, +0.027 ns on the `scan_in` ports of the frozen level). The scan chains
+are not checked by the equivalence proofs, only by the shift simulation. Two
+mutants survive, 19 and 105, each with its reason in
+[runs/mutants.rst](runs/mutants.rst). The design holds the fifth descriptor of
+a burst of more than four for a few cycles, which the interface specification
+now states (section Queue); the bench's queue model leaves the hold out, and
+no run checks a held descriptor against a full queue. Outside the readout
+clock requirement the specification's statements (up to 1.4 sample periods)
+rest on its derivation; the bench ran there once, in an uncommitted copy
+without the requirement check (bench-clk-5).
 
 ## Release
 
-**Release 1.0 is at commit `c13dc9c`.** At that commit `make signoff`, run
+**Release 1.0.1 is at commit `7ba6ab7`.** At that commit `make signoff`, run
+from a clean checkout with `build/` empty (run release-1.0.1), rebuilt both
+levels from the RTL and gave **SIGNOFF PASS** on `scawtite_trg` (30
+checks pass, `record` among them) and on `scawtite_trg_eco` (31 pass,
+`record` and `frozen` among them), with the figures of the table above. The
+own checks passed on both (frozen: 5 of 5; ECO: 5 of 5, now with the scan
+shift and four-state reset simulations, and `make equiv-eco`). The run took
+41 minutes on 15 cores. Later commits change documents only.
+
+Changes since 1.0:
+
+- The interface specification states the readout clock requirement, a
+  readout period of at most 1.16 sample periods, and what the block does
+  outside it (section Readout clock); the specification derives the stale
+  limit from both periods (section Memories and windows). The chip
+  integration notes carry the requirement.
+- The bench takes the readout period from `+readout_period_ns` (default
+  10 ns), fails a run at its start when the clocks break the requirement,
+  and computes every bound that rests on the clock ratio from both periods.
+  All eleven runs pass at 6.666 / 13.332 / 7.667 ns; at 6.666 / 13.332 /
+  10 ns every run fails at its start, where the bench of 1.0 failed six of
+  eleven on flagged beats ([runs/bench_clocks.rst](runs/bench_clocks.rst)).
+  `make bench`, `make bench-scaled` and `make bench-clocks-bad` run them.
+- Mutant 26 is caught by queue bursts in `+test=queue_full`. Mutant 105 got a
+  sweep of sample resets across the read of history address 0 in
+  `+test=reset_sample` and still survives, with its reason.
+- The interface specification states that a descriptor which would be the
+  fifth on its way to the readout side waits in the queue (section Queue).
+- The ECO level's own checks include the scan shift simulation through every
+  chain, after a trace that holds its chains to the frozen chain file, and
+  the four-state reset simulation, each with a bad input.
+- [runs/eco.rst](runs/eco.rst) gives each ECO run a section of its own.
+
+**Release 1.0 was at commit `c13dc9c`.** At that commit `make signoff`, run
 from a clean checkout with `build/` empty, rebuilt both levels from the RTL
 and gave **SIGNOFF PASS** on `scawtite_trg` (30 checks pass, `record` among
 them, so its figures equal signoff-5's within 2%) and on `scawtite_trg_eco`
 (31 pass, `record` and `frozen` among them). The own checks passed on both
 (frozen: 5 of 5; ECO: 3 of 3, and `make equiv-eco`). The run took 38 minutes
-on 15 cores. Later commits change documents only.
+on 15 cores.
 
 ## Documents
 
@@ -109,17 +151,19 @@ place-and-route, simulation and equivalence tools are listed in
 [tools/README.rst](tools/README.rst).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-checks of the lock, design, testbench and mutants, the four-state reset
-simulation, the flow through global placement, the floorplan and scan rules,
+checks of the lock, design, testbench and mutants, the bench at scaled
+clocks and its refusal of clocks that break the readout clock requirement,
+the four-state reset simulation, the flow through global placement, the
+floorplan and scan rules,
 an early sign-off on the placed layout, and the equivalence of the placed
 netlist with the RTL. Each of the project's own checks that CI can reach also
 runs once on a bad input, where it must fail. It ends with a line such as
-`11 passed, 0 failed`.
+`13 passed, 0 failed`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the tests that CI runs |
-| `bash tb/run.sh` | every testbench run on the RTL |
+| `make bench`, `make bench-scaled` | every testbench run on the RTL, at the specification's clocks or at every clock x 115/150 (`tb/run.sh` takes `SAMPLE_PERIOD_NS` and `READOUT_PERIOD_NS`) |
 | `make synth`, `make place` | synthesis, and the flow through global placement |
 | `make route gds routed-def picture` | the frozen level to the routed layout, GDS and picture |
 | `make eco` | the kit update's ECO on the frozen routed database, to GDS |
