@@ -116,6 +116,15 @@ At ``r`` = 1.150 the only flagged beats are in ``reset_sample`` (the window
 cut by the sample reset) and ``stream`` (windows that waited behind
 ``m_axis_tready`` low), both specified.
 
+Sign-off passes only ``+period_ns`` to the bench, from the first clock of the
+design description, so a set of clocks other than the specification's needs
+``+readout_period_ns`` in each run's plusargs there. Run bench-clk-9 tried
+that at commit ``75c67c1`` on a copy of the design description with every
+clock x 115/150 (6.666, 13.333 and 7.667 ns) and ``+readout_period_ns=7.667``
+added to each of the eleven runs (not committed): ``signoff run --only
+design,bench`` passed both checks, 14 and 16 items, with the figures of
+window 257 readout cycles, trigger latency 7 and no skipped position.
+
 Not run: any ``r`` between 1.16 and 1.5 other than bench-clk-5's, and any
 readout clock faster than the sample clock's ratio of 1.150 other than by
 scaling; the interface specification sets no lower bound on ``Tr``.

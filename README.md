@@ -174,4 +174,10 @@ runs once on a bad input, where it must fail. It ends with a line such as
 | `make checks`, `make eco-checks` | the project's own checks of each level; `checks-bad` and `eco-checks-bad` run them on bad inputs |
 | `make stage-report STAGE=...`, `make cell-growth` | timing and cells of one stage, cell growth by kind |
 
+To run the bench under sign-off at other clocks, change the clocks in
+`designs/scawtite_trg.json` and add `+readout_period_ns=` to every run's
+plusargs there, since sign-off passes only `+period_ns`; the readout period
+must stay within 1.16 sample periods (run bench-clk-9 in
+[runs/bench_clocks.rst](runs/bench_clocks.rst)).
+
 Every result goes to `build/`, which may be a link to a scratch folder.
