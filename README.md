@@ -56,7 +56,7 @@ every run.
 | Skipped trigger positions | 0 | 0 | 0 |
 | Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench |
 | Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench |
-| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench |
+| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench |
 | DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise |
 | Power at the workload | | 99.1 mW | 100.6 mW |
 
