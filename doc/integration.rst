@@ -57,8 +57,8 @@ Clocks
    * - ``clk_readout``
      - 100 MHz
      - Any source, asynchronous to the other two, with a period of at most
-       1.16 times that of ``clk_sample`` (10.086 ns or less, 99.15 MHz or more, at 115 MHz). It
-       must not stop while ``rst_readout_n`` is high.
+       1.16 times that of ``clk_sample`` (10.086 ns or less, 99.15 MHz or
+       more, at 115 MHz). It must not stop while ``rst_readout_n`` is high.
 
 The readout clock requirement comes from the stale limit of the window
 manager: a slower readout clock lets the history overtake a streaming window,

@@ -155,8 +155,8 @@ slower. With ``Ts`` and ``Tr`` the periods of ``clk_sample`` and
 
     Tr <= 1.16 * Ts
 
-At 115 MHz on ``clk_sample`` that is a readout period of 10.086 ns or less, 99.15 MHz or more. The
-nominal 100 MHz gives ``Tr / Ts`` = 1.150, and so does any set of clocks
+At 115 MHz on ``clk_sample`` that is a readout period of 10.086 ns or less,
+99.15 MHz or more. The nominal 100 MHz gives ``Tr / Ts`` = 1.150, and so does any set of clocks
 scaled from the nominal ones by one factor. A faster readout clock has no
 functional limit; the block's timing is closed at the nominal frequencies.
 Within the requirement, a window that starts within the 190-cycle limit and
