@@ -42,6 +42,18 @@ foreach source $::env(SYNTH_SOURCES) {
 read_rtl -top $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis margin
+# The estimate of synthesis reads long carry and XOR chains as faster than the
+# routed layout does. SYNTH_LATE_DERATE replaces the late derate of the
+# constraints on cells and wires, so that such chains are built shallower; the
+# SRAMs keep the constraints' derate, since their read time can't be shortened.
+if {[info exists ::env(SYNTH_LATE_DERATE)] && $::env(SYNTH_LATE_DERATE) ne ""} {
+    set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
+    set_timing_derate -late $::env(SYNTH_LATE_DERATE) -net_delay
+    set_timing_derate -late 1.05 -cell_delay [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    puts "synthesis: late derate $::env(SYNTH_LATE_DERATE), SRAMs 1.05"
+}
+
 # Keep clock gates
 # A gate that is always enabled in one mode would otherwise be swept.
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -58,7 +70,8 @@ if {[llength $bypasses]} {
     set_dont_touch $bypasses
 }
 
-synthesize -effort medium
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort
 
 # Write results
 report_results
