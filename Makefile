@@ -12,6 +12,10 @@ include tb/bench.mk
 
 .PHONY: help ci signoff
 
+# Targets of the 150 MHz grade: any flow target with -150 appended
+%-150:
+	$(MAKE) --no-print-directory GRADE=150 $*
+
 help:
 	@echo "make ci          tests that CI runs: function, flow through placement, checks, equivalence"
 	@echo "make synth       synthesis"

@@ -1,20 +1,40 @@
 # Functional mode
 
+# Grade
+# The clocks come from the environment or from Tcl variables of the same name,
+# so that the 150 MHz grade reads this file with its own periods. The defaults
+# are the 115 MHz grade's. Setup uncertainty is 3% of each period.
+proc grade_setting {name default} {
+    if {[info exists ::$name]} {
+        return [set ::$name]
+    }
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+set sample_period [grade_setting SAMPLE_PERIOD_NS 8.695]
+set sample_setup_uncertainty [grade_setting SAMPLE_SETUP_UNCERTAINTY_NS 0.261]
+set lite_period [grade_setting LITE_PERIOD_NS 17.391]
+set lite_setup_uncertainty [grade_setting LITE_SETUP_UNCERTAINTY_NS 0.522]
+set readout_period [grade_setting READOUT_PERIOD_NS 10.0]
+set readout_setup_uncertainty [grade_setting READOUT_SETUP_UNCERTAINTY_NS 0.3]
+
 # Sample clock
-create_clock -name clk_sample -period 8.695 [get_ports clk_sample]
-set_clock_uncertainty -setup 0.261 [get_clocks clk_sample]
+create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
+set_clock_uncertainty -setup $sample_setup_uncertainty [get_clocks clk_sample]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_sample]
 
 # Lite clock
 # The chip divides clk_sample by two and aligns the rising edges at the pins, so
 # paths between the two domains are timed as synchronous.
 create_generated_clock -name clk_lite -source [get_ports clk_sample] -divide_by 2 [get_ports clk_lite]
-set_clock_uncertainty -setup 0.522 [get_clocks clk_lite]
+set_clock_uncertainty -setup $lite_setup_uncertainty [get_clocks clk_lite]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_lite]
 
 # Readout clock
-create_clock -name clk_readout -period 10.0 [get_ports clk_readout]
-set_clock_uncertainty -setup 0.3 [get_clocks clk_readout]
+create_clock -name clk_readout -period $readout_period [get_ports clk_readout]
+set_clock_uncertainty -setup $readout_setup_uncertainty [get_clocks clk_readout]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_readout]
 
 # On-chip variation
@@ -95,7 +115,7 @@ set_max_transition -clock_path 0.5 [all_clocks]
 # Scan outputs
 # Bound scan_out to one sample period and drop its hold check: it is read only by
 # the tester, which samples it in scan mode, never in functional mode.
-set_max_delay 8.695 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $sample_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Lockup latches
@@ -105,7 +125,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # latches exist once the chains are stitched.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-    set_max_delay 8.695 -ignore_clock_latency -from $lockups
+    set_max_delay $sample_period -ignore_clock_latency -from $lockups
     set_false_path -hold -from $lockups
 }
 
@@ -125,7 +145,7 @@ proc sync_stages_on {clock} {
 # The write position and FIFO write pointer cross as Gray counts into sync_2ff.
 # Bound them to one sample period, so at most one bit is in flight, and drop the
 # hold check, which is meaningless between unrelated clocks.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_sample] -to [sync_stages_on clk_readout]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_sample] -to [sync_stages_on clk_readout]
 set_false_path -hold -from [get_clocks clk_sample] -to [sync_stages_on clk_readout]
 
 # FIFO entries
@@ -133,26 +153,26 @@ set_false_path -hold -from [get_clocks clk_sample] -to [sync_stages_on clk_reado
 # synchronized write pointer shows them, so they are held data. Bound them like
 # the pointer and drop their hold check.
 set fifo_entries [get_cells {window_fifo.storage*}]
-set_max_delay 8.695 -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_readout]
+set_max_delay $sample_period -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_readout]
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_readout]
 
 # Readout to sample
 # The FIFO read pointer crosses back as a Gray count, bounded like the write side.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_readout] -to [sync_stages_on clk_sample]
+set_max_delay $sample_period -ignore_clock_latency -from [get_clocks clk_readout] -to [sync_stages_on clk_sample]
 set_false_path -hold -from [get_clocks clk_readout] -to [sync_stages_on clk_sample]
 
 # Readout to lite
 # The window drop counts cross as Gray counts, bounded to one readout period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_readout] -to [sync_stages_on clk_lite]
+set_max_delay $readout_period -ignore_clock_latency -from [get_clocks clk_readout] -to [sync_stages_on clk_lite]
 set_false_path -hold -from [get_clocks clk_readout] -to [sync_stages_on clk_lite]
 
 # Reset inputs
 # Each reset port is sampled only by reset_sync in its own domain, which asserts and
 # releases the reset on that clock, so the port is an asynchronous input: bound it
 # to that domain's period and drop its hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_sample_n]
+set_max_delay $sample_period -ignore_clock_latency -from [get_ports rst_sample_n]
 set_false_path -hold -from [get_ports rst_sample_n]
-set_max_delay 17.391 -ignore_clock_latency -from [get_ports rst_lite_n]
+set_max_delay $lite_period -ignore_clock_latency -from [get_ports rst_lite_n]
 set_false_path -hold -from [get_ports rst_lite_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_readout_n]
+set_max_delay $readout_period -ignore_clock_latency -from [get_ports rst_readout_n]
 set_false_path -hold -from [get_ports rst_readout_n]

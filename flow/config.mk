@@ -12,6 +12,24 @@ export DESIGN_NICKNAME = scawtite_trg
 export SDC_FILE = $(ROOT_DIR)/constraints/func.sdc
 export FUNC_SDC = $(SDC_FILE)
 
+# Grade
+# The 150 MHz grade scales every functional clock of the 115 MHz grade by
+# 150/115, with 3% of each period as setup uncertainty, and is built on the kit
+# after its update from synthesis on. constraints/func.sdc reads the periods
+# from the environment and defaults to the 115 MHz grade's.
+GRADE ?= 115
+ifeq ($(GRADE),150)
+export KIT_UPDATE = 1
+export SAMPLE_PERIOD_NS = 6.666
+export SAMPLE_SETUP_UNCERTAINTY_NS = 0.2
+export LITE_PERIOD_NS = 13.332
+export LITE_SETUP_UNCERTAINTY_NS = 0.4
+export READOUT_PERIOD_NS = 7.667
+export READOUT_SETUP_UNCERTAINTY_NS = 0.23
+endif
+GRADE_SETTINGS = GRADE=$(GRADE) $(foreach name,SAMPLE_PERIOD_NS SAMPLE_SETUP_UNCERTAINTY_NS LITE_PERIOD_NS \
+    LITE_SETUP_UNCERTAINTY_NS READOUT_PERIOD_NS READOUT_SETUP_UNCERTAINTY_NS,$(name)=$($(name)))
+
 # Run
 FLOW_THREADS ?= 8
 export NUM_CORES = $(FLOW_THREADS)
@@ -62,7 +80,12 @@ export PLACE_DENSITY = 0.45
 # placement's own repair, which else chains its buffers along the net.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
-export TREE_MIN_LOADS = 64
+# The 150 MHz grade also collects a net's loads through the inverter trees of
+# synthesis (inverter_trees.tcl), so that the register files' enables get trees,
+# and builds trees from 32 loads, so that the in-phase part of such a net gets
+# one too.
+export TREE_MIN_LOADS = $(if $(filter 150,$(GRADE)),32,64)
+export TREE_THROUGH_INVERTERS = $(if $(filter 150,$(GRADE)),1,0)
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
 
@@ -95,7 +118,13 @@ export CAP_MARGIN = 10
 # constraints' 1.5 ns.
 export ROUTED_SLEW_TARGET = 1.35
 MAX_RC_SCALE = 1.12
+MIN_RC_SCALE = 0.88
 export POST_DETAIL_ROUTE_TCL = $(ROOT_DIR)/tools/route_repair.tcl
+# The 150 MHz grade repairs shift-mode hold on the routed layout too, since
+# its crossings between the trees are timed for hold only in that mode.
+SHIFT_SDC = $(ROOT_DIR)/constraints/shift.sdc
+SHIFT_HOLD_REPAIR = $(if $(filter 150,$(GRADE)),1,0)
+SHIFT_HOLD_MARGIN = 0.03
 
 # Routing
 # Timing is repaired on the global routes, which read setup within 0.06 ns of

@@ -4,7 +4,16 @@
 # the stage depends on that stamp, not on the inputs' dates.
 
 ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Grade
+# GRADE=150 builds the 150 MHz grade in a folder of its own (make GRADE=150
+# route, or make route-150); flow/config.mk gives its clocks and kit.
+GRADE ?= 115
+ifeq ($(GRADE),150)
+BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg_150
+else
 BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg
+endif
 include $(ROOT_DIR)/flow/config.mk
 
 RTL_FILELIST ?= $(ROOT_DIR)/rtl/files.f
@@ -25,7 +34,7 @@ KIT_UPDATE_RCX = $(BUILD_DIR)/kit_update/rcx_patterns.rules
 ROUTED_RCX = $(BUILD_DIR)/rcx/max_rc.rules
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_THREADS=$(FLOW_THREADS) \
-    KIT_UPDATE=$(KIT_UPDATE) $(if $(filter 1,$(KIT_UPDATE)),RCX_RULES=$(KIT_UPDATE_RCX)) \
+    GRADE=$(GRADE) KIT_UPDATE=$(KIT_UPDATE) $(if $(filter 1,$(KIT_UPDATE)),RCX_RULES=$(KIT_UPDATE_RCX)) \
     ROUTED_RCX_RULES=$(ROUTED_RCX)
 
 # Settings of each stage
@@ -35,7 +44,8 @@ stage_settings = $(foreach name,$(1),$(name)=$($(name)))
 DETAIL_PLACE_SETTINGS = $(call stage_settings,CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN)
 CTS_SETTINGS = $(call stage_settings,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS CLOCK_SLEW_SLOW SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
 GRT_SETTINGS = $(call stage_settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR)
-ROUTE_SETTINGS = $(call stage_settings,DETAILED_ROUTE_ARGS FILL_CELLS ROUTED_HOLD_MARGIN ROUTED_SLEW_TARGET SLEW_MARGIN CAP_MARGIN)
+ROUTE_SETTINGS = $(call stage_settings,DETAILED_ROUTE_ARGS FILL_CELLS ROUTED_HOLD_MARGIN ROUTED_SLEW_TARGET SLEW_MARGIN CAP_MARGIN) \
+    $(if $(filter 1,$(SHIFT_HOLD_REPAIR)),$(call stage_settings,SHIFT_HOLD_REPAIR SHIFT_HOLD_MARGIN))
 
 # Hash a stage's inputs
 # $(1) files, $(2) settings
@@ -50,7 +60,8 @@ endef
 FORCE:
 
 # Synthesis
-SYNTH_SETTINGS = KIT_UPDATE=$(KIT_UPDATE) DONT_USE=$(PLATFORM_DONT_USE)
+SYNTH_SETTINGS = KIT_UPDATE=$(KIT_UPDATE) DONT_USE=$(PLATFORM_DONT_USE) $(GRADE_SETTINGS) \
+    SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_EFFORT=$(SYNTH_EFFORT)
 synth: $(SYNTH_DIR)/scawtite_trg.v
 
 $(STAMPS)/synth.sha: FORCE
@@ -64,6 +75,7 @@ $(SYNTH_DIR)/scawtite_trg.v: $(STAMPS)/synth.sha
 	cd $(ROOT_DIR) && SYNTH_THREADS=$(FLOW_THREADS) \
 	    SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	    SYNTH_DONT_USE="$(PLATFORM_DONT_USE)" KIT_UPDATE=$(KIT_UPDATE) \
+	    SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    KIT_UPDATE_DONT_USE=$(ROOT_DIR)/flow/kit_update/dont_use.txt \
 	    SYNTH_SOURCES="$(RTL_FILES)" SYNTH_TOP=scawtite_trg SYNTH_SDC=$(SDC_FILE) \
 	    SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@.tmp \
@@ -82,7 +94,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/scawtite_trg.v $(SDC_FILE) \
 floorplan: $(STAMPS)/floorplan.done
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/scawtite_trg.v
-	$(call stamp_inputs,$(FLOORPLAN_INPUTS),KIT_UPDATE=$(KIT_UPDATE) FLOW_THREADS=$(FLOW_THREADS) $(EARLY_SETTINGS))
+	$(call stamp_inputs,$(FLOORPLAN_INPUTS),KIT_UPDATE=$(KIT_UPDATE) FLOW_THREADS=$(FLOW_THREADS) $(EARLY_SETTINGS) $(GRADE_SETTINGS))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/scawtite_trg.v
 	@echo "flow: outline from the netlist"
@@ -96,11 +108,12 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/scawtite_trg.v
 	@touch $@
 
 # Placement, through global placement
-PLACE_INPUTS = $(STAMPS)/floorplan.sha $(addprefix $(ROOT_DIR)/flow/scripts/,global_place_start.tcl groups.tcl fanout_trees.tcl global_place_done.tcl scan_stitch.tcl)
+PLACE_INPUTS = $(STAMPS)/floorplan.sha $(addprefix $(ROOT_DIR)/flow/scripts/,global_place_start.tcl groups.tcl fanout_trees.tcl \
+    inverter_trees.tcl global_place_done.tcl scan_stitch.tcl)
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.sha
-	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS))
+	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS) TREE_THROUGH_INVERTERS=$(TREE_THROUGH_INVERTERS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -152,11 +165,23 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha $(STAMPS)/cts.done
 # Detailed routing and fill cells
 route: $(STAMPS)/route.done
 
-$(STAMPS)/route.sha: FORCE $(STAMPS)/grt.sha $(ROUTED_RCX)
-	$(call stamp_inputs,$(STAMPS)/grt.sha $(POST_DETAIL_ROUTE_TCL) $(ROUTED_RCX),$(ROUTE_SETTINGS))
+$(STAMPS)/route.sha: FORCE $(STAMPS)/grt.sha $(ROUTED_RCX) $(if $(filter 1,$(SHIFT_HOLD_REPAIR)),$(MIN_RC_RULES))
+	$(call stamp_inputs,$(STAMPS)/grt.sha $(POST_DETAIL_ROUTE_TCL) $(ROUTED_RCX) \
+	    $(if $(filter 1,$(SHIFT_HOLD_REPAIR)),$(ROOT_DIR)/tools/shift_hold.tcl $(SHIFT_SDC) $(MIN_RC_RULES)),$(ROUTE_SETTINGS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/grt.done
-	cd $(ROOT_DIR) && $(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-5_2_route
+ifeq ($(SHIFT_HOLD_REPAIR),1)
+	@echo "flow: shift-mode hold repair on the routed layout"
+	cd $(ROOT_DIR) && SHIFT_HOLD_DB=$(ORFS_RESULTS)/5_2_route.odb SHIFT_SDC=$(SHIFT_SDC) \
+	    SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	    SHIFT_HOLD_RCX=$(MIN_RC_RULES) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	    SHIFT_HOLD_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
+	    $(PNR_RUN) $(ROOT_DIR)/tools/shift_hold.tcl > $(BUILD_DIR)/shift_hold.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/shift_hold.log; exit 1; }
+	@grep "^shift hold:" $(BUILD_DIR)/shift_hold.log
+endif
+	cd $(ROOT_DIR) && $(ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # Final database, DEF and netlist
@@ -203,6 +228,7 @@ $(PICTURE): $(ROUTED_DEF) $(ROOT_DIR)/flow/scripts/picture.tcl
 # global routes, else from the placement.
 STAGE ?= 3_place
 REPORT_WIRES ?= placement
+PATHS_COUNT ?= 5
 stage-report: $(ROUTED_RCX)
 	cd $(ROOT_DIR) && REPORT_DB=$(ORFS_RESULTS)/$(STAGE).odb REPORT_SDC=$(SDC_FILE) \
 	    SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) HOLD_PATTERN='hold*' \
@@ -223,10 +249,35 @@ ifeq ($(KIT_UPDATE),1)
 $(STAMPS)/floorplan.done: $(KIT_UPDATE_RCX)
 endif
 
+# Sign-off's extraction rules on the updated kit
+# Sign-off takes a project's own rules as given, so its slow and fast corners
+# get the update's rules with the corner's factor multiplied in.
+KIT_UPDATE_RCX_SLOW = $(BUILD_DIR)/kit_update/rcx_patterns_slow.rules
+KIT_UPDATE_RCX_FAST = $(BUILD_DIR)/kit_update/rcx_patterns_fast.rules
+.PHONY: kit-update-rules
+kit-update-rules: $(KIT_UPDATE_RCX) $(KIT_UPDATE_RCX_SLOW) $(KIT_UPDATE_RCX_FAST)
+
+$(KIT_UPDATE_RCX_SLOW): $(PLATFORM_DIR)/rcx_patterns.rules $(ROOT_DIR)/flow/kit_update/scale_rcx.py
+	@mkdir -p $(@D)
+	python3 $(ROOT_DIR)/flow/kit_update/scale_rcx.py \
+	    $$(python3 -c 'print($(KIT_UPDATE_CAP_SCALE) * $(MAX_RC_SCALE))') $< $@
+
+$(KIT_UPDATE_RCX_FAST): $(PLATFORM_DIR)/rcx_patterns.rules $(ROOT_DIR)/flow/kit_update/scale_rcx.py
+	@mkdir -p $(@D)
+	python3 $(ROOT_DIR)/flow/kit_update/scale_rcx.py \
+	    $$(python3 -c 'print($(KIT_UPDATE_CAP_SCALE) * $(MIN_RC_SCALE))') $< $@
+
 # Maximum-RC extraction rules for the routed repair
 # Sign-off times the slow corner with wire capacitance 1.12 times the rules'
 # (and the fast corner with 0.88 times). The routed repair, which binds slew and
 # setup at the slow corner, extracts with the same scaling.
+# Minimum-RC rules, as sign-off's fast corner extracts
+MIN_RC_RULES = $(BUILD_DIR)/rcx/min_rc.rules
+$(MIN_RC_RULES): $(if $(filter 1,$(KIT_UPDATE)),$(KIT_UPDATE_RCX),$(PLATFORM_DIR)/rcx_patterns.rules) \
+    $(ROOT_DIR)/flow/kit_update/scale_rcx.py
+	@mkdir -p $(@D)
+	python3 $(ROOT_DIR)/flow/kit_update/scale_rcx.py $(MIN_RC_SCALE) $< $@
+
 $(ROUTED_RCX): $(if $(filter 1,$(KIT_UPDATE)),$(KIT_UPDATE_RCX),$(PLATFORM_DIR)/rcx_patterns.rules) \
     $(ROOT_DIR)/flow/kit_update/scale_rcx.py
 	@mkdir -p $(@D)
@@ -247,3 +298,10 @@ floorplan-check-bad: $(STAMPS)/place.done
 	    CHECK_EDIT=$(ROOT_DIR)/tests/cases/floorplan_bad.tcl $(PNR_RUN) $(ROOT_DIR)/checks/floorplan_check.tcl; \
 	    then echo "flow: the floorplan check passed a bad floorplan"; exit 1; \
 	    else echo "flow: the floorplan check failed on the bad floorplan, as it must"; fi
+
+# Worst paths of one stage at the slow corner, in full
+paths-report: $(ROUTED_RCX)
+	cd $(ROOT_DIR) && REPORT_DB=$(ORFS_RESULTS)/$(STAGE).odb REPORT_SDC=$(SDC_FILE) \
+	    SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    REPORT_RCX=$(ROUTED_RCX) REPORT_WIRES=$(REPORT_WIRES) PATHS_COUNT=$(PATHS_COUNT) TECH_LEF=$(TECH_LEF) \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/report_paths.tcl

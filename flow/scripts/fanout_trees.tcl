@@ -142,6 +142,14 @@ proc remove_tree {net} {
 }
 
 if {[info exists ::tree_rebuild] && $::tree_rebuild} {
+    # Free the inverters of inverter_trees.tcl, which stand among a root's loads
+    foreach inst [$block getInsts] {
+        if {[string match treeinv_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+            [[$inst findITerm Y] getNet] setDoNotTouch 0
+        }
+    }
+
     # Rebuild every tree from where placement put its loads
     set roots {}
     foreach inst [$block getInsts] {
@@ -177,6 +185,19 @@ if {[info exists ::tree_rebuild] && $::tree_rebuild} {
     # Timing-driven placement does the same right after this hook, so the nets
     # are judged by their real loads.
     remove_buffers
+
+    # Take out the synthesis inverter trees
+    # Synthesis drives a wide enable through a tree of inverters, so that the
+    # enable net itself has only a few loads and no tree of its own; the
+    # placement repair then strung those inverters and its own buffers into
+    # chains up to 14 deep. With TREE_THROUGH_INVERTERS=1 such a net's loads are
+    # collected through the inverters by parity: the even ones join the net, the
+    # odd ones a single inverter after it (named treeinv_), and both nets are
+    # then judged below like any other.
+    if {[info exists ::env(TREE_THROUGH_INVERTERS)] && $::env(TREE_THROUGH_INVERTERS) eq "1"} {
+        source [file join [file dirname [info script]] inverter_trees.tcl]
+        collapse_inverter_trees $min_loads
+    }
 
     # Pick the nets
     set nets {}
@@ -215,8 +236,12 @@ global_connect
 # it the trees are rebuilt from the loads' new places and left free for repair.
 set keep [expr {!([info exists ::tree_rebuild] && $::tree_rebuild)}]
 foreach inst [$block getInsts] {
-    if {[string match tree_* [$inst getName]]} {
+    if {[string match tree_* [$inst getName]] || [string match treeinv_* [$inst getName]]} {
         $inst setDoNotTouch $keep
-        [[$inst findITerm X] getNet] setDoNotTouch $keep
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        [$output getNet] setDoNotTouch $keep
     }
 }
