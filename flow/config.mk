@@ -51,8 +51,14 @@ export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
-# The netlist comes from the synthesis step of flow/flow.mk.
+# The netlist comes from the synthesis step of flow/flow.mk. For the 150 MHz
+# grade synthesis derates cells and wires by 10% where the constraints say 5%,
+# and builds at high effort: at the constraints' own derate it left a 22-deep
+# XOR chain in the write position's Gray decode and a ripple carry in the
+# window distance, which its estimate read as met and the routed layout missed.
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/scawtite_trg.v
+SYNTH_LATE_DERATE = $(if $(filter 150,$(GRADE)),1.10)
+SYNTH_EFFORT = $(if $(filter 150,$(GRADE)),high)
 
 # Floorplan
 # The outline was sized by flow/scripts/outline.tcl from the synthesis at RTL
@@ -86,6 +92,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 # one too.
 export TREE_MIN_LOADS = $(if $(filter 150,$(GRADE)),32,64)
 export TREE_THROUGH_INVERTERS = $(if $(filter 150,$(GRADE)),1,0)
+# The 150 MHz grade gets spare cells for a later metal-only ECO (spares.tcl)
+export SPARE_CELLS = $(if $(filter 150,$(GRADE)),1,0)
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
 

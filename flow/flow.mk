@@ -32,8 +32,9 @@ PLACED_DEF = $(BUILD_DIR)/scawtite_trg.placed.def
 KIT_UPDATE_RCX = $(BUILD_DIR)/kit_update/rcx_patterns.rules
 
 ROUTED_RCX = $(BUILD_DIR)/rcx/max_rc.rules
+MIN_RC_RULES = $(BUILD_DIR)/rcx/min_rc.rules
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(ROOT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_THREADS=$(FLOW_THREADS) \
+    DESIGN_CONFIG=$(ROOT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS) \
     GRADE=$(GRADE) KIT_UPDATE=$(KIT_UPDATE) $(if $(filter 1,$(KIT_UPDATE)),RCX_RULES=$(KIT_UPDATE_RCX)) \
     ROUTED_RCX_RULES=$(ROUTED_RCX)
 
@@ -109,11 +110,11 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/scawtite_trg.v
 
 # Placement, through global placement
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(addprefix $(ROOT_DIR)/flow/scripts/,global_place_start.tcl groups.tcl fanout_trees.tcl \
-    inverter_trees.tcl global_place_done.tcl scan_stitch.tcl)
+    inverter_trees.tcl global_place_done.tcl scan_stitch.tcl spares.tcl)
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.sha
-	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS) TREE_THROUGH_INVERTERS=$(TREE_THROUGH_INVERTERS))
+	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS) TREE_THROUGH_INVERTERS=$(TREE_THROUGH_INVERTERS) SPARE_CELLS=$(SPARE_CELLS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -272,7 +273,6 @@ $(KIT_UPDATE_RCX_FAST): $(PLATFORM_DIR)/rcx_patterns.rules $(ROOT_DIR)/flow/kit_
 # (and the fast corner with 0.88 times). The routed repair, which binds slew and
 # setup at the slow corner, extracts with the same scaling.
 # Minimum-RC rules, as sign-off's fast corner extracts
-MIN_RC_RULES = $(BUILD_DIR)/rcx/min_rc.rules
 $(MIN_RC_RULES): $(if $(filter 1,$(KIT_UPDATE)),$(KIT_UPDATE_RCX),$(PLATFORM_DIR)/rcx_patterns.rules) \
     $(ROOT_DIR)/flow/kit_update/scale_rcx.py
 	@mkdir -p $(@D)
@@ -305,3 +305,23 @@ paths-report: $(ROUTED_RCX)
 	    SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    REPORT_RCX=$(ROUTED_RCX) REPORT_WIRES=$(REPORT_WIRES) PATHS_COUNT=$(PATHS_COUNT) TECH_LEF=$(TECH_LEF) \
 	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/report_paths.tcl
+
+# Spare cell table for the integration notes
+SPARE_TABLE = $(BUILD_DIR)/spares.rst
+.PHONY: spare-table spare-table-bad
+spare-table: $(SPARE_TABLE)
+
+$(SPARE_TABLE): $(ROUTED_DEF) $(ROOT_DIR)/flow/scripts/spare_table.py
+	@mkdir -p $(@D)
+	python3 $(ROOT_DIR)/flow/scripts/spare_table.py --lef $(SC_LEF) $< $@
+
+# The spare table must fail on a spare input left floating
+SPARE_BAD = $(BUILD_DIR)/spare_floating
+spare-table-bad:
+	@mkdir -p $(BUILD_DIR)
+	@if python3 $(ROOT_DIR)/flow/scripts/spare_table.py --lef $(SC_LEF) \
+	    $(ROOT_DIR)/tests/cases/spare_floating.def $(SPARE_BAD).rst > $(SPARE_BAD).log 2>&1; then \
+	    echo "flow: the spare table passed a floating spare input"; exit 1; \
+	elif grep -q '^spare_table: unconnected input spare_0_nand2_0/B$$' $(SPARE_BAD).log; then \
+	    echo "flow: the spare table failed on the floating spare input, as it must"; \
+	else cat $(SPARE_BAD).log; echo "flow: the spare table did not reach a verdict on the floating spare input"; exit 1; fi

@@ -23,3 +23,8 @@ set ::tree_rebuild 1
 source [file join [file dirname [info script]] fanout_trees.tcl]
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Add spare cells where the grade asks for them
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
