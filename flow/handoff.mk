@@ -5,7 +5,7 @@
 # another layout and run folder.
 
 HANDOFF_DIR ?= $(ROOT_DIR)/build/handoff
-HANDOFF_LEVELS ?= frozen eco
+HANDOFF_LEVELS ?= frozen eco grade150
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = $(PNR_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SCRIPTS = $(ROOT_DIR)/flow/handoff
@@ -29,6 +29,24 @@ HANDOFF_ECO_GDS ?= $(ECO_GDS)
 HANDOFF_ECO_CHAINS ?= $(SCAN_CHAIN_REPORT)
 HANDOFF_ECO_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg_eco
 
+# 150 MHz grade
+# Every functional clock of the 115 MHz grade times 150/115, on the updated kit,
+# in the same outline and pins, built with GRADE=150 into a folder of its own.
+# Its functional constraints are read at its clocks: HANDOFF_GRADE150_CLOCKS,
+# taken from the func mode of its sign-off configuration, reach every step that
+# reads constraints/func.sdc, and its func.sdc is written out with them and
+# checked against the clocks that its sign-off run timed.
+HANDOFF_GRADE150_BUILD ?= $(ROOT_DIR)/build/scawtite_trg_150
+HANDOFF_GRADE150_DEF ?= $(HANDOFF_GRADE150_BUILD)/scawtite_trg.routed.def
+HANDOFF_GRADE150_NETLIST ?= $(HANDOFF_GRADE150_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.v
+HANDOFF_GRADE150_GDS ?= $(HANDOFF_GRADE150_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.gds
+HANDOFF_GRADE150_CHAINS ?= $(HANDOFF_GRADE150_BUILD)/scan_chains.txt
+HANDOFF_GRADE150_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg_150
+HANDOFF_GRADE150_CONFIG ?= $(ROOT_DIR)/signoff/scawtite_trg_150.toml
+# Read once, and only by a step that needs them
+HANDOFF_GRADE150_CLOCKS ?= $(eval HANDOFF_GRADE150_CLOCKS := $(shell python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
+    --settings-of $(HANDOFF_GRADE150_CONFIG) --mode func))$(HANDOFF_GRADE150_CLOCKS)
+
 # Corners and modes
 # Each corner is timed with the Liberty files that sign-off reads there, so the
 # typical corner takes the SRAMs' typical views.
@@ -48,7 +66,29 @@ HANDOFF_UNREAD = s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_aradd
 
 .PHONY: handoff pin-order pin-order-check pin-order-check-bad lef-check-bad liberty-check-bad
 .PHONY: handoff-inputs-bad handoff-checks-bad
-.PHONY: handoff-frozen handoff-eco
+.PHONY: handoff-frozen handoff-eco handoff-grade150
+
+# Settings of the grade
+# Each level is written at the clocks of its own level. GRADE=150 (make
+# handoff-150) and the grade's clock settings in the environment would time the
+# released levels at the grade's clocks, so they are refused here.
+HANDOFF_GRADE_NAMES = SAMPLE_PERIOD_NS SAMPLE_SETUP_UNCERTAINTY_NS LITE_PERIOD_NS LITE_SETUP_UNCERTAINTY_NS \
+    READOUT_PERIOD_NS READOUT_SETUP_UNCERTAINTY_NS
+ifneq ($(filter handoff handoff-% pin-order% lef-check-bad liberty-check-bad,$(MAKECMDGOALS)),)
+ifneq ($(GRADE),115)
+$(error handoff: the grade's views are the level grade150 of a plain make handoff (or make handoff-grade150), not of GRADE=$(GRADE))
+endif
+ifneq ($(filter environment command,$(foreach name,$(HANDOFF_GRADE_NAMES),$(firstword $(origin $(name))))),)
+$(error handoff: unset $(strip $(foreach name,$(HANDOFF_GRADE_NAMES),$(if $(filter environment command,$(firstword $(origin $(name)))),$(name)))): each level takes its own clocks)
+endif
+endif
+
+# A level whose HANDOFF_<LEVEL>_CLOCKS is defined is timed at those clocks
+# $(1) prefix of its variables
+handoff_graded = $(filter-out undefined,$(origin HANDOFF_$(1)_CLOCKS))
+# Constraints of one mode of a level
+# $(1) level, $(2) prefix of its variables, $(3) mode
+handoff_sdc = $(if $(and $(call handoff_graded,$(2)),$(filter func,$(3))),$(HANDOFF_DIR)/$(1)/logs/func.sdc,$(ROOT_DIR)/constraints/$(3).sdc)
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
@@ -78,6 +118,7 @@ pin-order-check-bad:
 # $(1) level, $(2) prefix of its variables
 define handoff_level
 $(1)_OUT = $(HANDOFF_DIR)/$(1)
+$(1)_FUNC_SDC = $(if $(call handoff_graded,$(2)),$$($(1)_OUT)/logs/func.sdc,$(SDC_FILE))
 $(1)_STAMP = $(HANDOFF_DIR)/$(1)/logs/inputs.sha
 $(1)_VIEWS = $$($(1)_OUT)/scawtite_trg.gds $$($(1)_OUT)/scawtite_trg.v $$($(1)_OUT)/scan_chains.txt \
     $$($(1)_OUT)/scawtite_trg.lef \
@@ -111,7 +152,7 @@ $$($(1)_OUT)/scawtite_trg.lef: $$($(1)_STAMP) $(HANDOFF_SCRIPTS)/abstract.tcl $(
 	@mv $$@.new $$@
 
 # Functional constraints without driving cells, for the timing models
-$$($(1)_OUT)/logs/func_model.sdc: $(SDC_FILE)
+$$($(1)_OUT)/logs/func_model.sdc: $$($(1)_FUNC_SDC)
 	@mkdir -p $$(@D)
 	@grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 	@echo "handoff: $(1) model constraints without $$$$(grep -c '^[[:space:]]*set_driving_cell' $$<) set_driving_cell lines"
@@ -124,10 +165,11 @@ $$($(1)_OUT)/logs/spef.done: $$($(1)_STAMP)
 	@touch $$@
 
 # Constraints of every mode, as written and as sign-off timed them at each corner
-$$($(1)_OUT)/logs/sdc.done: $$($(1)_STAMP) $(foreach mode,$(HANDOFF_MODES),$(ROOT_DIR)/constraints/$(mode).sdc)
+# A graded level's func.sdc has its clocks written out.
+$$($(1)_OUT)/logs/sdc.done: $$($(1)_STAMP) $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(2),$(mode)))
 	@mkdir -p $$($(1)_OUT)/sdc
 	@$(HANDOFF_STEP) $$($(1)_OUT) sdc sh -c '$$(foreach mode,$(HANDOFF_MODES),cp \
-	    $(ROOT_DIR)/constraints/$$(mode).sdc $$($(1)_OUT)/sdc/$$(mode).sdc && $$(foreach corner,$(HANDOFF_CORNERS),cp \
+	    $$(call handoff_sdc,$(1),$(2),$$(mode)) $$($(1)_OUT)/sdc/$$(mode).sdc && $$(foreach corner,$(HANDOFF_CORNERS),cp \
 	    $$(HANDOFF_$(2)_SIGNOFF)/timing/$$(mode)/$$(corner)/effective.sdc $$($(1)_OUT)/sdc/$$(mode)_$$(corner).sdc &&)) true'
 	@touch $$@
 
@@ -147,7 +189,7 @@ $$($(1)_OUT)/pin_order.txt: $$($(1)_STAMP) $(PIN_ORDER)
 
 # List the views with their checksums and times
 $$($(1)_OUT)/MANIFEST: $$($(1)_VIEWS)
-	@cd $$($(1)_OUT)/logs && cat $$(foreach step,gds netlist chains lef lef_check spef sdc reports pin_order pin_order_check,$$(step).time) \
+	@cd $$($(1)_OUT)/logs && cat $$(foreach step,gds netlist chains lef lef_check spef $(if $(call handoff_graded,$(2)),func_sdc )sdc reports pin_order pin_order_check,$$(step).time) \
 	    $$(foreach corner,$(HANDOFF_CORNERS),liberty_$$(corner).time liberty_check_$$(corner).time) > ../times.txt
 	@cd $$($(1)_OUT) && find . -type f ! -path './logs/*' ! -name MANIFEST ! -name '*.new' | sed 's@^\./@@' | sort \
 	    | xargs sha256sum > MANIFEST.new && mv MANIFEST.new MANIFEST
@@ -161,7 +203,7 @@ $$($(1)_OUT)/liberty/scawtite_trg_$(3).lib: $$($(1)_STAMP) $$($(1)_OUT)/logs/fun
     $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/liberty_check.tcl $(PIN_ORDER) \
     $(if $(HANDOFF_FASTER_$(3)),$$($(1)_OUT)/liberty/scawtite_trg_$(HANDOFF_FASTER_$(3)).lib)
 	@mkdir -p $$(@D) $$($(1)_OUT)/logs/liberty_$(3)
-	@$(HANDOFF_STEP) $$($(1)_OUT) liberty_$(3) env HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+	@$(HANDOFF_STEP) $$($(1)_OUT) liberty_$(3) env $(if $(call handoff_graded,$(2)),$$(HANDOFF_$(2)_CLOCKS) )HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
 	    HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) HANDOFF_SDC=$$($(1)_OUT)/logs/func_model.sdc \
 	    HANDOFF_SPEF=$$(HANDOFF_$(2)_SIGNOFF)/parasitics/$(3).spef HANDOFF_LIBERTY=$$@.new \
 	    $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/timing_model.tcl
@@ -173,10 +215,24 @@ $$($(1)_OUT)/liberty/scawtite_trg_$(3).lib: $$($(1)_STAMP) $$($(1)_OUT)/logs/fun
 	@mv $$@.new $$@
 endef
 
+# Functional constraints of a graded level, with its clocks written out
+# The grade's clocks must be those that its sign-off run timed at every corner.
+# $(1) level, $(2) prefix of its variables
+define handoff_grade
+$$($(1)_OUT)/logs/func.sdc: $$($(1)_STAMP) $(SDC_FILE) $(HANDOFF_SCRIPTS)/grade_sdc.py
+	@$(HANDOFF_STEP) $$($(1)_OUT) func_sdc env $$(HANDOFF_$(2)_CLOCKS) python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
+	    --level $(1) --source $(SDC_FILE) --output $$@.new --settings "$$(HANDOFF_$(2)_CLOCKS)" \
+	    --signoff $$(HANDOFF_$(2)_SIGNOFF) --corners "$(HANDOFF_CORNERS)"
+	@mv $$@.new $$@
+endef
+
 $(eval $(call handoff_level,frozen,FROZEN))
 $(eval $(call handoff_level,eco,ECO))
+$(eval $(call handoff_level,grade150,GRADE150))
+$(eval $(call handoff_grade,grade150,GRADE150))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,frozen,FROZEN,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,eco,ECO,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150,GRADE150,$(corner))))
 
 # Bad inputs of the view checks
 # They take the frozen level's inputs and views.
