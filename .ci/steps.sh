@@ -50,6 +50,17 @@ step "early sign-off on the placed layout" signoff_step build/ci/early.log signo
 step "equivalence of the placed netlist" make equiv
 step "equivalence check fails on a bad netlist" make equiv-bad
 
+# 150 MHz grade
+# The grade has the same RTL, so the mutants and coverage above serve it too.
+step "150 MHz grade: lock, design and bench at its clocks" signoff_step build/ci/function_150.log \
+    signoff/scawtite_trg_150.toml --only lock,design,bench --out build/signoff/ci_function_150
+step "150 MHz grade: flow through global placement" make place-150 placed-def-150
+step "150 MHz grade: floorplan and scan rules" make grade-floorplan
+step "150 MHz grade: early sign-off on the placed layout" signoff_step build/ci/early_150.log \
+    signoff/scawtite_trg_150.toml --early build/scawtite_trg_150/scawtite_trg.placed.def --out build/signoff/ci_early_150
+step "150 MHz grade: equivalence of the placed netlist" make equiv-150
+step "spare cell table fails on a floating spare input" make spare-table-bad-150
+
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
 done

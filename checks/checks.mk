@@ -224,3 +224,106 @@ reset-x-eco-bad: $(ECO_NETLIST)
 	    && grep -q '^reset: s_axil_rvalid is x' $(dir $(ECO_RESET_CUT))sim.log; then \
 	    echo "checks: the reset simulation failed on the flop without reset, as it must"; \
 	else echo "checks: the reset simulation did not reach the verdict on the flop without reset"; exit 1; fi
+
+# 150 MHz grade checks
+# They judge the grade's routed layout from make route-150. Its chains are
+# traced through the routed netlist and held to the chain report of its flow
+# before the shift runs on them.
+GRADE_DIR = $(ROOT_DIR)/build/scawtite_trg_150
+GRADE_RESULTS = $(GRADE_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+GRADE_NETLIST = $(GRADE_RESULTS)/6_final.v
+GRADE_DB = $(GRADE_RESULTS)/6_final.odb
+GRADE_DEF = $(GRADE_DIR)/scawtite_trg.routed.def
+GRADE_CHAINS = $(GRADE_DIR)/scan_chains.txt
+GRADE_CHECKS_DIR = $(GRADE_DIR)/checks
+GRADE_DONT_USE = $(ROOT_DIR)/flow/kit_update/dont_use.txt
+GRADE_CHECK_TARGETS = grade-banned-cells grade-hold-cells grade-density grade-pin-order grade-floorplan \
+    grade-scan-shift grade-reset-x
+GRADE_BAD_TARGETS = grade-banned-cells-bad grade-pin-order-bad grade-floorplan-bad grade-scan-shift-bad \
+    grade-reset-x-bad
+
+.PHONY: grade-checks grade-checks-bad $(GRADE_CHECK_TARGETS) $(GRADE_BAD_TARGETS)
+
+grade-checks:
+	$(call run_targets,$(GRADE_CHECK_TARGETS))
+
+grade-checks-bad:
+	$(call run_targets,$(GRADE_BAD_TARGETS))
+
+# No banned cell in the grade's netlist
+grade-banned-cells:
+	@python3 $(ROOT_DIR)/checks/banned_cells.py $(GRADE_NETLIST) $(GRADE_DONT_USE)
+
+grade-banned-cells-bad:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/banned_insert.py $(GRADE_NETLIST) $(GRADE_CHECKS_DIR)/banned.v
+	@if python3 $(ROOT_DIR)/checks/banned_cells.py $(GRADE_CHECKS_DIR)/banned.v $(GRADE_DONT_USE) \
+	    > $(GRADE_CHECKS_DIR)/banned_cells_bad.log 2>&1; then \
+	    cat $(GRADE_CHECKS_DIR)/banned_cells_bad.log; echo "checks: the banned cell check passed a banned cell"; exit 1; \
+	fi; cat $(GRADE_CHECKS_DIR)/banned_cells_bad.log
+	@grep -q '^check banned_cells: FAIL (1 of' $(GRADE_CHECKS_DIR)/banned_cells_bad.log \
+	    && echo "checks: the banned cell check failed on the grade's netlist with a banned cell, as it must" \
+	    || { echo "checks: the banned cell check did not judge the banned cell"; exit 1; }
+
+# Hold cells under 10% of cell area, spare cells counted as cells
+grade-hold-cells: HOLD_RULES = eco
+grade-hold-cells:
+	@HOLD_LAYOUT=$(GRADE_DB) $(HOLD_RUN)
+
+# Local placement density
+grade-density:
+	@DENSITY_LAYOUT=$(GRADE_DB) $(DENSITY_RUN)
+
+# Pin order equal to the 115 MHz grade's committed order
+grade-pin-order:
+	@python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(GRADE_DEF) $(PIN_ORDER)
+
+grade-pin-order-bad:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/pin_order_swap.py $(PIN_ORDER) $(GRADE_CHECKS_DIR)/pin_order.txt
+	@if python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(GRADE_DEF) $(GRADE_CHECKS_DIR)/pin_order.txt \
+	    > $(GRADE_CHECKS_DIR)/pin_order_bad.log 2>&1; then \
+	    cat $(GRADE_CHECKS_DIR)/pin_order_bad.log; echo "checks: the pin order check passed swapped pins"; exit 1; \
+	fi; grep -E '^(check |pin_order:)' $(GRADE_CHECKS_DIR)/pin_order_bad.log
+	@grep -q '^check pin_order: FAIL (2 lines differ' $(GRADE_CHECKS_DIR)/pin_order_bad.log \
+	    && echo "checks: the pin order check failed on the grade's layout against swapped pins, as it must" \
+	    || { echo "checks: the pin order check did not judge the swapped pins"; exit 1; }
+
+# Floorplan and scan rules on the grade's placed layout
+grade-floorplan:
+	@$(MAKE) --no-print-directory GRADE=150 floorplan-check
+
+grade-floorplan-bad:
+	@$(MAKE) --no-print-directory GRADE=150 floorplan-check-bad
+
+# Scan shift through every chain of the grade's routed netlist
+grade-scan-shift:
+	@mkdir -p $(GRADE_CHECKS_DIR)/scan_shift
+	@$(SCAN_TRACE) $(GRADE_NETLIST) --expect $(GRADE_CHAINS) --out $(GRADE_CHECKS_DIR)/scan_shift/scan_chains.txt
+	@$(SCAN_RUN) $(GRADE_NETLIST) $(GRADE_CHECKS_DIR)/scan_shift/scan_chains.txt $(GRADE_CHECKS_DIR)/scan_shift
+
+GRADE_SWAPPED = $(GRADE_CHECKS_DIR)/scan_shift_bad/swapped.v
+grade-scan-shift-bad:
+	@mkdir -p $(dir $(GRADE_SWAPPED)) && rm -f $(dir $(GRADE_SWAPPED))sim.log
+	@python3 $(ROOT_DIR)/tests/cases/scan_swap.py $(GRADE_NETLIST) $(GRADE_SWAPPED)
+	@if $(SCAN_RUN) $(GRADE_SWAPPED) $(GRADE_CHAINS) $(dir $(GRADE_SWAPPED)); then \
+	    echo "checks: the scan shift simulation passed swapped chain links"; exit 1; \
+	elif grep -q '^scan: chain [0-7] FAIL' $(dir $(GRADE_SWAPPED))sim.log; then \
+	    echo "checks: the scan shift simulation failed on the grade's swapped chain links, as it must"; \
+	else echo "checks: the scan shift simulation did not reach a verdict on swapped chain links"; exit 1; fi
+
+# Four-state reset simulation of the grade's routed netlist
+grade-reset-x:
+	@$(RESET_RUN) $(GRADE_CHECKS_DIR)/reset_x $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(GRADE_NETLIST)
+
+GRADE_RESET_CUT = $(GRADE_CHECKS_DIR)/reset_x_bad/reset_cut.v
+grade-reset-x-bad:
+	@mkdir -p $(dir $(GRADE_RESET_CUT)) && rm -f $(dir $(GRADE_RESET_CUT))sim.log
+	@python3 $(ROOT_DIR)/tests/cases/reset_cut.py $(GRADE_NETLIST) $(GRADE_RESET_CUT)
+	@if $(RESET_RUN) $(dir $(GRADE_RESET_CUT)) $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	    $(GRADE_RESET_CUT); then \
+	    echo "checks: the reset simulation passed a flop without reset"; exit 1; \
+	elif grep -q '^reset: FAIL, [1-9]' $(dir $(GRADE_RESET_CUT))sim.log \
+	    && grep -q '^reset: s_axil_rvalid is x' $(dir $(GRADE_RESET_CUT))sim.log; then \
+	    echo "checks: the reset simulation failed on the grade's flop without reset, as it must"; \
+	else echo "checks: the reset simulation did not reach the verdict on the flop without reset"; exit 1; fi
