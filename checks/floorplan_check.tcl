@@ -57,7 +57,13 @@ foreach line [split [read $netlist] "\n"] {
 close $netlist
 expect {$counted > 0} {no cells found in $::env(CHECK_NETLIST)}
 set utilization [expr {100.0 * $used / $core_area}]
-expect {abs($utilization - 52.0) <= 0.5} {starting utilization [format %.2f $utilization]% is not 52% +- 0.5%}
+# A grade built in another grade's outline only bounds it from above
+if {[info exists ::env(FLOORPLAN_UTILIZATION_MAX)] && $::env(FLOORPLAN_UTILIZATION_MAX) ne ""} {
+    expect {$utilization <= $::env(FLOORPLAN_UTILIZATION_MAX)} \
+        {starting utilization [format %.2f $utilization]% is over $::env(FLOORPLAN_UTILIZATION_MAX)%}
+} else {
+    expect {abs($utilization - 52.0) <= 0.5} {starting utilization [format %.2f $utilization]% is not 52% +- 0.5%}
+}
 set placed 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

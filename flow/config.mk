@@ -76,6 +76,11 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
+# The 150 MHz grade takes the 115 MHz grade's outline as it is, so the
+# floorplan check only bounds its starting utilization, at 54%: two points over
+# the 115 MHz grade's 52% still leave 16 points under the 70% density limit.
+export FLOORPLAN_UTILIZATION_MAX = $(if $(filter 150,$(GRADE)),54)
+
 # Placement
 # Each pin channel keeps its banks' registers and the first read select
 # (groups.tcl). The placement density of 0.45 leaves room in the densest bins
@@ -92,6 +97,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 # one too.
 export TREE_MIN_LOADS = $(if $(filter 150,$(GRADE)),32,64)
 export TREE_THROUGH_INVERTERS = $(if $(filter 150,$(GRADE)),1,0)
+# The 150 MHz grade keeps the tree nets from repair to the end, so the trees
+# stay trees (fanout_trees.tcl)
+export TREE_KEEP_NETS = $(if $(filter 150,$(GRADE)),1,0)
 # The 150 MHz grade gets spare cells for a later metal-only ECO (spares.tcl)
 export SPARE_CELLS = $(if $(filter 150,$(GRADE)),1,0)
 export SCAN_CHAINS = 8

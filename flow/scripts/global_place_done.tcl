@@ -28,3 +28,23 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
     source [file join [file dirname [info script]] spares.tcl]
 }
+
+# Keep the tree nets from repair
+# With TREE_KEEP_NETS=1 the nets of every tree stay untouchable to the end, so
+# that repair can size the tree buffers but not string new buffers into the
+# nets: timing repair after the clock tree had turned the trees into chains up
+# to 24 deep. The chains are stitched first, since they take pins off the trees.
+if {[info exists ::env(TREE_KEEP_NETS)] && $::env(TREE_KEEP_NETS) eq "1"} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match tree_* [$inst getName]] && ![string match treeinv_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "trees: $kept tree nets kept from repair"
+}
