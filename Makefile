@@ -28,6 +28,29 @@ help:
 	@echo "make signoff-eco the whole sign-off of the ECO level and its own checks"
 	@echo "make handoff     views for chip integration of every signed-off level, in build/handoff"
 
+# Readout clock requirement at 150 MHz
+# At a 6.666 ns sample period the readout period may be at most 1.16 times as
+# long. 7.732 ns is within it and 7.733 ns is 1.1601 periods, so the bench must
+# run at the first and refuse the second at its start.
+READOUT_LIMIT_LOGS = $(ROOT_DIR)/build/tb_runs/readout_limit_150
+.PHONY: bench-readout-limit bench-readout-over
+bench-readout-limit:
+	@BENCH_LOGS=$(READOUT_LIMIT_LOGS)/at_7.732 SAMPLE_PERIOD_NS=6.666 READOUT_PERIOD_NS=7.732 $(BENCH_RUN) +test=workload
+
+bench-readout-over:
+	@rm -rf $(READOUT_LIMIT_LOGS)/at_7.733 && mkdir -p $(READOUT_LIMIT_LOGS)
+	@if BENCH_LOGS=$(READOUT_LIMIT_LOGS)/at_7.733 SAMPLE_PERIOD_NS=6.666 READOUT_PERIOD_NS=7.733 \
+	    $(BENCH_RUN) +test=workload > $(READOUT_LIMIT_LOGS)/at_7.733.log 2>&1; then \
+	    cat $(READOUT_LIMIT_LOGS)/at_7.733.log; echo "bench: a run passed at 7.733 ns, over the requirement"; exit 1; \
+	fi
+	@log=$(READOUT_LIMIT_LOGS)/at_7.733/run.test=workload.log; \
+	if [ ! -f $$log ]; then cat $(READOUT_LIMIT_LOGS)/at_7.733.log; echo "bench: no run log, so no verdict"; exit 1; fi; \
+	grep -E '^(ERROR|BENCH)' $$log; \
+	if grep -q '^BENCH FAIL: the clocks break the readout clock requirement' $$log \
+	    && ! grep -q '^\[[0-9.]* ns\] ' $$log; then \
+	    echo "bench: the run at 7.733 ns failed at its start on the readout clock requirement, as it must"; \
+	else echo "bench: the run at 7.733 ns did not fail at its start on the readout clock requirement"; exit 1; fi
+
 # Tests that CI runs
 ci: tools-check
 	bash .ci/steps.sh
