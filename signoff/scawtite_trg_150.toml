@@ -56,8 +56,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis"
 
+# Every run of the grade's bench carries its readout period
 [power]
-workload = "test=workload"
+workload = "test=workload,readout_period_ns=7.667"
 
 # Block share of the chip's 3% drop budget, the rest is left to the chip
 [[goal]]
