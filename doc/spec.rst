@@ -782,6 +782,133 @@ Hold cells
 The hold-buffer area script checks both rules on the frozen database and the
 10% limit on the ECO database.
 
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade (``scawtite_trg_150``) is the same RTL with every
+functional clock scaled by 150/115, so that each channel takes 600 MS/s. It
+drops into the 115 MHz grade's place on the chip: the outline, the ports, the
+pin places and the pin order are those of the 115 MHz grade's routed layout,
+and sign-off holds the grade to them. The neighbours and their wires stay the
+same. The grade is built on the kit after its late update from synthesis on,
+so its don't-use list and scaled capacitance apply in synthesis, in every
+repair and tree step, and in every extraction of sign-off.
+
+.. list-table:: Clocks of the 150 MHz grade
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Setup uncertainty (ns)
+   * - ``clk_sample``
+     - 150 MHz
+     - 6.666
+     - 0.2
+   * - ``clk_lite``
+     - 75 MHz
+     - 13.332
+     - 0.4
+   * - ``clk_readout``
+     - 130.4 MHz
+     - 7.667
+     - 0.23
+
+Shift mode stays at 20 ns. The readout clock keeps the nominal ratio of
+``7.667 / 6.666 = 1.150``, so the window limits of `Memories and windows`_
+hold unchanged. The requirement ``Tr <= 1.16 Ts`` gives 7.732 ns at this
+sample period, because 7.733 ns is 1.1601 sample periods and the testbench
+refuses it at its start.
+
+Budgets
+~~~~~~~
+
+The port budgets stay the neighbours' absolute figures, because their delays
+do not scale with the block's clocks. The time left inside the block shrinks
+with the period.
+
+.. list-table:: Port budgets at 150 MHz
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ns)
+     - Period less uncertainty (ns)
+     - Inside (ns)
+   * - ``smp_*`` in
+     - 3.9
+     - 6.466
+     - 2.57
+   * - ``trig_*`` out
+     - 4.35
+     - 6.466
+     - 2.12
+   * - ``m_axis_*`` both ways
+     - 4.0
+     - 7.437
+     - 3.44
+   * - ``s_axil_*`` both ways
+     - 8.7
+     - 12.932
+     - 4.23
+
+Each port is registered at the block's edge, so these budgets hold a wire and
+a buffer.
+
+The SRAM reads bind first. At the slow corner a history bank's read takes 6.45
+to 6.86 ns from ``B_CLK`` to ``B_DOUT`` in its Liberty, about 6.9 ns after the
+5% derate at the layout's slews and loads. The readout period leaves::
+
+    7.667 - 0.23 (uncertainty) - 0.32 (setup of the capture flip-flop) = 7.12 ns
+
+so about 0.2 ns for the wire to the capture register, a buffer and any skew
+between ``B_CLK`` and the register's clock. The capture register therefore
+stays at the bank's pins, ahead of any select across the banks, and its gated
+clock must not lead the SRAM's clock by more than that. The state table's read
+takes 5.15 to 5.46 ns from ``A_CLK`` to ``A_DOUT``, 5.45 ns after the derate,
+against ``6.666 - 0.2 - 0.32 = 6.15 ns``, which leaves about 0.7 ns.
+
+Logic paths do not scale by themselves. Sign-off of release 1.0.1's layouts
+at these clocks (runs grade-read-1 and grade-read-2 of the run records)
+missed setup by 0.669 ns on the kit as released and by 0.732 ns on the
+updated kit. The worst paths are the Gray decode of the write position into
+the window manager (31 XOR gates in a row), the 46-bit window distance
+(``current_distance``) and the history reads, all on ``clk_readout``, and on
+``clk_sample`` the thread counters (``count_timer_reached``,
+``count_remaining``) and the match count. The grade is therefore synthesized
+and laid out afresh, not retimed.
+
+Changes from the 115 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis
+  Synthesis times cells and wires with a 10% late derate in place of the
+  constraints' 5%, the SRAMs keeping 5%, and builds at high effort. At the
+  constraints' own derate its estimate read the Gray decode and the window
+  distance as met and left them as a chain of XOR gates and a ripple carry,
+  which the routed layout then missed.
+
+Wide enables
+  Synthesis drives the register files' write enables through trees of
+  inverters, so the enable nets themselves have a few loads each, and
+  placement repair strung those inverters and its own buffers into chains up to
+  14 deep. The grade collects each such net's loads through the inverters by
+  parity and builds buffer trees from 32 loads up, so that these enables get
+  trees of three levels.
+
+Shift-mode hold
+  In shift mode every clock comes from one tester edge, so the crossings
+  between the trees have a hold check that the functional constraints drop.
+  The routed layout gets a hold repair in shift mode as well, to 30 ps.
+
+Spare cells
+  The layout holds 16 clusters of spare cells for a later metal-only ECO (see
+  *Scawtite-TRG integration notes*, section "Spare cells").
+
+Everything else stays as in the 115 MHz grade: the RTL, the outline, the pins,
+the SRAM places, the pin channels and the passage beside the state table, the
+power grid, the placement density, the clock-tree settings, the SRAM clock
+leaves and the repair on extracted parasitics.
+
 Sign-off targets
 ----------------
 
