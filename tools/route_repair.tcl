@@ -7,6 +7,13 @@
 # route later than their estimate, which moves hold at the SRAM pins, so hold is
 # repaired once more.
 set_max_transition $::env(ROUTED_SLEW_TARGET) [current_design]
+
+# Bar the updated kit's cells
+# The routing step reads no don't-use list of its own, and the repair here
+# placed a banned delay cell on the updated kit.
+if {[info exists ::env(KIT_UPDATE)] && $::env(KIT_UPDATE) eq "1"} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)] \
     -design_args [list -cap_margin $::env(CAP_MARGIN)]

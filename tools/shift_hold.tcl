@@ -14,6 +14,7 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(SHIFT_HOLD_DB)
+set_dont_use $::env(SHIFT_HOLD_DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
