@@ -126,6 +126,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # routing timing is repaired once more on extracted parasitics. Slew and
 # capacitance keep 10% of their limits for the kit update's ECO.
 export HOLD_SLACK_MARGIN = 0.1
+# On the updated kit the SRAMs' data and mask hold is met by chains of plain
+# buffers. The 150 MHz grade keeps four sites free beside each hold buffer as it
+# is legalized, so that they spread out of the state table's pin strip, which
+# they had filled to 70.5% (cts_repair.tcl).
+export HOLD_CELL_PADDING = $(if $(filter 150,$(GRADE)),4)
 export ROUTED_HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10

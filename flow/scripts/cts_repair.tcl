@@ -202,6 +202,18 @@ if {$balanced} {
 
 # Repair setup and hold
 repair_timing_helper
+
+# Spread the hold buffers
+# On the updated kit the SRAMs' data and mask hold at the slow corner is met by
+# chains of plain buffers, which crowded the state table's pin strip to over
+# 70%. With HOLD_CELL_PADDING set, each hold buffer keeps that many sites free
+# on either side while it is legalized.
+if {[info exists ::env(HOLD_CELL_PADDING)] && $::env(HOLD_CELL_PADDING) ne ""} {
+    set hold_cells [get_cells -quiet hold*]
+    if {[llength $hold_cells]} {
+        set_placement_padding -instances $hold_cells -left $::env(HOLD_CELL_PADDING) -right $::env(HOLD_CELL_PADDING)
+    }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -34,17 +34,29 @@ if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
 # that repair can size the tree buffers but not string new buffers into the
 # nets: timing repair after the clock tree had turned the trees into chains up
 # to 24 deep. The chains are stitched first, since they take pins off the trees.
+# A net of more than eight loads, such as the inverted part of an enable too
+# small for a tree of its own, stays free, so that repair keeps the fanout limit.
 if {[info exists ::env(TREE_KEEP_NETS)] && $::env(TREE_KEEP_NETS) eq "1"} {
     set kept 0
+    set free 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match tree_* [$inst getName]] && ![string match treeinv_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
-                $net setDoNotTouch 1
-                incr kept
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+            set loads 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
             }
+            if {$loads > 8} {
+                incr free
+                continue
+            }
+            $net setDoNotTouch 1
+            incr kept
         }
     }
-    puts "trees: $kept tree nets kept from repair"
+    puts "trees: $kept tree nets kept from repair, $free over eight loads left free"
 }
