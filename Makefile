@@ -22,7 +22,9 @@ help:
 	@echo "make place       flow through global placement"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make bench       every testbench run at the specification's clocks (bench-scaled: all clocks x 115/150)"
-	@echo "make signoff     both levels to GDS, both whole sign-offs and the own checks of each"
+	@echo "make signoff     every level to GDS, every whole sign-off and the own checks of each"
+	@echo "make route-150   the 150 MHz grade to its routed layout (any flow target with -150 builds the grade)"
+	@echo "make signoff-150 the whole sign-off of the 150 MHz grade and its own checks"
 	@echo "make signoff-frozen   the frozen level alone"
 	@echo "make eco         the kit update ECO on the frozen routed database (FROZEN_RESULTS names its folder)"
 	@echo "make signoff-eco the whole sign-off of the ECO level and its own checks"
@@ -60,27 +62,40 @@ ci: tools-check
 power-sources: $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def
 	python3 signoff/power_sources.py $< signoff/power_sources.toml
 
-# Whole sign-off of both levels, and the project's own checks on each
-# The ECO starts from the frozen level's routed database. The two sign-off runs
+# Whole sign-off of every level, and the project's own checks on each
+# The ECO starts from the frozen level's routed database, and the 150 MHz grade
+# is held to the frozen level's routed outline and pins. The three sign-off runs
 # are independent, so they run side by side, each with SIGNOFF_JOBS jobs.
 FINAL_DIR = $(ROOT_DIR)/build/scawtite_trg/orfs/results/ihp-sg13g2/scawtite_trg/base
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS = $(ROOT_DIR)/build/signoff_logs
 FROZEN_CHECKS = $(MAKE) --no-print-directory checks SCAN_NETLIST=$(FINAL_DIR)/6_final.v \
     RESET_NETLIST=$(FINAL_DIR)/6_final.v CHECK_LAYOUT=$(FINAL_DIR)/6_final.odb
+GRADE_BUILT = route-150 gds-150 routed-def-150 picture-150 kit-update-rules-150
+SIGNOFF_LEVELS = scawtite_trg scawtite_trg_eco scawtite_trg_150
 
-.PHONY: signoff-frozen
-signoff: route gds routed-def picture eco
+.PHONY: signoff-frozen signoff-150
+signoff: route gds routed-def picture eco $(GRADE_BUILT)
 	python3 signoff/power_sources.py $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def signoff/power_sources.toml
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: scawtite_trg and scawtite_trg_eco side by side, logs in $(SIGNOFF_LOGS)"
-	@signoff run signoff/scawtite_trg.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/scawtite_trg.log 2>&1 & frozen=$$!; \
-	signoff run signoff/scawtite_trg_eco.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/scawtite_trg_eco.log 2>&1 & eco=$$!; \
-	verdict=0; wait $$frozen || verdict=1; wait $$eco || verdict=1; \
-	cat $(SIGNOFF_LOGS)/scawtite_trg.log $(SIGNOFF_LOGS)/scawtite_trg_eco.log; \
+	@echo "signoff: $(SIGNOFF_LEVELS) side by side, logs in $(SIGNOFF_LOGS)"
+	@verdict=0; pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || verdict=1; done; \
+	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level).log); \
 	$(FROZEN_CHECKS) || verdict=1; \
 	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
-	grep -h '^SIGNOFF' $(SIGNOFF_LOGS)/scawtite_trg.log $(SIGNOFF_LOGS)/scawtite_trg_eco.log; \
+	$(MAKE) --no-print-directory grade-checks equiv-150 || verdict=1; \
+	grep -h '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level).log); \
+	exit $$verdict
+
+# Whole sign-off of the 150 MHz grade alone
+# The frozen level's routed layout must be built, since the grade is held to it.
+signoff-150: routed-def $(GRADE_BUILT)
+	@verdict=0; signoff run signoff/scawtite_trg_150.toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
+	$(MAKE) --no-print-directory grade-checks equiv-150 || verdict=1; \
 	exit $$verdict
 
 # Whole sign-off of the frozen level alone
