@@ -120,7 +120,7 @@ define handoff_level
 $(1)_OUT = $(HANDOFF_DIR)/$(1)
 $(1)_FUNC_SDC = $(if $(call handoff_graded,$(2)),$$($(1)_OUT)/logs/func.sdc,$(SDC_FILE))
 $(1)_STAMP = $(HANDOFF_DIR)/$(1)/logs/inputs.sha
-$(1)_VIEWS = $$($(1)_OUT)/scawtite_trg.gds $$($(1)_OUT)/scawtite_trg.v $$($(1)_OUT)/scan_chains.txt $$($(1)_OUT)/clock_arrival.txt \
+$(1)_VIEWS = $$($(1)_OUT)/scawtite_trg.gds $$($(1)_OUT)/scawtite_trg.v $$($(1)_OUT)/scan_chains.txt \
     $$($(1)_OUT)/scawtite_trg.lef \
     $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/liberty/scawtite_trg_$$(corner).lib) \
     $$($(1)_OUT)/logs/spef.done $$($(1)_OUT)/logs/sdc.done $$($(1)_OUT)/logs/reports.done $$($(1)_OUT)/pin_order.txt
@@ -290,25 +290,3 @@ liberty-check-bad: $(frozen_OUT)/liberty/scawtite_trg_slow_1p08V_125C.lib
 	    && echo "handoff: the model check failed on the fast model taken for the slow one, as it must" \
 	    || { echo "handoff: the model check did not judge the fast model taken for the slow one"; exit 1; }
 
-# Mean clock arrival at each corner
-# $(1) level, $(2) prefix of its variables
-define handoff_arrival
-$$($(1)_OUT)/clock_arrival.txt: $$($(1)_STAMP) $$($(1)_OUT)/logs/func_model.sdc $(HANDOFF_SCRIPTS)/clock_arrival.tcl
-	@rm -f $$@.new
-	@for corner in $(HANDOFF_CORNERS); do \
-	    env $(if $(call handoff_graded,$(2)),$$(HANDOFF_$(2)_CLOCKS) )HANDOFF_CORNER=$$$$corner HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-	        HANDOFF_LIBS="$$$$(case $$$$corner in fast*) echo '$(HANDOFF_LIBS_fast_1p32V_m40C)';; typ*) echo '$(HANDOFF_LIBS_typ_1p20V_25C)';; \
-	        *) echo '$(HANDOFF_LIBS_slow_1p08V_125C)';; esac)" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) \
-	        HANDOFF_SDC=$$($(1)_OUT)/logs/func_model.sdc HANDOFF_SPEF=$$(HANDOFF_$(2)_SIGNOFF)/parasitics/$$$$corner.spef \
-	        $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/clock_arrival.tcl > $$($(1)_OUT)/logs/arrival_$$$$corner.log 2>&1 \
-	        || { tail -5 $$($(1)_OUT)/logs/arrival_$$$$corner.log; exit 1; }; \
-	    grep '^arrival:' $$($(1)_OUT)/logs/arrival_$$$$corner.log >> $$@.new \
-	        || { echo "handoff: no arrival at $$$$corner"; exit 1; }; \
-	done
-	@mv $$@.new $$@
-	@cat $$@
-endef
-
-.PHONY: clock-arrival
-clock-arrival: $(foreach level,$(HANDOFF_LEVELS),$($(level)_OUT)/clock_arrival.txt)
-$(foreach level,frozen eco grade150,$(eval $(call handoff_arrival,$(level),$(shell echo $(level) | tr a-z A-Z))))
