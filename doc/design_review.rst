@@ -6,8 +6,10 @@ reviewers who had no part in the design. They worked concrete cases through
 it and reported only faults they could show, and the plan was then fixed.
 Rows 1 to 8 and S1 and S2 come from that review. Rows A to F are cases found
 later by reading the fixed plan, with nothing run, and their fixes are now in
-the interface specification, *Scawtite-TRG interface*. No requirement was
-eased.
+the interface specification, *Scawtite-TRG interface*. Rows G to I come from
+reading the 150 MHz grade's plan against its budgets before the grade was
+built (*Scawtite-TRG specification*, section "The 150 MHz grade"). No
+requirement was eased.
 
 Tests are runs of the top-level testbench, named by their ``+test=`` argument.
 
@@ -182,6 +184,44 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        area.
      - hold-buffer area script
      - passed on the routed layout: 4.90% weighted (route-12b); the ECO is not built yet
+   * - G
+     - At the 150 MHz grade's clocks the readout clock binds first. Release
+       1.0's worst setup slack, +1.594 ns at 10 ns, is on ``clk_readout``,
+       so the released layout is about 0.67 ns short at 7.667 ns (0.81 ns on
+       the updated kit).
+     - serious
+     - The grade is synthesized and laid out afresh at its own clocks, with
+       synthesis at a 10% late derate so that it shortens the Gray decode of
+       the write position and the window distance, and the history's capture
+       registers stay at the bank pins.
+     - sign-off of release 1.0.1's layouts at the grade's clocks
+       (grade-read-1, grade-read-2), the grade's first placed and routed
+       timing at 7.667 ns, readout paths read
+     - shown: -0.669 ns on the frozen layout and -0.732 ns on the ECO
+       layout, worst on the Gray decode; the grade's layouts from its own
+       netlist met setup (g150-5 to g150-8), +0.074 ns in the whole
+       sign-off signoff-150-3
+   * - H
+     - The port budgets stay the neighbours' absolute figures, because their
+       delays don't scale, so the block keeps only 2.57, 2.12, 3.44 and
+       4.23 ns inside for ``smp_*``, ``trig_*``, ``m_axis_*`` and
+       ``s_axil_*``.
+     - moderate
+     - The grade's limits keep the 115 MHz grade's port budgets, and every
+       port stays registered at the block's edge.
+     - sign-off's port checks at the grade's level
+     - passed (signoff-150-3, ``slack`` and ``clocks``, port-register skew
+       84 ps)
+   * - I
+     - The readout clock requirement at 150 MHz is 7.732 ns, not
+       ``1.16 * 6.666 = 7.733`` ns, since 7.733 ns is 1.1601 sample periods
+       and the testbench refuses it.
+     - minor
+     - The specification and the integration notes give 7.732 ns.
+     - one bench run at 6.666 / 7.732 ns (``make bench-readout-limit``) and
+       one at 7.733 ns (``make bench-readout-over``)
+     - passed: the run at 7.732 ns passes (window 257, skipped 0, latency 7)
+       and the run at 7.733 ns fails at its start
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a

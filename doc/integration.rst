@@ -10,11 +10,13 @@ It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The ports and
 registers are specified in *Scawtite-TRG interface*, and the design behind
 them in *Scawtite-TRG specification*.
 
-The block is handed over at two levels. The frozen level is the design as it
-was signed off. The ECO level is the same database after the kit's late update
-(see `The kit's late update`_). Both come as the same set of views, with the
-same top cell, outline, pins, SRAM placement and scan chains, and you use the
-views of one level together.
+The block is handed over at three levels. The frozen level is the 115 MHz
+design as it was signed off. The ECO level is the same database after the
+kit's late update (see `The kit's late update`_). The 150 MHz grade is the same
+RTL laid out afresh for clocks 150/115 times faster, on the updated kit, in the
+same outline and pins (see `The 150 MHz grade`_). All three come as the same
+set of views, with the same top cell, outline and pins, and you use the views
+of one level together.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +33,18 @@ views of one level together.
      - route-19
      - signoff-5, SIGNOFF PASS
      - ``build/handoff/frozen``
+   * - 150 MHz grade
+     - g150-8
+     - signoff-150-3, SIGNOFF PASS
+     - ``build/handoff/grade150``
 
-Integrate the ECO level. It is the one built with the kit's late update, so
-its timing models and parasitics match a chip that uses the updated kit. The
-frozen level's views are kept for reference. Where a figure below differs
-between the levels, both are given.
+For the 115 MHz grade, integrate the ECO level. It is the one built with the
+kit's late update, so its timing models and parasitics match a chip that uses
+the updated kit. The frozen level's views are kept for reference. For the
+150 MHz grade, integrate the grade's level, which is built on the updated kit
+from synthesis on. Where a figure below differs between the 115 MHz levels,
+both are given. The sections up to `The kit's late update`_ describe the
+115 MHz grade, and `The 150 MHz grade`_ gives what differs at 150 MHz.
 
 Clocks
 ------
@@ -395,11 +404,13 @@ normal operation are timed. Capture at speed is not.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from the routed DEF that the
+``make handoff`` builds every view of every level from the routed DEF that the
 level's sign-off run judged, and from that run's parasitics and reports. It
 refuses a layout that the run did not judge. Each level's views lie in
-``build/handoff/frozen`` or ``build/handoff/eco``, and ``MANIFEST`` lists
-their SHA-256 checksums.
+``build/handoff/frozen``, ``build/handoff/eco`` or ``build/handoff/grade150``,
+and ``MANIFEST`` lists their SHA-256 checksums. The 150 MHz grade's
+``sdc/func.sdc`` has the grade's periods written out, and its timing models
+are written at those periods.
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +567,181 @@ of the ECO level replaces the frozen one. The abstract keeps its pins and
 obstructions and can differ only in the pins' antenna areas. Apply the same
 don't-use list and the same capacitance scaling at the chip level, so that the
 block's timing model and the chip's extraction agree.
+
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade drops into the 115 MHz grade's place. Its outline, ports,
+pin places, pin layers and pin order are those of the 115 MHz grade's routed
+layout, and its sign-off holds it to them, so the chip's floorplan, pin
+routing and supply straps serve both grades. The RTL, the registers and the
+behaviour at the ports are the same. Its views lie in ``build/handoff/grade150``
+and replace the ECO level's as a set.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Port
+     - Frequency
+     - What the chip must provide
+   * - ``clk_sample``
+     - 150 MHz
+     - The deserializer's word clock, 6.666 ns.
+   * - ``clk_lite``
+     - 75 MHz
+     - ``clk_sample`` divided by two, 13.332 ns, with rising edges aligned at
+       the two pins within 50 ps.
+   * - ``clk_readout``
+     - 130.4 MHz
+     - 7.667 ns nominal. Any source, asynchronous to the other two, with a
+       period of 7.732 ns or less (129.3 MHz or more). It must not stop
+       while ``rst_readout_n`` is high.
+
+The readout limit is the same requirement as at 115 MHz, a readout period of
+at most 1.16 sample periods. At 6.666 ns that is 7.732 ns, since 7.733 ns is
+1.1601 sample periods, and the testbench refuses it at its start. The block is
+signed off at 7.667 ns. Shift mode stays at 20 ns on every clock port.
+
+.. list-table:: Mean clock arrival at the registers (ns), run signoff-150-3
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_sample``
+     - 1.556
+     - 0.985
+     - 0.660
+   * - ``clk_lite``
+     - 1.578
+     - 1.000
+     - 0.679
+   * - ``clk_readout``
+     - 1.785
+     - 1.141
+     - 0.769
+
+Port timing
+~~~~~~~~~~~
+
+The chip's share of each cycle is the same as at 115 MHz, because the
+neighbours and their wires stay the same. The block's share shrinks with the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Chip (ns)
+     - Block (ns)
+   * - sample bus in
+     - ``clk_sample``
+     - 3.9
+     - 6.666 - 3.9 - 0.2 = 2.57
+   * - trigger out
+     - ``clk_sample``
+     - 4.35
+     - 6.666 - 4.35 - 0.2 = 2.12
+   * - AXI4-Stream out, ``m_axis_tready`` in
+     - ``clk_readout``
+     - 4.0
+     - 7.667 - 4.0 - 0.23 = 3.44
+   * - AXI4-Lite in and out
+     - ``clk_lite``
+     - 8.7
+     - 13.332 - 8.7 - 0.4 = 4.23
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off run signoff-150-3 fed the grid as for the 115 MHz levels (see
+`Power grid`_) and ran the sustained workload at the grade's clocks.
+
+.. list-table:: Power and static drop at the workload (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - 150 MHz grade (signoff-150-3)
+   * - Power
+     - 131.3 mW
+   * - Drop on ``VDD``
+     - 1.38 mV (0.12%)
+   * - Drop on ``VSS``
+     - 1.48 mV (0.12%)
+
+The same caveats as at 115 MHz apply: the power rests on the SRAMs' typical
+Liberty, and the drop analysis does not see the grid inside the SRAMs.
+
+Scan
+~~~~
+
+The grade has its own eight chains, stitched from its own placement, with
+1,085 or 1,086 flip-flops each (8,685 in all) and lockup latches in chains 1
+and 2. Each chain keeps its ports ``scan_in[n]`` and ``scan_out[n]``, so
+the test controller's hookup and shift timing are those of the 115 MHz grade.
+The chain file of the grade's views lists each chain's first and last
+flip-flop. Use that file, not the 115 MHz grade's, with the grade's netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+For a later metal-only ECO the grade's layout holds 224 spare cells in 16
+clusters of 14, placed after global placement beside the logic that is most
+likely to change: four at the window manager, four at the thread step, three
+at the AXI4-Lite registers and five spread over the rest. In each cluster every
+gate input is tied low through one of three ``sg13g2_tielo``, the flip-flop's
+``RESET_B`` is tied high, outputs are open, and the flip-flop's clock pin hangs
+on the clock tree of the registers around it. Spare gates and tie cells are
+marked don't-touch in the database, so no repair step removed or resized them,
+and they are counted in the cell count and the hold-cell share. The spare
+flip-flops are not in the scan chains. Before you use a spare, clear its
+don't-touch mark and cut its inputs from the tie net.
+
+The tables below are written by ``make spare-table-150``
+(``flow/scripts/spare_table.py``) from the grade's routed DEF of run g150-8.
+
+.. table:: Spare cells by cell
+
+   ===============  =====
+   Cell             Count
+   ===============  =====
+   sg13g2_a21oi_1   16
+   sg13g2_dfrbpq_1  16
+   sg13g2_inv_1     32
+   sg13g2_mux2_1    16
+   sg13g2_nand2_1   32
+   sg13g2_nor2_1    32
+   sg13g2_tiehi     16
+   sg13g2_tielo     48
+   sg13g2_xor2_1    16
+   Total            224
+   ===============  =====
+
+.. table:: Spare clusters
+
+   =======  ======  ======  ==============  =====  =====
+   Cluster  X (um)  Y (um)  Nearest module  Cells  Flops
+   =======  ======  ======  ==============  =====  =====
+   0        1083.4  861.8   window_manager  14     1
+   1        1334.2  1299.8  window_manager  14     1
+   2        1320.7  943.4   window_manager  14     1
+   3        1319.5  584.0   window_manager  14     1
+   4        190.8   1033.8  thread_step     14     1
+   5        448.6   851.3   thread_step     14     1
+   6        524.5   1291.7  thread_step     14     1
+   7        569.2   1067.0  thread_step     14     1
+   8        189.3   595.9   axil_regs       14     1
+   9        575.9   550.0   axil_regs       14     1
+   10       1154.2  441.4   axil_regs       14     1
+   11       301.1   1159.9  thread_bank     14     1
+   12       408.5   220.0   event_line      14     1
+   13       1146.9  251.4   event_gen       14     1
+   14       984.5   1117.3  window_queue    14     1
+   15       2239.8  974.4   history[6]      14     1
+   =======  ======  ======  ==============  =====  =====

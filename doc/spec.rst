@@ -893,7 +893,17 @@ Wide enables
   placement repair strung those inverters and its own buffers into chains up to
   14 deep. The grade collects each such net's loads through the inverters by
   parity and builds buffer trees from 32 loads up, so that these enables get
-  trees of three levels.
+  trees of three levels. The trees' nets are kept from repair to the end,
+  because the timing repair after the clock tree turned them back into chains,
+  and repair can still size the tree buffers. A net of more than eight loads
+  stays free, so that repair keeps the fanout limit.
+
+Hold buffers
+  The kit's update bans the two longest delay cells, so the SRAMs' data and
+  mask hold at the slow corner (up to 1.03 ns) is met by chains of plain
+  buffers. Beside the state table's pins they filled a 50 um bin to 70.5%. Each
+  hold buffer keeps four sites free on either side while it is legalized after
+  the clock tree, which spreads the chains out of the pin strip.
 
 Shift-mode hold
   In shift mode every clock comes from one tester edge, so the crossings

@@ -280,3 +280,63 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,170 and 52,443
      - `mutants <mutants.rst>`_, `bench_clocks <bench_clocks.rst>`_
+   * - grade-read-1, grade-read-2
+     - ``aa50d1b``, layouts of release 1.0.1
+     - sign-off timing of route-19 and eco-3 at the 150 MHz grade's clocks
+     - sign-off -0.669, -0.732 (readout)
+     - -16.44, -20.47
+     -
+     -
+     -
+     -
+     - `grade_150 <grade_150.rst>`_
+   * - g150-1 to g150-4
+     - between ``5bb98b0`` and ``6753bc1``
+     - 150 MHz grade laid out from the 115 MHz grade's netlist by mistake; decided nothing
+     - sign-off -0.026 to +0.120
+     -
+     - -0.041 to +0.043
+     -
+     -
+     -
+     - `grade_150 <grade_150.rst>`_
+   * - g150-5
+     - ``6753bc1``, synthesis at the constraints' derate
+     - 150 MHz grade routed; sign-off slack
+     - +0.39, +0.07, +0.99; sign-off +0.093
+     - 0
+     - +0.060; sign-off +0.032
+     -
+     - 0 (router)
+     - 49,684
+     - `grade_150 <grade_150.rst>`_
+   * - g150-6
+     - ``de09043``
+     - 150 MHz grade routed; whole sign-off signoff-150-1: 27 pass, ``power``, ``ir``, ``goals``, ``record`` failed
+     - +0.40, +0.11, +0.66; sign-off +0.103
+     - 0
+     - +0.070; sign-off +0.041
+     - 1,861 tracks at global route
+     - 0 (DRC deck, LVS clean)
+     - 48,132, 922,305 um2
+     - `grade_150 <grade_150.rst>`_
+   * - g150-7
+     - ``8f21571``
+     - tree nets kept; whole sign-off signoff-150-2 with ``--record``: 29 pass, ``electrical`` failed (fanout); own checks: banned cell, density 70.5%
+     - +0.35, +0.09, +1.36; sign-off +0.092
+     - 0
+     - +0.080; sign-off +0.029
+     -
+     - 0 (DRC deck, LVS clean)
+     - 47,642, 930,433 um2
+     - `grade_150 <grade_150.rst>`_
+   * - g150-8
+     - ``7fabcef``
+     - tree nets over eight loads free, hold buffers padded; whole sign-off signoff-150-3 with ``--record``: **SIGNOFF PASS**, 30 pass; own checks 7 of 7, bad inputs 5 of 5
+     - +0.28, +0.07, +1.01; sign-off +0.074
+     - 0
+     - +0.080; sign-off +0.037
+     -
+     - 0 (DRC deck, LVS clean)
+     - 47,833, 932,874 um2
+     - `grade_150 <grade_150.rst>`_

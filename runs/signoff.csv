@@ -15,6 +15,22 @@ scawtite_trg,setup_slack_ns,1.59399
 scawtite_trg,synth_cells,30891
 scawtite_trg,timed_endpoints,36489
 scawtite_trg,wire_length_um,4.08358e+06
+scawtite_trg_150,bench_skipped_positions,0
+scawtite_trg_150,bench_trigger_latency_cycles,7
+scawtite_trg_150,bench_window_cycles,257
+scawtite_trg_150,cell_area_um2,932874
+scawtite_trg_150,core_area_um2,3.97685e+06
+scawtite_trg_150,die_area_um2,4.08317e+06
+scawtite_trg_150,excepted_endpoints,356
+scawtite_trg_150,exceptions,24
+scawtite_trg_150,hold_slack_ns,0.036636
+scawtite_trg_150,max_delays_ns,27.665
+scawtite_trg_150,period_ns,6.666
+scawtite_trg_150,power_mw,131.31
+scawtite_trg_150,setup_slack_ns,0.074471
+scawtite_trg_150,synth_cells,34182
+scawtite_trg_150,timed_endpoints,36489
+scawtite_trg_150,wire_length_um,4.29767e+06
 scawtite_trg_eco,bench_skipped_positions,0
 scawtite_trg_eco,bench_trigger_latency_cycles,7
 scawtite_trg_eco,bench_window_cycles,257

@@ -8,57 +8,67 @@ threads over them in one interleaved pipeline. A thread that fires sends a
 trigger pulse with a 48-bit timestamp, and the window of 128 sample words
 around it is streamed out over AXI4-Stream on a 100 MHz readout clock. The
 block is configured over AXI4-Lite. It is one flat level, `scawtite_trg`, with
-nine SRAM macros, and it is delivered in two layouts: the frozen design, and
-`scawtite_trg_eco`, the same design updated by ECO for the kit's late update.
+nine SRAM macros, and it is delivered in three layouts: the frozen design,
+`scawtite_trg_eco`, the same design updated by ECO for the kit's late update,
+and `scawtite_trg_150`, a 150 MHz grade of the same RTL with every functional
+clock scaled by 150/115, built on the updated kit in the same outline and
+pins.
 
 ![ECO layout: the spine of logic in the west with the state table in it, the passage east of the table, and the eight history banks in two columns of facing pairs](doc/layout.png)
 
 The picture is the ECO layout of run eco-3 (commit `f4ff83e`), drawn by
-`make picture-eco` and reduced to 560 pixels.
+`make picture-eco` and reduced to 560 pixels. The 150 MHz grade has the same
+floorplan ([doc/layout_150.png](doc/layout_150.png), run g150-8, drawn from
+its routed DEF by the picture script at 560 pixels).
 
 ## Status
 
-Both levels are signed off: **SIGNOFF PASS** on `scawtite_trg` (run
-signoff-5, commit `d9edb9c`, layout of route-19) and on `scawtite_trg_eco`
-(run eco-3, commit `f4ff83e`), with the project's own checks passing on both,
-and again in the release run of 1.0.1 from a clean checkout (run
-release-1.0.1, see "Release"), which rebuilt the same layouts.
+All three levels are signed off. The two 115 MHz levels passed in the release
+run of 1.0.1 from a clean checkout (run release-1.0.1, see "Release"):
+**SIGNOFF PASS** on `scawtite_trg` (layout of route-19, first signed off in
+run signoff-5 at commit `d9edb9c`) and on `scawtite_trg_eco` (run eco-3,
+commit `f4ff83e`). The 150 MHz grade `scawtite_trg_150` passed in run
+signoff-150-3 (**SIGNOFF PASS**, 30 checks, commit `7fabcef`, layout of
+g150-8), with its own checks passing (7 of 7, and 5 of 5 on their bad
+inputs). A release run of all three levels from a clean checkout has not been
+made yet.
 
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
 utilization. The **frozen database** from which the ECO starts is the routed
 layout of route-19, which `make route` rebuilds from commit `a6c6f4d` or any
-later commit (the flow's files have not changed since). The ECO changes no RTL
-and no flow file of the frozen design. [runs/runs.rst](runs/runs.rst) lists
-every run.
+later commit: the flow's files changed for the 150 MHz grade, and the 115 MHz
+grade's routed DEF is still byte for byte that of release 1.0.1. The ECO and
+the 150 MHz grade change no RTL. [runs/runs.rst](runs/runs.rst) lists every
+run, and [runs/grade_150.rst](runs/grade_150.rst) records the grade's.
 
-| Target | Specification | Frozen (signoff-5) | ECO (eco-3) |
-|---|---|---|---|
-| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns |
-| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | |
-| Lite and readout clocks | 17.391 ns, 10.0 ns | met | met |
-| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns |
-| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | |
-| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps |
-| Signal layers | Metal1 to Metal5 | met | met |
-| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) |
-| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) |
-| Local density kept for the ECO | every 50 um bin under 70% | 61.7% (`make density`) | |
-| Banned cells after the kit update | none | | none of 7,462 left (`make eco-checks`) |
-| SRAM places, outline, pins, pin order | unchanged by the ECO | | unchanged (sign-off `frozen`, `make sram-places`) |
-| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` |
-| Outline, starting utilization | 52%, 2:1 | 52.00%, die 2857.68 x 1428.84 um | same die |
-| Size | about 32,000 cells planned | 30,891 synthesized, 43,170 routed | 52,443 routed |
-| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles |
-| Readout cycles per window | at most 257 | 257 | 257 |
-| Skipped trigger positions | 0 | 0 | 0 |
-| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench |
-| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench |
-| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise |
-| Power at the workload | | 99.1 mW | 100.6 mW |
+| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) |
+|---|---|---|---|---|
+| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns |
+| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | |
+| Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met |
+| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns |
+| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | |
+| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps |
+| Signal layers | Metal1 to Metal5 | met | met | met |
+| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) |
+| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) |
+| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) |
+| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) |
+| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) |
+| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist |
+| Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) |
+| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells |
+| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Readout cycles per window | at most 257 | 257 | 257 | 257 |
+| Skipped trigger positions | 0 | 0 | 0 | 0 |
+| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors |
+| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) |
+| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise |
+| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW |
 
 The figures come from the runs named in the header, recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks of the frozen level are
@@ -70,21 +80,32 @@ and run the scan shift and the four-state reset simulations on its netlist.
 Before the shift, the ECO's chains are traced through its netlist and must
 equal the frozen chain file. In run release-1.0.1, `make signoff` ran all of
 them: 5 of 5 on each level. At commit `b01defb`, `make eco-checks-bad` saw
-each of the ECO level's checks fail on its bad input.
-The block is flat, so flat timing across a hierarchy does not apply.
+each of the ECO level's checks fail on its bad input. The 150 MHz grade's own
+checks (`make grade-checks`) hold its netlist free of banned cells, its hold
+cells under 10% of cell area, its densest 50 um bin under 70%, its pin order
+equal to the committed one, its placed floorplan to the floorplan and scan
+rules (starting utilization at most 54% in the given outline), and run the
+scan shift through its traced chains and the four-state reset simulation on
+its routed netlist. `make grade-checks-bad` saw the banned cell, pin order,
+floorplan, scan shift and reset checks fail on their bad inputs (at commit
+`7fabcef`). The block is flat, so flat timing across a hierarchy does not
+apply.
 
-What is open: the ECO repairs the functional mode only, and shift mode is
-judged by sign-off alone (it passes; hold in shift mode is the thinnest
-margin, +0.027 ns on the `scan_in` ports of the frozen level). The scan chains
-are not checked by the equivalence proofs, only by the shift simulation. Two
-mutants survive, 19 and 105, each with its reason in
+What is open: the ECO repairs the functional mode only, and the 115 MHz
+levels' shift mode is judged by sign-off alone (it passes; hold in shift mode
+is the thinnest margin, +0.027 ns on the `scan_in` ports of the frozen level).
+The 150 MHz grade repairs shift-mode hold on its routed layout. The scan
+chains are not checked by the equivalence proofs, only by the shift
+simulation. Two mutants survive, 19 and 105, each with its reason in
 [runs/mutants.rst](runs/mutants.rst). The design holds the fifth descriptor of
 a burst of more than four for a few cycles, which the interface specification
 now states (section Queue); the bench's queue model leaves the hold out, and
 no run checks a held descriptor against a full queue. Outside the readout
 clock requirement the specification's statements (up to 1.4 sample periods)
 rest on its derivation; the bench ran there once, in an uncommitted copy
-without the requirement check (bench-clk-5).
+without the requirement check (bench-clk-5). The 150 MHz grade's spare
+flip-flops are outside the scan chains, and no metal-only ECO has yet been
+tried with its spares.
 
 ## Release
 
@@ -137,9 +158,9 @@ on 15 cores.
 | [doc/interface.rst](doc/interface.rst) | ports, registers, timing, resets and access rules |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, and the hand-off views |
-| [doc/pin_order.txt](doc/pin_order.txt) | pin order of both levels, written by `make pin-order` |
+| [doc/pin_order.txt](doc/pin_order.txt) | pin order of every level, written by `make pin-order` |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs, with records of the runs that decided something |
-| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst) | closure of the frozen design, and the kit update's ECO |
+| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst), [runs/grade_150.rst](runs/grade_150.rst) | closure of the frozen design, the kit update's ECO, and the 150 MHz grade |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -156,9 +177,12 @@ clocks and its refusal of clocks that break the readout clock requirement,
 the four-state reset simulation, the flow through global placement, the
 floorplan and scan rules,
 an early sign-off on the placed layout, and the equivalence of the placed
-netlist with the RTL. Each of the project's own checks that CI can reach also
-runs once on a bad input, where it must fail. It ends with a line such as
-`13 passed, 0 failed`.
+netlist with the RTL. For the 150 MHz grade it adds the lock, design and
+bench checks at the grade's clocks, its flow through global placement with
+the early sign-off, its floorplan rules and the equivalence of its placed
+netlist; the grade has the same RTL, so mutants and coverage run once. Each of
+the project's own checks that CI can reach also runs once on a bad input,
+where it must fail. It ends with a line such as `19 passed, 0 failed`.
 
 | Command | What it does |
 |---|---|
@@ -166,12 +190,15 @@ runs once on a bad input, where it must fail. It ends with a line such as
 | `make bench`, `make bench-scaled` | every testbench run on the RTL, at the specification's clocks or at every clock x 115/150 (`tb/run.sh` takes `SAMPLE_PERIOD_NS` and `READOUT_PERIOD_NS`) |
 | `make synth`, `make place` | synthesis, and the flow through global placement |
 | `make route gds routed-def picture` | the frozen level to the routed layout, GDS and picture |
+| `make route-150` (any flow target with `-150`) | the 150 MHz grade, in `build/scawtite_trg_150` |
 | `make eco` | the kit update's ECO on the frozen routed database, to GDS |
-| `make signoff` | both levels from RTL to GDS, both whole sign-offs side by side, and the own checks of each (about an hour) |
-| `make signoff-frozen`, `make signoff-eco` | one level's sign-off and own checks |
-| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC, reports and pin order of both levels, in `build/handoff` |
+| `make signoff` | every level from RTL to GDS, the three whole sign-offs side by side, and the own checks of each (about an hour) |
+| `make signoff-frozen`, `make signoff-eco`, `make signoff-150` | one level's sign-off and own checks |
+| `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC, reports and pin order of every level, in `build/handoff` |
 | `make equiv`, `make equiv-eco` | equivalence of the placed and of the ECO netlist with the RTL |
-| `make checks`, `make eco-checks` | the project's own checks of each level; `checks-bad` and `eco-checks-bad` run them on bad inputs |
+| `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks of each level; `checks-bad`, `eco-checks-bad` and `grade-checks-bad` run them on bad inputs |
+| `make bench-readout-limit`, `make bench-readout-over` | the workload at 6.666 / 7.732 ns, which passes, and at 7.733 ns, which must fail at its start |
+| `make spare-table-150` | the 150 MHz grade's spare cells, as the integration notes list them |
 | `make stage-report STAGE=...`, `make cell-growth` | timing and cells of one stage, cell growth by kind |
 
 To run the bench under sign-off at other clocks, change the clocks in
@@ -179,5 +206,6 @@ To run the bench under sign-off at other clocks, change the clocks in
 plusargs there, since sign-off passes only `+period_ns`; the readout period
 must stay within 1.16 sample periods (run bench-clk-9 in
 [runs/bench_clocks.rst](runs/bench_clocks.rst)).
+`designs/scawtite_trg_150.json` does exactly this for the 150 MHz grade.
 
 Every result goes to `build/`, which may be a link to a scratch folder.
