@@ -52,6 +52,8 @@ step "equivalence check fails on a bad netlist" make equiv-bad
 
 # 150 MHz grade
 # The grade has the same RTL, so the mutants and coverage above serve it too.
+# Its sign-off extracts with the updated kit's rules, which make writes.
+step "150 MHz grade: extraction rules of the updated kit" make kit-update-rules-150
 step "150 MHz grade: lock, design and bench at its clocks" signoff_step build/ci/function_150.log \
     signoff/scawtite_trg_150.toml --only lock,design,bench --out build/signoff/ci_function_150
 step "150 MHz grade: flow through global placement" make place-150 placed-def-150
