@@ -157,8 +157,11 @@ slower. With ``Ts`` and ``Tr`` the periods of ``clk_sample`` and
 
 At 115 MHz on ``clk_sample`` that is a readout period of 10.086 ns or less,
 99.15 MHz or more. The nominal 100 MHz gives ``Tr / Ts`` = 1.150, and so does any set of clocks
-scaled from the nominal ones by one factor. A faster readout clock has no
-functional limit; the block's timing is closed at the nominal frequencies.
+scaled from the nominal ones by one factor. At 150 MHz on ``clk_sample``
+(6.666 ns, the 150 MHz grade) the readout period must be 7.732 ns or less,
+129.3 MHz or more, and the grade's nominal 7.667 ns again gives 1.150. A
+faster readout clock has no functional limit; the block's timing is closed at
+the nominal frequencies of its grade.
 Within the requirement, a window that starts within the 190-cycle limit and
 streams with ``m_axis_tready`` high never gets a flagged beat (section
 Readout).
