@@ -604,7 +604,10 @@ Clocks
 The readout limit is the same requirement as at 115 MHz, a readout period of
 at most 1.16 sample periods. At 6.666 ns that is 7.732 ns, since 7.733 ns is
 1.1601 sample periods, and the testbench refuses it at its start. The block is
-signed off at 7.667 ns. Shift mode stays at 20 ns on every clock port.
+signed off at 7.667 ns. Shift mode stays at 20 ns on every clock port. Each
+reset must still be held for four cycles of its own clock, which at the
+grade's clocks is 26.7 ns for ``rst_sample_n``, 53.3 ns for ``rst_lite_n``
+and 30.7 ns for ``rst_readout_n``.
 
 .. list-table:: Mean clock arrival at the registers (ns), run signoff-150-3
    :header-rows: 1
@@ -656,6 +659,31 @@ period.
      - ``clk_lite``
      - 8.7
      - 13.332 - 8.7 - 0.4 = 4.23
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the grade's views like those of the other levels. Its
+``sdc/func.sdc`` has the grade's periods, uncertainties and path bounds
+written out, and is checked against the clocks that its sign-off run timed at
+every corner. The timing models are written at those clocks, each corner in a
+session of its own.
+
+.. list-table:: Model read back, ``clk_sample`` at 0.1 ns slew, ``trig_pulse`` at 60 fF, run release-1.1
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_sample`` to ``trig_pulse`` (ns)
+     - ``smp_valid`` setup at the pin (ns)
+   * - fast
+     - 1.060
+     - -0.334
+   * - typical
+     - 1.615
+     - -0.470
+   * - slow
+     - 2.581
+     - -0.692
 
 Power and drop
 ~~~~~~~~~~~~~~

@@ -287,3 +287,8 @@ pin order equal to the committed one, the floorplan rules (starting
 utilization 52.82%), the scan shift through eight traced chains, and the
 four-state reset. ``make grade-checks-bad`` saw the banned cell, pin order,
 floorplan, scan shift and reset checks fail on their bad inputs.
+
+Run release-1.1 (``make signoff`` at commit ``c322dd2`` from a clean checkout,
+``build/`` empty) rebuilt the grade to the same routed DEF as g150-8 and gave
+**SIGNOFF PASS** on it with 31 checks, ``record`` and ``frozen`` among them,
+beside the two 115 MHz levels, whose routed DEF equalled release 1.0.1's.

@@ -340,3 +340,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 47,833, 932,874 um2
      - `grade_150 <grade_150.rst>`_
+   * - release-1.1
+     - ``c322dd2``, clean checkout, ``build/`` empty
+     - ``make signoff``: all three levels rebuilt from the RTL, routed DEFs equal to release-1.0.1's and g150-8's; **SIGNOFF PASS** on ``scawtite_trg`` (30 pass), ``scawtite_trg_eco`` (31) and ``scawtite_trg_150`` (31), own checks pass (5, 5 and 7); ``make handoff`` of all three levels; 45 minutes
+     - +1.594 frozen, +1.451 ECO, +0.074 150 MHz
+     - 0
+     - +0.027 frozen, +0.032 ECO, +0.037 150 MHz
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 43,170, 52,443 and 47,833
+     - `grade_150 <grade_150.rst>`_

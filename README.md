@@ -30,8 +30,8 @@ run signoff-5 at commit `d9edb9c`) and on `scawtite_trg_eco` (run eco-3,
 commit `f4ff83e`). The 150 MHz grade `scawtite_trg_150` passed in run
 signoff-150-3 (**SIGNOFF PASS**, 30 checks, commit `7fabcef`, layout of
 g150-8), with its own checks passing (7 of 7, and 5 of 5 on their bad
-inputs). A release run of all three levels from a clean checkout has not been
-made yet.
+inputs), and all three passed again in the release run of 1.1 from a clean
+checkout (run release-1.1, see "Release").
 
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
@@ -108,6 +108,44 @@ flip-flops are outside the scan chains, and no metal-only ECO has yet been
 tried with its spares.
 
 ## Release
+
+**Release 1.1 is at commit `c322dd2`.** At that commit `make signoff`, run
+from a clean checkout with `build/` empty (run release-1.1), rebuilt all three
+levels from the RTL and gave **SIGNOFF PASS** on `scawtite_trg` (30 checks
+pass, `record` among them), on `scawtite_trg_eco` (31 pass, `record` and
+`frozen` among them) and on `scawtite_trg_150` (31 pass, `record` and
+`frozen` among them). The 115 MHz grade's routed DEF and the 150 MHz grade's
+were byte for byte those of release 1.0.1 and of run g150-8, so the figures of
+the table above stand. The own checks passed on every level (frozen 5 of 5,
+ECO 5 of 5 with `make equiv-eco`, 150 MHz grade 7 of 7 with `make
+equiv-150`), and `make handoff` then wrote and checked the views of all three
+levels in 72 s. The run took 45 minutes on 15 cores. CI in a clean clone with
+an empty HOME passed at commit `8f6d162` (20 passed, 0 failed, 14 minutes).
+
+Changes since 1.0.1:
+
+- A third level, `scawtite_trg_150`: the same RTL with every functional
+  clock scaled by 150/115 (6.666, 13.332 and 7.667 ns), on the updated kit
+  from synthesis on, held by sign-off's `frozen` check to the 115 MHz grade's
+  outline, ports, pin places and pin order. Its plan is the specification's
+  section "The 150 MHz grade"; the sign-off of release 1.0.1's layouts at its
+  clocks missed by 0.669 ns (0.732 ns on the updated kit), on the readout
+  clock first ([runs/grade_150.rst](runs/grade_150.rst)).
+- The functional constraints take each grade's periods from the environment
+  or Tcl variables, with the 115 MHz values as defaults, and `make GRADE=150`
+  (or any flow target with `-150`) builds the grade in its own folder. The
+  115 MHz grade's routed layout is unchanged, byte for byte.
+- For the grade: synthesis at a 10% late derate and high effort; wide enables
+  built as trees through synthesis's inverter trees and kept from repair;
+  hold buffers spread while legalized; shift-mode hold repaired on the routed
+  layout; 224 spare cells for a later metal-only ECO, listed in the
+  integration notes.
+- The grade's own checks (`make grade-checks`, with bad inputs), its hand-off
+  views (`build/handoff/grade150`, timing models and SDC at its clocks), its
+  CI steps, and design review rows G to I.
+- Bench runs at the readout limit of the grade: 7.732 ns passes, 7.733 ns
+  fails at its start.
+- The routed repair bars the updated kit's cells where the kit update applies.
 
 **Release 1.0.1 is at commit `7ba6ab7`.** At that commit `make signoff`, run
 from a clean checkout with `build/` empty (run release-1.0.1), rebuilt both
