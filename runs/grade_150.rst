@@ -11,9 +11,10 @@ made.
 Release 1.0.1's layouts at the grade's clocks
 ---------------------------------------------
 
-Before anything was changed, sign-off timed the layouts of release 1.0.1 at
-the grade's clocks, from copies of the grade's configuration that named those
-layouts (``--only timing``, commit ``aa50d1b``).
+Before anything else was changed, sign-off timed the layouts of release 1.0.1
+at the grade's clocks, from copies of the grade's configuration that named
+those layouts (``--only timing``), with the constraints as committed in
+``5bb98b0``, which take the grade's periods as variables.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,9 @@ still size the tree buffers.
      - 7
      - 24 (``scan_en``), 17
    * - g150-7, routed
+     - 0
+     -
+   * - g150-8, routed
      - 0
      -
 

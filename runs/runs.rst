@@ -281,7 +281,7 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 43,170 and 52,443
      - `mutants <mutants.rst>`_, `bench_clocks <bench_clocks.rst>`_
    * - grade-read-1, grade-read-2
-     - ``aa50d1b``, layouts of release 1.0.1
+     - constraints of ``5bb98b0``, layouts of release 1.0.1
      - sign-off timing of route-19 and eco-3 at the 150 MHz grade's clocks
      - sign-off -0.669, -0.732 (readout)
      - -16.44, -20.47
