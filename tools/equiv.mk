@@ -73,3 +73,14 @@ equiv-bad: $(PLACED_NETLIST) $(EQUIV_REFERENCE)
 	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/bad/out/eqcheck.txt; then \
 	    echo "equiv: the check failed on the swapped gate, as it must"; \
 	else echo "equiv: the check ended with exit $$status on the swapped gate, not 1"; exit 1; fi
+
+# Prove any netlist: EQUIV_NETLIST, with results in EQUIV_DIR/EQUIV_NAME
+.PHONY: equiv-netlist equiv-revision equiv-revision-released
+equiv-netlist: $(EQUIV_REFERENCE)
+	@test -f "$(EQUIV_NETLIST)" || { echo "equiv: no netlist '$(EQUIV_NETLIST)'"; exit 5; }
+	@$(EQUIV_RUN) $(EQUIV_DIR)/$(EQUIV_NAME) $(EQUIV_NETLIST)
+
+# Prove the revision's netlist against the patched RTL
+equiv-revision: revision
+	@$(MAKE) --no-print-directory BUILD_DIR=$(REVISION_DIR) RTL_FILES="$(REVISION_RTL)" \
+	    EQUIV_NETLIST=$(REVISION_NETLIST) EQUIV_NAME=revised equiv-netlist
