@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Unproved points of the revision against the released RTL."""
+
+import argparse
+import collections
+import re
+import sys
+
+EXPECTED = [
+    "status.queue_drop_count",
+    "window_manager.replaced_count",
+    "window_manager.replaced_gray",
+    "window_manager.stale_count",
+    "window_manager.stale_gray",
+]
+WIDTH = 16
+
+
+def read_points(path):
+    buses = collections.defaultdict(set)
+    other = []
+    with open(path) as points:
+        for number, line in enumerate(points, 1):
+            line = line.strip()
+            if not line:
+                continue
+            match = re.fullmatch(r"(\w+) (\w+) (\S+?)(?:\[(\d+)\])?", line)
+            if not match:
+                sys.exit(f"revision_points: {path}:{number}: unparsed line: {line}")
+            verdict, kind, name, bit = match.groups()
+            if verdict == "differs" and kind == "registers" and bit is not None:
+                buses[name].add(int(bit))
+            else:
+                other.append(line)
+    return buses, other
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("points", help="points.txt of the equiv check")
+    parser.add_argument("--undecided", help="points.txt of the rtl check, whose undecided points are listed")
+    arguments = parser.parse_args()
+
+    # Sort the differing registers by bus
+    buses, other = read_points(arguments.points)
+    print(f"revision_points: {arguments.points}")
+    for name in sorted(buses):
+        print(f"  differs {name}[{WIDTH - 1}:0]: {len(buses[name])} bits")
+    for line in other:
+        print(f"  {line}")
+
+    # List what the random runs decide
+    if arguments.undecided:
+        rtl_buses, rtl_other = read_points(arguments.undecided)
+        undecided = collections.Counter(re.sub(r"\[\d+\]$", "", line.split()[-1]) for line in rtl_other)
+        for name, count in sorted(undecided.items()):
+            print(f"  rtl undecided {name}: {count} bits")
+        if rtl_buses != buses:
+            print("check revision_points: FAIL (the rtl check differs on other registers than equiv)")
+            return 1
+
+    # Compare with the five buses
+    wrong = [f"{name} ({len(bits)} bits)" for name, bits in buses.items()
+             if name not in EXPECTED or bits != set(range(WIDTH))]
+    missing = [name for name in EXPECTED if name not in buses]
+    if wrong or missing or other:
+        reasons = []
+        if wrong:
+            reasons.append("unexpected: " + ", ".join(sorted(wrong)))
+        if missing:
+            reasons.append("not differing: " + ", ".join(missing))
+        if other:
+            reasons.append(f"{len(other)} other points")
+        print(f"check revision_points: FAIL ({'; '.join(reasons)})")
+        return 1
+    print(f"check revision_points: PASS (exactly the {len(EXPECTED)} buses differ, every bit)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
