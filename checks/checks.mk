@@ -327,3 +327,140 @@ grade-reset-x-bad:
 	    && grep -q '^reset: s_axil_rvalid is x' $(dir $(GRADE_RESET_CUT))sim.log; then \
 	    echo "checks: the reset simulation failed on the grade's flop without reset, as it must"; \
 	else echo "checks: the reset simulation did not reach the verdict on the flop without reset"; exit 1; fi
+
+# Metal-only revision checks
+# They judge the revision of the 150 MHz grade, whose layout is the grade's
+# routed database with spare cells rewired. Its scan chains must therefore be
+# the grade's. REVISION_LAYOUT_DIR names the folder of its 6_final files.
+REVISION_LAYOUT_DIR ?= $(ROOT_DIR)/build/scawtite_trg_150_eco
+REVISION_CHECKS_DIR ?= $(REVISION_LAYOUT_DIR)/checks
+REVISED_NETLIST = $(REVISION_LAYOUT_DIR)/6_final.v
+REVISED_DB = $(REVISION_LAYOUT_DIR)/6_final.odb
+REVISED_DEF = $(REVISION_LAYOUT_DIR)/6_final.def
+REVISION_CHECK_TARGETS = revision-banned-cells revision-hold-cells revision-density revision-pin-order \
+    revision-scan-shift revision-reset-x spare-use-table
+REVISION_BAD_TARGETS = revision-banned-cells-bad revision-pin-order-bad revision-scan-shift-bad \
+    revision-reset-x-bad spare-use-table-bad mask-changes-bad
+
+.PHONY: revision-checks revision-checks-bad $(REVISION_CHECK_TARGETS) $(REVISION_BAD_TARGETS) spare-use-doc
+
+revision-checks:
+	$(call run_targets,$(REVISION_CHECK_TARGETS))
+
+revision-checks-bad:
+	$(call run_targets,$(REVISION_BAD_TARGETS))
+
+# No banned cell in the revised netlist
+revision-banned-cells:
+	@python3 $(ROOT_DIR)/checks/banned_cells.py $(REVISED_NETLIST) $(GRADE_DONT_USE)
+
+revision-banned-cells-bad:
+	@mkdir -p $(REVISION_CHECKS_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/banned_insert.py $(REVISED_NETLIST) $(REVISION_CHECKS_DIR)/banned.v
+	@if python3 $(ROOT_DIR)/checks/banned_cells.py $(REVISION_CHECKS_DIR)/banned.v $(GRADE_DONT_USE) \
+	    > $(REVISION_CHECKS_DIR)/banned_cells_bad.log 2>&1; then \
+	    cat $(REVISION_CHECKS_DIR)/banned_cells_bad.log; echo "checks: the banned cell check passed a banned cell"; exit 1; \
+	fi; cat $(REVISION_CHECKS_DIR)/banned_cells_bad.log
+	@grep -q '^check banned_cells: FAIL (1 of' $(REVISION_CHECKS_DIR)/banned_cells_bad.log \
+	    && echo "checks: the banned cell check failed on the revised netlist with a banned cell, as it must" \
+	    || { echo "checks: the banned cell check did not judge the banned cell"; exit 1; }
+
+# Hold cells under 10% of cell area, spare cells counted as cells
+revision-hold-cells: HOLD_RULES = eco
+revision-hold-cells:
+	@HOLD_LAYOUT=$(REVISED_DB) $(HOLD_RUN)
+
+# Local placement density
+revision-density:
+	@DENSITY_LAYOUT=$(REVISED_DB) $(DENSITY_RUN)
+
+# Pin order equal to the committed order
+revision-pin-order:
+	@python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(REVISED_DEF) $(PIN_ORDER)
+
+revision-pin-order-bad:
+	@mkdir -p $(REVISION_CHECKS_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/pin_order_swap.py $(PIN_ORDER) $(REVISION_CHECKS_DIR)/pin_order.txt
+	@if python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(REVISED_DEF) $(REVISION_CHECKS_DIR)/pin_order.txt \
+	    > $(REVISION_CHECKS_DIR)/pin_order_bad.log 2>&1; then \
+	    cat $(REVISION_CHECKS_DIR)/pin_order_bad.log; echo "checks: the pin order check passed swapped pins"; exit 1; \
+	fi; grep -E '^(check |pin_order:)' $(REVISION_CHECKS_DIR)/pin_order_bad.log
+	@grep -q '^check pin_order: FAIL (2 lines differ' $(REVISION_CHECKS_DIR)/pin_order_bad.log \
+	    && echo "checks: the pin order check failed on the revised layout against swapped pins, as it must" \
+	    || { echo "checks: the pin order check did not judge the swapped pins"; exit 1; }
+
+# Scan shift through every chain of the revised netlist
+# The chains are traced through the netlist and held to the grade's chain
+# report before the shift runs on them.
+revision-scan-shift:
+	@mkdir -p $(REVISION_CHECKS_DIR)/scan_shift
+	@$(SCAN_TRACE) $(REVISED_NETLIST) --expect $(GRADE_CHAINS) --out $(REVISION_CHECKS_DIR)/scan_shift/scan_chains.txt
+	@$(SCAN_RUN) $(REVISED_NETLIST) $(REVISION_CHECKS_DIR)/scan_shift/scan_chains.txt $(REVISION_CHECKS_DIR)/scan_shift
+
+# Trace and shift a revised netlist with two chain links swapped
+# Both must fail: the trace on the chains, the shift at a scan output.
+REVISION_SWAPPED = $(REVISION_CHECKS_DIR)/scan_shift_bad/swapped.v
+revision-scan-shift-bad:
+	@mkdir -p $(dir $(REVISION_SWAPPED)) && rm -f $(dir $(REVISION_SWAPPED))sim.log
+	@python3 $(ROOT_DIR)/tests/cases/scan_swap.py $(REVISED_NETLIST) $(REVISION_SWAPPED)
+	@if $(SCAN_TRACE) $(REVISION_SWAPPED) --expect $(GRADE_CHAINS) --out $(dir $(REVISION_SWAPPED))scan_chains.txt \
+	    > $(dir $(REVISION_SWAPPED))trace.log 2>&1; then \
+	    cat $(dir $(REVISION_SWAPPED))trace.log; echo "checks: the chain trace passed swapped chain links"; exit 1; \
+	fi; tail -2 $(dir $(REVISION_SWAPPED))trace.log
+	@grep -q '^check scan_chains: FAIL (chain [0-7] ' $(dir $(REVISION_SWAPPED))trace.log \
+	    && echo "checks: the chain trace failed on the revised netlist's swapped chain links, as it must" \
+	    || { echo "checks: the chain trace did not judge the swapped chain links"; exit 1; }
+	@if $(SCAN_RUN) $(REVISION_SWAPPED) $(GRADE_CHAINS) $(dir $(REVISION_SWAPPED)); then \
+	    echo "checks: the scan shift simulation passed swapped chain links"; exit 1; \
+	elif grep -q '^scan: chain [0-7] FAIL' $(dir $(REVISION_SWAPPED))sim.log; then \
+	    echo "checks: the scan shift simulation failed on the revised netlist's swapped chain links, as it must"; \
+	else echo "checks: the scan shift simulation did not reach a verdict on swapped chain links"; exit 1; fi
+
+# Four-state reset simulation of the revised netlist
+revision-reset-x:
+	@$(RESET_RUN) $(REVISION_CHECKS_DIR)/reset_x $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	    $(REVISED_NETLIST)
+
+REVISION_RESET_CUT = $(REVISION_CHECKS_DIR)/reset_x_bad/reset_cut.v
+revision-reset-x-bad:
+	@mkdir -p $(dir $(REVISION_RESET_CUT)) && rm -f $(dir $(REVISION_RESET_CUT))sim.log
+	@python3 $(ROOT_DIR)/tests/cases/reset_cut.py $(REVISED_NETLIST) $(REVISION_RESET_CUT)
+	@if $(RESET_RUN) $(dir $(REVISION_RESET_CUT)) $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	    $(REVISION_RESET_CUT); then \
+	    echo "checks: the reset simulation passed a flop without reset"; exit 1; \
+	elif grep -q '^reset: FAIL, [1-9]' $(dir $(REVISION_RESET_CUT))sim.log \
+	    && grep -q '^reset: s_axil_rvalid is x' $(dir $(REVISION_RESET_CUT))sim.log; then \
+	    echo "checks: the reset simulation failed on the revised netlist's flop without reset, as it must"; \
+	else echo "checks: the reset simulation did not reach the verdict on the flop without reset"; exit 1; fi
+
+# Spares used and left
+# The table compares the revised DEF with the grade's. It fails on a used spare
+# with an input on no net, on an undriven net or still on a tie net, or with an
+# open output. REVISION_SPARE_TIED lists used spare inputs, as CELL/PIN, that
+# are meant to stay on a tie net.
+SPARE_USE_TABLE ?= $(REVISION_LAYOUT_DIR)/spare_use.rst
+SPARE_USE_DOC ?= $(ROOT_DIR)/doc/integration.rst
+REVISION_SPARE_TIED ?=
+SPARE_USE_RUN = python3 $(ROOT_DIR)/flow/scripts/spare_table.py $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) \
+    $(addprefix --tied ,$(REVISION_SPARE_TIED))
+
+spare-use-table:
+	@$(SPARE_USE_RUN) --grade $(GRADE_DEF) $(REVISED_DEF) $(SPARE_USE_TABLE)
+
+# Write the table into the integration notes, between its two marker comments
+spare-use-doc:
+	@$(SPARE_USE_RUN) --grade $(GRADE_DEF) --into $(SPARE_USE_DOC) $(REVISED_DEF) $(SPARE_USE_TABLE)
+
+# Check a rewired cluster with one used input on no net and one still tied
+SPARE_USE_BAD = $(REVISION_CHECKS_DIR)/spare_use_bad
+spare-use-table-bad:
+	@mkdir -p $(REVISION_CHECKS_DIR)
+	@if $(SPARE_USE_RUN) --grade $(ROOT_DIR)/tests/cases/spare_use_grade.def $(ROOT_DIR)/tests/cases/spare_use_bad.def \
+	    $(SPARE_USE_BAD).rst > $(SPARE_USE_BAD).log 2>&1; then \
+	    cat $(SPARE_USE_BAD).log; echo "checks: the spare use table passed faulty used spares"; exit 1; \
+	fi; grep -E '^spare_table: (unconnected|used spare|FAIL)' $(SPARE_USE_BAD).log
+	@grep -q '^spare_table: unconnected input spare_0_nand2_0/B$$' $(SPARE_USE_BAD).log \
+	    && grep -q '^spare_table: used spare spare_0_nor2_0 has input B still tied to spare_0_low_1$$' $(SPARE_USE_BAD).log \
+	    && grep -q '^spare_table: FAIL (2 faults in the spares)$$' $(SPARE_USE_BAD).log \
+	    && echo "checks: the spare use table failed on the floating and the tied input of used spares, as it must" \
+	    || { echo "checks: the spare use table did not judge the faulty used spares"; exit 1; }

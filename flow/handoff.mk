@@ -5,7 +5,7 @@
 # another layout and run folder.
 
 HANDOFF_DIR ?= $(ROOT_DIR)/build/handoff
-HANDOFF_LEVELS ?= frozen eco grade150
+HANDOFF_LEVELS ?= frozen eco grade150 grade150eco
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = $(PNR_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SCRIPTS = $(ROOT_DIR)/flow/handoff
@@ -47,6 +47,20 @@ HANDOFF_GRADE150_CONFIG ?= $(ROOT_DIR)/signoff/scawtite_trg_150.toml
 HANDOFF_GRADE150_CLOCKS ?= $(eval HANDOFF_GRADE150_CLOCKS := $(shell python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
     --settings-of $(HANDOFF_GRADE150_CONFIG) --mode func))$(HANDOFF_GRADE150_CLOCKS)
 
+# Metal-only revision of the 150 MHz grade
+# The grade's routed database with spare cells rewired, signed off at the
+# grade's clocks. Every scan flop and lockup latch stays where the grade has it,
+# so its chains are the grade's.
+HANDOFF_GRADE150ECO_BUILD ?= $(ROOT_DIR)/build/scawtite_trg_150_eco
+HANDOFF_GRADE150ECO_DEF ?= $(HANDOFF_GRADE150ECO_BUILD)/6_final.def
+HANDOFF_GRADE150ECO_NETLIST ?= $(HANDOFF_GRADE150ECO_BUILD)/6_final.v
+HANDOFF_GRADE150ECO_GDS ?= $(HANDOFF_GRADE150ECO_BUILD)/6_final.gds
+HANDOFF_GRADE150ECO_CHAINS ?= $(HANDOFF_GRADE150_CHAINS)
+HANDOFF_GRADE150ECO_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg_150_eco
+HANDOFF_GRADE150ECO_CONFIG ?= $(ROOT_DIR)/signoff/scawtite_trg_150_eco.toml
+HANDOFF_GRADE150ECO_CLOCKS ?= $(eval HANDOFF_GRADE150ECO_CLOCKS := $(shell python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
+    --settings-of $(HANDOFF_GRADE150ECO_CONFIG) --mode func))$(HANDOFF_GRADE150ECO_CLOCKS)
+
 # Corners and modes
 # Each corner is timed with the Liberty files that sign-off reads there, so the
 # typical corner takes the SRAMs' typical views.
@@ -66,7 +80,7 @@ HANDOFF_UNREAD = s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_aradd
 
 .PHONY: handoff pin-order pin-order-check pin-order-check-bad lef-check-bad liberty-check-bad
 .PHONY: handoff-inputs-bad handoff-checks-bad
-.PHONY: handoff-frozen handoff-eco handoff-grade150
+.PHONY: handoff-frozen handoff-eco handoff-grade150 handoff-grade150eco mask-changes mask-changes-bad
 
 # Settings of the grade
 # Each level is written at the clocks of its own level. GRADE=150 (make
@@ -230,9 +244,38 @@ $(eval $(call handoff_level,frozen,FROZEN))
 $(eval $(call handoff_level,eco,ECO))
 $(eval $(call handoff_level,grade150,GRADE150))
 $(eval $(call handoff_grade,grade150,GRADE150))
+$(eval $(call handoff_level,grade150eco,GRADE150ECO))
+$(eval $(call handoff_grade,grade150eco,GRADE150ECO))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,frozen,FROZEN,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,eco,ECO,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150,GRADE150,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150eco,GRADE150ECO,$(corner))))
+
+# Masks changed by the revision
+# Every layer and datatype of the revision's GDS is compared with the grade's,
+# for the integration notes. The table only lists the changes, and sign-off
+# judges which layers may change.
+MASK_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_CHANGES ?= $(HANDOFF_GRADE150ECO_BUILD)/mask_changes.rst
+MASK_RUN = python3 $(HANDOFF_SCRIPTS)/mask_changes.py --layers $(MASK_LAYERS) --threads $(HANDOFF_THREADS) \
+    --before-name "the 150 MHz grade" --after-name "the metal-only revision"
+
+mask-changes:
+	@$(MASK_RUN) $(HANDOFF_GRADE150_GDS) $(HANDOFF_GRADE150ECO_GDS) $(MASK_CHANGES)
+
+# Compare the grade's GDS with a copy that has one square added on Activ
+MASK_BAD_DIR ?= $(HANDOFF_GRADE150ECO_BUILD)/checks/mask_changes_bad
+mask-changes-bad:
+	@mkdir -p $(MASK_BAD_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/gds_add_shape.py $(HANDOFF_GRADE150_GDS) $(MASK_BAD_DIR)/activ_added.gds
+	@$(MASK_RUN) $(HANDOFF_GRADE150_GDS) $(MASK_BAD_DIR)/activ_added.gds $(MASK_BAD_DIR)/mask_changes.rst \
+	    > $(MASK_BAD_DIR)/mask_changes.log 2>&1 || { tail -20 $(MASK_BAD_DIR)/mask_changes.log; exit 1; }
+	@grep -E '^mask_changes: [0-9]+ of [0-9]+ drawn layers' $(MASK_BAD_DIR)/mask_changes.log
+	@grep -q '^mask_changes: Activ (base) changed: drawing 1/0: 1 shape, 4.000 um2$$' $(MASK_BAD_DIR)/mask_changes.log \
+	    && grep -q '^mask_changes: 1 of [0-9]* drawn layers changed: Activ; base layers changed: Activ,' \
+	    $(MASK_BAD_DIR)/mask_changes.log \
+	    && echo "handoff: the mask comparison found the square added on Activ and nothing else, as it must" \
+	    || { echo "handoff: the mask comparison did not find the square added on Activ alone"; exit 1; }
 
 # Bad inputs of the view checks
 # They take the frozen level's inputs and views.

@@ -10,6 +10,9 @@ REVISION_SRC = $(REVISION_DIR)/src
 REVISION_STAMPS = $(REVISION_DIR)/stamps
 REVISION_PATCHES = $(addprefix $(ROOT_DIR)/eco/saturate/,rtl.patch model.patch tb.patch)
 REVISION_SOURCES = $(shell cd $(ROOT_DIR) && git ls-files rtl model tb 2>/dev/null || find rtl model tb -type f)
+# Spare inputs that the rewiring keeps on a tie net
+# Each MUX2 gates an increment enable, so its other data input stays low.
+REVISION_SPARE_TIED = spare_0_mux2_0/A1 spare_2_mux2_0/A0 spare_3_mux2_0/A1
 REVISION_RTL = $(addprefix $(REVISION_SRC)/,$(shell sed -e 's@//.*@@' -e '/^[+-]/d' $(ROOT_DIR)/rtl/files.f))
 
 .PHONY: revision-src revision-synth
