@@ -5,6 +5,7 @@
 include flow/flow.mk
 include flow/growth.mk
 include eco/eco.mk
+include eco/saturate/saturate.mk
 -include tools/equiv.mk
 include checks/checks.mk
 include flow/handoff.mk
@@ -28,6 +29,8 @@ help:
 	@echo "make signoff-frozen   the frozen level alone"
 	@echo "make eco         the kit update ECO on the frozen routed database (FROZEN_RESULTS names its folder)"
 	@echo "make signoff-eco the whole sign-off of the ECO level and its own checks"
+	@echo "make revision    the metal-only revision of the 150 MHz grade, from the grade's routed database"
+	@echo "make signoff-revision the whole sign-off of the revision and its own checks"
 	@echo "make handoff     views for chip integration of every signed-off level, in build/handoff"
 
 # Readout clock requirement at 150 MHz
@@ -63,19 +66,21 @@ power-sources: $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def
 	python3 signoff/power_sources.py $< signoff/power_sources.toml
 
 # Whole sign-off of every level, and the project's own checks on each
-# The ECO starts from the frozen level's routed database, and the 150 MHz grade
-# is held to the frozen level's routed outline and pins. The three sign-off runs
-# are independent, so they run side by side, each with SIGNOFF_JOBS jobs.
+# The ECO starts from the frozen level's routed database, the 150 MHz grade
+# is held to the frozen level's routed outline and pins, and the revision
+# starts from the grade's routed database. The four sign-off runs are
+# independent, so they run side by side, each with SIGNOFF_JOBS jobs.
 FINAL_DIR = $(ROOT_DIR)/build/scawtite_trg/orfs/results/ihp-sg13g2/scawtite_trg/base
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(ROOT_DIR)/build/signoff_logs
 FROZEN_CHECKS = $(MAKE) --no-print-directory checks SCAN_NETLIST=$(FINAL_DIR)/6_final.v \
     RESET_NETLIST=$(FINAL_DIR)/6_final.v CHECK_LAYOUT=$(FINAL_DIR)/6_final.odb
 GRADE_BUILT = route-150 gds-150 routed-def-150 picture-150 kit-update-rules-150
-SIGNOFF_LEVELS = scawtite_trg scawtite_trg_eco scawtite_trg_150
+SIGNOFF_LEVELS = scawtite_trg scawtite_trg_eco scawtite_trg_150 scawtite_trg_150_eco
+REVISION_BUILT = revision revision-synth
 
-.PHONY: signoff-frozen signoff-150
-signoff: route gds routed-def picture eco $(GRADE_BUILT)
+.PHONY: signoff-frozen signoff-150 signoff-revision
+signoff: route gds routed-def picture eco $(GRADE_BUILT) $(REVISION_BUILT)
 	python3 signoff/power_sources.py $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def signoff/power_sources.toml
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: $(SIGNOFF_LEVELS) side by side, logs in $(SIGNOFF_LOGS)"
@@ -88,6 +93,7 @@ signoff: route gds routed-def picture eco $(GRADE_BUILT)
 	$(FROZEN_CHECKS) || verdict=1; \
 	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
 	$(MAKE) --no-print-directory grade-checks equiv-150 || verdict=1; \
+	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit || verdict=1; \
 	grep -h '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level).log); \
 	exit $$verdict
 
@@ -96,6 +102,12 @@ signoff: route gds routed-def picture eco $(GRADE_BUILT)
 signoff-150: routed-def $(GRADE_BUILT)
 	@verdict=0; signoff run signoff/scawtite_trg_150.toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
 	$(MAKE) --no-print-directory grade-checks equiv-150 || verdict=1; \
+	exit $$verdict
+
+# Whole sign-off of the revision alone
+signoff-revision: $(GRADE_BUILT) $(REVISION_BUILT)
+	@verdict=0; signoff run signoff/scawtite_trg_150_eco.toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
+	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit || verdict=1; \
 	exit $$verdict
 
 # Whole sign-off of the frozen level alone

@@ -773,3 +773,320 @@ The tables below are written by ``make spare-table-150``
    14       984.5   1117.3  window_queue    14     1
    15       2239.8  974.4   history[6]      14     1
    =======  ======  ======  ==============  =====  =====
+
+Metal-only revision of the 150 MHz grade
+----------------------------------------
+
+The revision ``scawtite_trg_150_eco`` is the 150 MHz grade with its three drop
+counts stopping at ``0xFFFF`` instead of wrapping (*Scawtite-TRG interface*,
+section "Registers"). ``DROP_QUEUE``, ``DROP_REPLACED`` and ``DROP_STALE`` read
+``0xFFFF`` from 65,535 drops on, until the reset that clears them. Nothing else
+at the ports or registers changes, and the clocks, port budgets, arrivals,
+power and drop of the grade stand. Its views lie in
+``build/handoff/grade150eco`` and replace the grade's as a set.
+
+The revision changes no base layer. Its cells, their places and the fill are
+the grade's, sign-off's ``frozen`` check holds the base layers, pins, pin order
+and outline to the grade's routed layout, and TopVia1 and TopMetal1 are
+unchanged. If a wafer lot of the grade has been held after the base layers,
+you can finish it as the revision with new masks for Metal1 to Metal5 and
+Via1 to Via4. The table compares the two GDS files layer by layer. It is
+written by ``make mask-changes`` (``flow/handoff/mask_changes.py``), which
+XORs every datatype of each layer, pins and labels included.
+
+.. table:: Masks changed by the revision
+
+   ==========  =======  =============================================  =========  ======================================
+   Layer       Class    GDS layers                                     Result     Differences
+   ==========  =======  =============================================  =========  ======================================
+   Metal1      routing  drawing 8/0, pin 8/2, text 8/25, res 8/29      changed    drawing 8/0: 178 shapes, 38.858 um2
+   Metal2      routing  drawing 10/0, pin 10/2, text 10/25, res 10/29  changed    drawing 10/0: 1220 shapes, 166.088 um2
+   Metal3      routing  drawing 30/0, pin 30/2, text 30/25, res 30/29  changed    drawing 30/0: 588 shapes, 475.353 um2
+   Metal4      routing  drawing 50/0, pin 50/2, text 50/25             changed    drawing 50/0: 387 shapes, 434.070 um2
+   Metal5      routing  drawing 67/0                                   changed    drawing 67/0: 75 shapes, 210.889 um2
+   Via1        routing  drawing 19/0                                   changed    drawing 19/0: 148 shapes, 2.213 um2
+   Via2        routing  drawing 29/0                                   changed    drawing 29/0: 311 shapes, 6.884 um2
+   Via3        routing  drawing 49/0                                   changed    drawing 49/0: 85 shapes, 3.069 um2
+   Via4        routing  drawing 66/0                                   changed    drawing 66/0: 45 shapes, 1.625 um2
+   TopVia1     top      drawing 125/0                                  unchanged  none
+   TopMetal1   top      drawing 126/0, pin 126/2, text 126/25          unchanged  none
+   Activ       base     drawing 1/0                                    unchanged  none
+   Cont        base     drawing 6/0                                    unchanged  none
+   DigiBnd     base     drawing 16/0                                   unchanged  none
+   GatPoly     base     drawing 5/0                                    unchanged  none
+   NWell       base     drawing 31/0                                   unchanged  none
+   prBoundary  base     boundary 189/4                                 unchanged  none
+   pSD         base     drawing 14/0                                   unchanged  none
+   Recog       base     diode 99/31                                    unchanged  none
+   SRAM        base     drawing 25/0                                   unchanged  none
+   TEXT        base     drawing 63/0                                   unchanged  none
+   ==========  =======  =============================================  =========  ======================================
+
+The change is made from nine spare gates in clusters 0, 2 and 3, with the
+inputs that stay low still on their tie cells. The tables below are written by
+``make spare-use-doc`` (``flow/scripts/spare_table.py``) from the revision's
+routed DEF, compared with the grade's.
+
+.. Spare use tables, written by make spare-use-doc
+
+The tables below are written by ``make spare-use-table`` (``flow/scripts/spare_table.py``) from the
+revision's routed DEF, compared with the grade's. A spare is used when an input is on a net
+other than a tie net, and left otherwise. A spare flip-flop's clock pin stays on its clock tree and
+does not count. Changed pins are those on another net than in the grade.
+
+.. table:: Spare use by cluster
+
+   =======  =====  ====  ====
+   Cluster  Cells  Used  Left
+   =======  =====  ====  ====
+   0        14     4     10
+   1        14     0     14
+   2        14     2     12
+   3        14     6     8
+   4        14     0     14
+   5        14     0     14
+   6        14     0     14
+   7        14     0     14
+   8        14     0     14
+   9        14     0     14
+   10       14     0     14
+   11       14     0     14
+   12       14     0     14
+   13       14     0     14
+   14       14     0     14
+   15       14     0     14
+   Total    224    12    212
+   =======  =====  ====  ====
+
+.. table:: Spare cells used and left
+
+   =================  ===============  =======  =================================================================================================  ============  ====
+   Spare              Cell             Cluster  Nets                                                                                               Changed pins  Use
+   =================  ===============  =======  =================================================================================================  ============  ====
+   spare_0_a21oi_0    sg13g2_a21oi_1   0        A1 ``spare_0_low_0``, A2 ``spare_0_low_1``, B1 ``spare_0_low_2``, Y open                           none          left
+   spare_0_dfrbpq_0   sg13g2_dfrbpq_1  0        CLK ``clknet_leaf_25_clk_readout``, D ``spare_0_low_0``, RESET_B ``spare_0_high``, Q open          none          left
+   spare_0_inv_0      sg13g2_inv_1     0        A ``spare_0_low_2``, Y open                                                                        none          left
+   spare_0_inv_1      sg13g2_inv_1     0        A ``spare_0_low_0``, Y open                                                                        none          left
+   spare_0_mux2_0     sg13g2_mux2_1    0        A0 ``_01919_``, A1 ``spare_0_low_2``, S ``saturate_queue_full``, X ``saturate_queue_full_gated``   A0, S, X      used
+   spare_0_nand2_0    sg13g2_nand2_1   0        A ``status.queue_drop_count[14]``, B ``status.queue_drop_count[15]``, Y ``saturate_queue_top_n``   A, B, Y       used
+   spare_0_nand2_1    sg13g2_nand2_1   0        A ``spare_0_low_2``, B ``spare_0_low_0``, Y open                                                   none          left
+   spare_0_nor2_0     sg13g2_nor2_1    0        A ``_05725_``, B ``saturate_queue_top_n``, Y ``saturate_queue_full``                               A, B, Y       used
+   spare_0_nor2_1     sg13g2_nor2_1    0        A ``spare_0_low_0``, B ``spare_0_low_1``, Y open                                                   none          left
+   spare_0_tiehi_0    sg13g2_tiehi     0        L_HI ``spare_0_high``                                                                              none          left
+   spare_0_tielo_0    sg13g2_tielo     0        L_LO ``spare_0_low_0``                                                                             none          left
+   spare_0_tielo_1    sg13g2_tielo     0        L_LO ``spare_0_low_1``                                                                             none          left
+   spare_0_tielo_2    sg13g2_tielo     0        L_LO ``spare_0_low_2``                                                                             none          used
+   spare_0_xor2_0     sg13g2_xor2_1    0        A ``spare_0_low_2``, B ``spare_0_low_1``, X open                                                   none          left
+   spare_1_a21oi_0    sg13g2_a21oi_1   1        A1 ``spare_1_low_0``, A2 ``spare_1_low_1``, B1 ``spare_1_low_2``, Y open                           none          left
+   spare_1_dfrbpq_0   sg13g2_dfrbpq_1  1        CLK ``clknet_leaf_86_clk_readout``, D ``spare_1_low_0``, RESET_B ``spare_1_high``, Q open          none          left
+   spare_1_inv_0      sg13g2_inv_1     1        A ``spare_1_low_2``, Y open                                                                        none          left
+   spare_1_inv_1      sg13g2_inv_1     1        A ``spare_1_low_0``, Y open                                                                        none          left
+   spare_1_mux2_0     sg13g2_mux2_1    1        A0 ``spare_1_low_1``, A1 ``spare_1_low_2``, S ``spare_1_low_0``, X open                            none          left
+   spare_1_nand2_0    sg13g2_nand2_1   1        A ``spare_1_low_0``, B ``spare_1_low_1``, Y open                                                   none          left
+   spare_1_nand2_1    sg13g2_nand2_1   1        A ``spare_1_low_2``, B ``spare_1_low_0``, Y open                                                   none          left
+   spare_1_nor2_0     sg13g2_nor2_1    1        A ``spare_1_low_1``, B ``spare_1_low_2``, Y open                                                   none          left
+   spare_1_nor2_1     sg13g2_nor2_1    1        A ``spare_1_low_0``, B ``spare_1_low_1``, Y open                                                   none          left
+   spare_1_tiehi_0    sg13g2_tiehi     1        L_HI ``spare_1_high``                                                                              none          left
+   spare_1_tielo_0    sg13g2_tielo     1        L_LO ``spare_1_low_0``                                                                             none          left
+   spare_1_tielo_1    sg13g2_tielo     1        L_LO ``spare_1_low_1``                                                                             none          left
+   spare_1_tielo_2    sg13g2_tielo     1        L_LO ``spare_1_low_2``                                                                             none          left
+   spare_1_xor2_0     sg13g2_xor2_1    1        A ``spare_1_low_2``, B ``spare_1_low_1``, X open                                                   none          left
+   spare_2_a21oi_0    sg13g2_a21oi_1   2        A1 ``spare_2_low_0``, A2 ``spare_2_low_1``, B1 ``spare_2_low_2``, Y open                           none          left
+   spare_2_dfrbpq_0   sg13g2_dfrbpq_1  2        CLK ``clknet_leaf_67_clk_readout``, D ``spare_2_low_0``, RESET_B ``spare_2_high``, Q open          none          left
+   spare_2_inv_0      sg13g2_inv_1     2        A ``spare_2_low_2``, Y open                                                                        none          left
+   spare_2_inv_1      sg13g2_inv_1     2        A ``spare_2_low_0``, Y open                                                                        none          left
+   spare_2_mux2_0     sg13g2_mux2_1    2        A0 ``spare_2_low_1``, A1 ``_09035_``, S ``saturate_stale_hold_n``, X ``saturate_stale_gated``      A1, S, X      used
+   spare_2_nand2_0    sg13g2_nand2_1   2        A ``spare_2_low_0``, B ``spare_2_low_1``, Y open                                                   none          left
+   spare_2_nand2_1    sg13g2_nand2_1   2        A ``spare_2_low_2``, B ``spare_2_low_0``, Y open                                                   none          left
+   spare_2_nor2_0     sg13g2_nor2_1    2        A ``spare_2_low_1``, B ``spare_2_low_2``, Y open                                                   none          left
+   spare_2_nor2_1     sg13g2_nor2_1    2        A ``spare_2_low_0``, B ``spare_2_low_1``, Y open                                                   none          left
+   spare_2_tiehi_0    sg13g2_tiehi     2        L_HI ``spare_2_high``                                                                              none          left
+   spare_2_tielo_0    sg13g2_tielo     2        L_LO ``spare_2_low_0``                                                                             none          left
+   spare_2_tielo_1    sg13g2_tielo     2        L_LO ``spare_2_low_1``                                                                             none          used
+   spare_2_tielo_2    sg13g2_tielo     2        L_LO ``spare_2_low_2``                                                                             none          left
+   spare_2_xor2_0     sg13g2_xor2_1    2        A ``spare_2_low_2``, B ``spare_2_low_1``, X open                                                   none          left
+   spare_3_a21oi_0    sg13g2_a21oi_1   3        A1 ``spare_3_low_0``, A2 ``spare_3_low_1``, B1 ``spare_3_low_2``, Y open                           none          left
+   spare_3_dfrbpq_0   sg13g2_dfrbpq_1  3        CLK ``clknet_leaf_45_clk_readout``, D ``spare_3_low_0``, RESET_B ``spare_3_high``, Q open          none          left
+   spare_3_inv_0      sg13g2_inv_1     3        A ``saturate_stale_hold``, Y ``saturate_stale_hold_n``                                             A, Y          used
+   spare_3_inv_1      sg13g2_inv_1     3        A ``spare_3_low_0``, Y open                                                                        none          left
+   spare_3_mux2_0     sg13g2_mux2_1    3        A0 ``_08845_``, A1 ``spare_3_low_2``, S ``saturate_replaced_full``, X ``saturate_replaced_gated``  A0, S, X      used
+   spare_3_nand2_0    sg13g2_nand2_1   3        A ``_09439_``, B ``window_manager.stale_count[15]``, Y ``saturate_stale_full_n``                   A, B, Y       used
+   spare_3_nand2_1    sg13g2_nand2_1   3        A ``spare_3_low_2``, B ``spare_3_low_0``, Y open                                                   none          left
+   spare_3_nor2_0     sg13g2_nor2_1    3        A ``_09029_``, B ``_04561_``, Y ``saturate_replaced_full``                                         A, B, Y       used
+   spare_3_nor2_1     sg13g2_nor2_1    3        A ``saturate_stale_full_n``, B ``treeinv__01146__net``, Y ``saturate_stale_hold``                  A, B, Y       used
+   spare_3_tiehi_0    sg13g2_tiehi     3        L_HI ``spare_3_high``                                                                              none          left
+   spare_3_tielo_0    sg13g2_tielo     3        L_LO ``spare_3_low_0``                                                                             none          left
+   spare_3_tielo_1    sg13g2_tielo     3        L_LO ``spare_3_low_1``                                                                             none          left
+   spare_3_tielo_2    sg13g2_tielo     3        L_LO ``spare_3_low_2``                                                                             none          used
+   spare_3_xor2_0     sg13g2_xor2_1    3        A ``spare_3_low_2``, B ``spare_3_low_1``, X open                                                   none          left
+   spare_4_a21oi_0    sg13g2_a21oi_1   4        A1 ``spare_4_low_0``, A2 ``spare_4_low_1``, B1 ``spare_4_low_2``, Y open                           none          left
+   spare_4_dfrbpq_0   sg13g2_dfrbpq_1  4        CLK ``clknet_leaf_51_clk_sample``, D ``spare_4_low_0``, RESET_B ``spare_4_high``, Q open           none          left
+   spare_4_inv_0      sg13g2_inv_1     4        A ``spare_4_low_2``, Y open                                                                        none          left
+   spare_4_inv_1      sg13g2_inv_1     4        A ``spare_4_low_0``, Y open                                                                        none          left
+   spare_4_mux2_0     sg13g2_mux2_1    4        A0 ``spare_4_low_1``, A1 ``spare_4_low_2``, S ``spare_4_low_0``, X open                            none          left
+   spare_4_nand2_0    sg13g2_nand2_1   4        A ``spare_4_low_0``, B ``spare_4_low_1``, Y open                                                   none          left
+   spare_4_nand2_1    sg13g2_nand2_1   4        A ``spare_4_low_2``, B ``spare_4_low_0``, Y open                                                   none          left
+   spare_4_nor2_0     sg13g2_nor2_1    4        A ``spare_4_low_1``, B ``spare_4_low_2``, Y open                                                   none          left
+   spare_4_nor2_1     sg13g2_nor2_1    4        A ``spare_4_low_0``, B ``spare_4_low_1``, Y open                                                   none          left
+   spare_4_tiehi_0    sg13g2_tiehi     4        L_HI ``spare_4_high``                                                                              none          left
+   spare_4_tielo_0    sg13g2_tielo     4        L_LO ``spare_4_low_0``                                                                             none          left
+   spare_4_tielo_1    sg13g2_tielo     4        L_LO ``spare_4_low_1``                                                                             none          left
+   spare_4_tielo_2    sg13g2_tielo     4        L_LO ``spare_4_low_2``                                                                             none          left
+   spare_4_xor2_0     sg13g2_xor2_1    4        A ``spare_4_low_2``, B ``spare_4_low_1``, X open                                                   none          left
+   spare_5_a21oi_0    sg13g2_a21oi_1   5        A1 ``spare_5_low_0``, A2 ``spare_5_low_1``, B1 ``spare_5_low_2``, Y open                           none          left
+   spare_5_dfrbpq_0   sg13g2_dfrbpq_1  5        CLK ``clknet_leaf_38_clk_sample``, D ``spare_5_low_0``, RESET_B ``spare_5_high``, Q open           none          left
+   spare_5_inv_0      sg13g2_inv_1     5        A ``spare_5_low_2``, Y open                                                                        none          left
+   spare_5_inv_1      sg13g2_inv_1     5        A ``spare_5_low_0``, Y open                                                                        none          left
+   spare_5_mux2_0     sg13g2_mux2_1    5        A0 ``spare_5_low_1``, A1 ``spare_5_low_2``, S ``spare_5_low_0``, X open                            none          left
+   spare_5_nand2_0    sg13g2_nand2_1   5        A ``spare_5_low_0``, B ``spare_5_low_1``, Y open                                                   none          left
+   spare_5_nand2_1    sg13g2_nand2_1   5        A ``spare_5_low_2``, B ``spare_5_low_0``, Y open                                                   none          left
+   spare_5_nor2_0     sg13g2_nor2_1    5        A ``spare_5_low_1``, B ``spare_5_low_2``, Y open                                                   none          left
+   spare_5_nor2_1     sg13g2_nor2_1    5        A ``spare_5_low_0``, B ``spare_5_low_1``, Y open                                                   none          left
+   spare_5_tiehi_0    sg13g2_tiehi     5        L_HI ``spare_5_high``                                                                              none          left
+   spare_5_tielo_0    sg13g2_tielo     5        L_LO ``spare_5_low_0``                                                                             none          left
+   spare_5_tielo_1    sg13g2_tielo     5        L_LO ``spare_5_low_1``                                                                             none          left
+   spare_5_tielo_2    sg13g2_tielo     5        L_LO ``spare_5_low_2``                                                                             none          left
+   spare_5_xor2_0     sg13g2_xor2_1    5        A ``spare_5_low_2``, B ``spare_5_low_1``, X open                                                   none          left
+   spare_6_a21oi_0    sg13g2_a21oi_1   6        A1 ``spare_6_low_0``, A2 ``spare_6_low_1``, B1 ``spare_6_low_2``, Y open                           none          left
+   spare_6_dfrbpq_0   sg13g2_dfrbpq_1  6        CLK ``clknet_leaf_178_clk_sample``, D ``spare_6_low_0``, RESET_B ``spare_6_high``, Q open          none          left
+   spare_6_inv_0      sg13g2_inv_1     6        A ``spare_6_low_2``, Y open                                                                        none          left
+   spare_6_inv_1      sg13g2_inv_1     6        A ``spare_6_low_0``, Y open                                                                        none          left
+   spare_6_mux2_0     sg13g2_mux2_1    6        A0 ``spare_6_low_1``, A1 ``spare_6_low_2``, S ``spare_6_low_0``, X open                            none          left
+   spare_6_nand2_0    sg13g2_nand2_1   6        A ``spare_6_low_0``, B ``spare_6_low_1``, Y open                                                   none          left
+   spare_6_nand2_1    sg13g2_nand2_1   6        A ``spare_6_low_2``, B ``spare_6_low_0``, Y open                                                   none          left
+   spare_6_nor2_0     sg13g2_nor2_1    6        A ``spare_6_low_1``, B ``spare_6_low_2``, Y open                                                   none          left
+   spare_6_nor2_1     sg13g2_nor2_1    6        A ``spare_6_low_0``, B ``spare_6_low_1``, Y open                                                   none          left
+   spare_6_tiehi_0    sg13g2_tiehi     6        L_HI ``spare_6_high``                                                                              none          left
+   spare_6_tielo_0    sg13g2_tielo     6        L_LO ``spare_6_low_0``                                                                             none          left
+   spare_6_tielo_1    sg13g2_tielo     6        L_LO ``spare_6_low_1``                                                                             none          left
+   spare_6_tielo_2    sg13g2_tielo     6        L_LO ``spare_6_low_2``                                                                             none          left
+   spare_6_xor2_0     sg13g2_xor2_1    6        A ``spare_6_low_2``, B ``spare_6_low_1``, X open                                                   none          left
+   spare_7_a21oi_0    sg13g2_a21oi_1   7        A1 ``spare_7_low_0``, A2 ``spare_7_low_1``, B1 ``spare_7_low_2``, Y open                           none          left
+   spare_7_dfrbpq_0   sg13g2_dfrbpq_1  7        CLK ``clknet_leaf_50_clk_sample``, D ``spare_7_low_0``, RESET_B ``spare_7_high``, Q open           none          left
+   spare_7_inv_0      sg13g2_inv_1     7        A ``spare_7_low_2``, Y open                                                                        none          left
+   spare_7_inv_1      sg13g2_inv_1     7        A ``spare_7_low_0``, Y open                                                                        none          left
+   spare_7_mux2_0     sg13g2_mux2_1    7        A0 ``spare_7_low_1``, A1 ``spare_7_low_2``, S ``spare_7_low_0``, X open                            none          left
+   spare_7_nand2_0    sg13g2_nand2_1   7        A ``spare_7_low_0``, B ``spare_7_low_1``, Y open                                                   none          left
+   spare_7_nand2_1    sg13g2_nand2_1   7        A ``spare_7_low_2``, B ``spare_7_low_0``, Y open                                                   none          left
+   spare_7_nor2_0     sg13g2_nor2_1    7        A ``spare_7_low_1``, B ``spare_7_low_2``, Y open                                                   none          left
+   spare_7_nor2_1     sg13g2_nor2_1    7        A ``spare_7_low_0``, B ``spare_7_low_1``, Y open                                                   none          left
+   spare_7_tiehi_0    sg13g2_tiehi     7        L_HI ``spare_7_high``                                                                              none          left
+   spare_7_tielo_0    sg13g2_tielo     7        L_LO ``spare_7_low_0``                                                                             none          left
+   spare_7_tielo_1    sg13g2_tielo     7        L_LO ``spare_7_low_1``                                                                             none          left
+   spare_7_tielo_2    sg13g2_tielo     7        L_LO ``spare_7_low_2``                                                                             none          left
+   spare_7_xor2_0     sg13g2_xor2_1    7        A ``spare_7_low_2``, B ``spare_7_low_1``, X open                                                   none          left
+   spare_8_a21oi_0    sg13g2_a21oi_1   8        A1 ``spare_8_low_0``, A2 ``spare_8_low_1``, B1 ``spare_8_low_2``, Y open                           none          left
+   spare_8_dfrbpq_0   sg13g2_dfrbpq_1  8        CLK ``clknet_leaf_22_clk_lite``, D ``spare_8_low_0``, RESET_B ``spare_8_high``, Q open             none          left
+   spare_8_inv_0      sg13g2_inv_1     8        A ``spare_8_low_2``, Y open                                                                        none          left
+   spare_8_inv_1      sg13g2_inv_1     8        A ``spare_8_low_0``, Y open                                                                        none          left
+   spare_8_mux2_0     sg13g2_mux2_1    8        A0 ``spare_8_low_1``, A1 ``spare_8_low_2``, S ``spare_8_low_0``, X open                            none          left
+   spare_8_nand2_0    sg13g2_nand2_1   8        A ``spare_8_low_0``, B ``spare_8_low_1``, Y open                                                   none          left
+   spare_8_nand2_1    sg13g2_nand2_1   8        A ``spare_8_low_2``, B ``spare_8_low_0``, Y open                                                   none          left
+   spare_8_nor2_0     sg13g2_nor2_1    8        A ``spare_8_low_1``, B ``spare_8_low_2``, Y open                                                   none          left
+   spare_8_nor2_1     sg13g2_nor2_1    8        A ``spare_8_low_0``, B ``spare_8_low_1``, Y open                                                   none          left
+   spare_8_tiehi_0    sg13g2_tiehi     8        L_HI ``spare_8_high``                                                                              none          left
+   spare_8_tielo_0    sg13g2_tielo     8        L_LO ``spare_8_low_0``                                                                             none          left
+   spare_8_tielo_1    sg13g2_tielo     8        L_LO ``spare_8_low_1``                                                                             none          left
+   spare_8_tielo_2    sg13g2_tielo     8        L_LO ``spare_8_low_2``                                                                             none          left
+   spare_8_xor2_0     sg13g2_xor2_1    8        A ``spare_8_low_2``, B ``spare_8_low_1``, X open                                                   none          left
+   spare_9_a21oi_0    sg13g2_a21oi_1   9        A1 ``spare_9_low_0``, A2 ``spare_9_low_1``, B1 ``spare_9_low_2``, Y open                           none          left
+   spare_9_dfrbpq_0   sg13g2_dfrbpq_1  9        CLK ``clknet_leaf_27_clk_lite``, D ``spare_9_low_0``, RESET_B ``spare_9_high``, Q open             none          left
+   spare_9_inv_0      sg13g2_inv_1     9        A ``spare_9_low_2``, Y open                                                                        none          left
+   spare_9_inv_1      sg13g2_inv_1     9        A ``spare_9_low_0``, Y open                                                                        none          left
+   spare_9_mux2_0     sg13g2_mux2_1    9        A0 ``spare_9_low_1``, A1 ``spare_9_low_2``, S ``spare_9_low_0``, X open                            none          left
+   spare_9_nand2_0    sg13g2_nand2_1   9        A ``spare_9_low_0``, B ``spare_9_low_1``, Y open                                                   none          left
+   spare_9_nand2_1    sg13g2_nand2_1   9        A ``spare_9_low_2``, B ``spare_9_low_0``, Y open                                                   none          left
+   spare_9_nor2_0     sg13g2_nor2_1    9        A ``spare_9_low_1``, B ``spare_9_low_2``, Y open                                                   none          left
+   spare_9_nor2_1     sg13g2_nor2_1    9        A ``spare_9_low_0``, B ``spare_9_low_1``, Y open                                                   none          left
+   spare_9_tiehi_0    sg13g2_tiehi     9        L_HI ``spare_9_high``                                                                              none          left
+   spare_9_tielo_0    sg13g2_tielo     9        L_LO ``spare_9_low_0``                                                                             none          left
+   spare_9_tielo_1    sg13g2_tielo     9        L_LO ``spare_9_low_1``                                                                             none          left
+   spare_9_tielo_2    sg13g2_tielo     9        L_LO ``spare_9_low_2``                                                                             none          left
+   spare_9_xor2_0     sg13g2_xor2_1    9        A ``spare_9_low_2``, B ``spare_9_low_1``, X open                                                   none          left
+   spare_10_a21oi_0   sg13g2_a21oi_1   10       A1 ``spare_10_low_0``, A2 ``spare_10_low_1``, B1 ``spare_10_low_2``, Y open                        none          left
+   spare_10_dfrbpq_0  sg13g2_dfrbpq_1  10       CLK ``clknet_leaf_35_clk_lite``, D ``spare_10_low_0``, RESET_B ``spare_10_high``, Q open           none          left
+   spare_10_inv_0     sg13g2_inv_1     10       A ``spare_10_low_2``, Y open                                                                       none          left
+   spare_10_inv_1     sg13g2_inv_1     10       A ``spare_10_low_0``, Y open                                                                       none          left
+   spare_10_mux2_0    sg13g2_mux2_1    10       A0 ``spare_10_low_1``, A1 ``spare_10_low_2``, S ``spare_10_low_0``, X open                         none          left
+   spare_10_nand2_0   sg13g2_nand2_1   10       A ``spare_10_low_0``, B ``spare_10_low_1``, Y open                                                 none          left
+   spare_10_nand2_1   sg13g2_nand2_1   10       A ``spare_10_low_2``, B ``spare_10_low_0``, Y open                                                 none          left
+   spare_10_nor2_0    sg13g2_nor2_1    10       A ``spare_10_low_1``, B ``spare_10_low_2``, Y open                                                 none          left
+   spare_10_nor2_1    sg13g2_nor2_1    10       A ``spare_10_low_0``, B ``spare_10_low_1``, Y open                                                 none          left
+   spare_10_tiehi_0   sg13g2_tiehi     10       L_HI ``spare_10_high``                                                                             none          left
+   spare_10_tielo_0   sg13g2_tielo     10       L_LO ``spare_10_low_0``                                                                            none          left
+   spare_10_tielo_1   sg13g2_tielo     10       L_LO ``spare_10_low_1``                                                                            none          left
+   spare_10_tielo_2   sg13g2_tielo     10       L_LO ``spare_10_low_2``                                                                            none          left
+   spare_10_xor2_0    sg13g2_xor2_1    10       A ``spare_10_low_2``, B ``spare_10_low_1``, X open                                                 none          left
+   spare_11_a21oi_0   sg13g2_a21oi_1   11       A1 ``spare_11_low_0``, A2 ``spare_11_low_1``, B1 ``spare_11_low_2``, Y open                        none          left
+   spare_11_dfrbpq_0  sg13g2_dfrbpq_1  11       CLK ``clknet_leaf_178_clk_sample``, D ``spare_11_low_0``, RESET_B ``spare_11_high``, Q open        none          left
+   spare_11_inv_0     sg13g2_inv_1     11       A ``spare_11_low_2``, Y open                                                                       none          left
+   spare_11_inv_1     sg13g2_inv_1     11       A ``spare_11_low_0``, Y open                                                                       none          left
+   spare_11_mux2_0    sg13g2_mux2_1    11       A0 ``spare_11_low_1``, A1 ``spare_11_low_2``, S ``spare_11_low_0``, X open                         none          left
+   spare_11_nand2_0   sg13g2_nand2_1   11       A ``spare_11_low_0``, B ``spare_11_low_1``, Y open                                                 none          left
+   spare_11_nand2_1   sg13g2_nand2_1   11       A ``spare_11_low_2``, B ``spare_11_low_0``, Y open                                                 none          left
+   spare_11_nor2_0    sg13g2_nor2_1    11       A ``spare_11_low_1``, B ``spare_11_low_2``, Y open                                                 none          left
+   spare_11_nor2_1    sg13g2_nor2_1    11       A ``spare_11_low_0``, B ``spare_11_low_1``, Y open                                                 none          left
+   spare_11_tiehi_0   sg13g2_tiehi     11       L_HI ``spare_11_high``                                                                             none          left
+   spare_11_tielo_0   sg13g2_tielo     11       L_LO ``spare_11_low_0``                                                                            none          left
+   spare_11_tielo_1   sg13g2_tielo     11       L_LO ``spare_11_low_1``                                                                            none          left
+   spare_11_tielo_2   sg13g2_tielo     11       L_LO ``spare_11_low_2``                                                                            none          left
+   spare_11_xor2_0    sg13g2_xor2_1    11       A ``spare_11_low_2``, B ``spare_11_low_1``, X open                                                 none          left
+   spare_12_a21oi_0   sg13g2_a21oi_1   12       A1 ``spare_12_low_0``, A2 ``spare_12_low_1``, B1 ``spare_12_low_2``, Y open                        none          left
+   spare_12_dfrbpq_0  sg13g2_dfrbpq_1  12       CLK ``clknet_leaf_12_clk_sample``, D ``spare_12_low_0``, RESET_B ``spare_12_high``, Q open         none          left
+   spare_12_inv_0     sg13g2_inv_1     12       A ``spare_12_low_2``, Y open                                                                       none          left
+   spare_12_inv_1     sg13g2_inv_1     12       A ``spare_12_low_0``, Y open                                                                       none          left
+   spare_12_mux2_0    sg13g2_mux2_1    12       A0 ``spare_12_low_1``, A1 ``spare_12_low_2``, S ``spare_12_low_0``, X open                         none          left
+   spare_12_nand2_0   sg13g2_nand2_1   12       A ``spare_12_low_0``, B ``spare_12_low_1``, Y open                                                 none          left
+   spare_12_nand2_1   sg13g2_nand2_1   12       A ``spare_12_low_2``, B ``spare_12_low_0``, Y open                                                 none          left
+   spare_12_nor2_0    sg13g2_nor2_1    12       A ``spare_12_low_1``, B ``spare_12_low_2``, Y open                                                 none          left
+   spare_12_nor2_1    sg13g2_nor2_1    12       A ``spare_12_low_0``, B ``spare_12_low_1``, Y open                                                 none          left
+   spare_12_tiehi_0   sg13g2_tiehi     12       L_HI ``spare_12_high``                                                                             none          left
+   spare_12_tielo_0   sg13g2_tielo     12       L_LO ``spare_12_low_0``                                                                            none          left
+   spare_12_tielo_1   sg13g2_tielo     12       L_LO ``spare_12_low_1``                                                                            none          left
+   spare_12_tielo_2   sg13g2_tielo     12       L_LO ``spare_12_low_2``                                                                            none          left
+   spare_12_xor2_0    sg13g2_xor2_1    12       A ``spare_12_low_2``, B ``spare_12_low_1``, X open                                                 none          left
+   spare_13_a21oi_0   sg13g2_a21oi_1   13       A1 ``spare_13_low_0``, A2 ``spare_13_low_1``, B1 ``spare_13_low_2``, Y open                        none          left
+   spare_13_dfrbpq_0  sg13g2_dfrbpq_1  13       CLK ``clknet_leaf_136_clk_sample``, D ``spare_13_low_0``, RESET_B ``spare_13_high``, Q open        none          left
+   spare_13_inv_0     sg13g2_inv_1     13       A ``spare_13_low_2``, Y open                                                                       none          left
+   spare_13_inv_1     sg13g2_inv_1     13       A ``spare_13_low_0``, Y open                                                                       none          left
+   spare_13_mux2_0    sg13g2_mux2_1    13       A0 ``spare_13_low_1``, A1 ``spare_13_low_2``, S ``spare_13_low_0``, X open                         none          left
+   spare_13_nand2_0   sg13g2_nand2_1   13       A ``spare_13_low_0``, B ``spare_13_low_1``, Y open                                                 none          left
+   spare_13_nand2_1   sg13g2_nand2_1   13       A ``spare_13_low_2``, B ``spare_13_low_0``, Y open                                                 none          left
+   spare_13_nor2_0    sg13g2_nor2_1    13       A ``spare_13_low_1``, B ``spare_13_low_2``, Y open                                                 none          left
+   spare_13_nor2_1    sg13g2_nor2_1    13       A ``spare_13_low_0``, B ``spare_13_low_1``, Y open                                                 none          left
+   spare_13_tiehi_0   sg13g2_tiehi     13       L_HI ``spare_13_high``                                                                             none          left
+   spare_13_tielo_0   sg13g2_tielo     13       L_LO ``spare_13_low_0``                                                                            none          left
+   spare_13_tielo_1   sg13g2_tielo     13       L_LO ``spare_13_low_1``                                                                            none          left
+   spare_13_tielo_2   sg13g2_tielo     13       L_LO ``spare_13_low_2``                                                                            none          left
+   spare_13_xor2_0    sg13g2_xor2_1    13       A ``spare_13_low_2``, B ``spare_13_low_1``, X open                                                 none          left
+   spare_14_a21oi_0   sg13g2_a21oi_1   14       A1 ``spare_14_low_0``, A2 ``spare_14_low_1``, B1 ``spare_14_low_2``, Y open                        none          left
+   spare_14_dfrbpq_0  sg13g2_dfrbpq_1  14       CLK ``clknet_leaf_100_clk_sample``, D ``spare_14_low_0``, RESET_B ``spare_14_high``, Q open        none          left
+   spare_14_inv_0     sg13g2_inv_1     14       A ``spare_14_low_2``, Y open                                                                       none          left
+   spare_14_inv_1     sg13g2_inv_1     14       A ``spare_14_low_0``, Y open                                                                       none          left
+   spare_14_mux2_0    sg13g2_mux2_1    14       A0 ``spare_14_low_1``, A1 ``spare_14_low_2``, S ``spare_14_low_0``, X open                         none          left
+   spare_14_nand2_0   sg13g2_nand2_1   14       A ``spare_14_low_0``, B ``spare_14_low_1``, Y open                                                 none          left
+   spare_14_nand2_1   sg13g2_nand2_1   14       A ``spare_14_low_2``, B ``spare_14_low_0``, Y open                                                 none          left
+   spare_14_nor2_0    sg13g2_nor2_1    14       A ``spare_14_low_1``, B ``spare_14_low_2``, Y open                                                 none          left
+   spare_14_nor2_1    sg13g2_nor2_1    14       A ``spare_14_low_0``, B ``spare_14_low_1``, Y open                                                 none          left
+   spare_14_tiehi_0   sg13g2_tiehi     14       L_HI ``spare_14_high``                                                                             none          left
+   spare_14_tielo_0   sg13g2_tielo     14       L_LO ``spare_14_low_0``                                                                            none          left
+   spare_14_tielo_1   sg13g2_tielo     14       L_LO ``spare_14_low_1``                                                                            none          left
+   spare_14_tielo_2   sg13g2_tielo     14       L_LO ``spare_14_low_2``                                                                            none          left
+   spare_14_xor2_0    sg13g2_xor2_1    14       A ``spare_14_low_2``, B ``spare_14_low_1``, X open                                                 none          left
+   spare_15_a21oi_0   sg13g2_a21oi_1   15       A1 ``spare_15_low_0``, A2 ``spare_15_low_1``, B1 ``spare_15_low_2``, Y open                        none          left
+   spare_15_dfrbpq_0  sg13g2_dfrbpq_1  15       CLK ``clknet_leaf_102_clk_readout``, D ``spare_15_low_0``, RESET_B ``spare_15_high``, Q open       none          left
+   spare_15_inv_0     sg13g2_inv_1     15       A ``spare_15_low_2``, Y open                                                                       none          left
+   spare_15_inv_1     sg13g2_inv_1     15       A ``spare_15_low_0``, Y open                                                                       none          left
+   spare_15_mux2_0    sg13g2_mux2_1    15       A0 ``spare_15_low_1``, A1 ``spare_15_low_2``, S ``spare_15_low_0``, X open                         none          left
+   spare_15_nand2_0   sg13g2_nand2_1   15       A ``spare_15_low_0``, B ``spare_15_low_1``, Y open                                                 none          left
+   spare_15_nand2_1   sg13g2_nand2_1   15       A ``spare_15_low_2``, B ``spare_15_low_0``, Y open                                                 none          left
+   spare_15_nor2_0    sg13g2_nor2_1    15       A ``spare_15_low_1``, B ``spare_15_low_2``, Y open                                                 none          left
+   spare_15_nor2_1    sg13g2_nor2_1    15       A ``spare_15_low_0``, B ``spare_15_low_1``, Y open                                                 none          left
+   spare_15_tiehi_0   sg13g2_tiehi     15       L_HI ``spare_15_high``                                                                             none          left
+   spare_15_tielo_0   sg13g2_tielo     15       L_LO ``spare_15_low_0``                                                                            none          left
+   spare_15_tielo_1   sg13g2_tielo     15       L_LO ``spare_15_low_1``                                                                            none          left
+   spare_15_tielo_2   sg13g2_tielo     15       L_LO ``spare_15_low_2``                                                                            none          left
+   spare_15_xor2_0    sg13g2_xor2_1    15       A ``spare_15_low_2``, B ``spare_15_low_1``, X open                                                 none          left
+   =================  ===============  =======  =================================================================================================  ============  ====
+
+.. End of the spare use tables

@@ -594,6 +594,15 @@ pipeline and the load path share the state table's single port, and the load
 path owns it only while the pipeline is idle. A table write updates only the
 bytes that ``wstrb`` selects.
 
+The three drop counts wrap from ``0xFFFF`` to 0 in the 115 MHz grade, its
+ECO level and the 150 MHz grade. In the metal-only revision of the 150 MHz
+grade (``scawtite_trg_150_eco``) each of ``DROP_QUEUE``, ``DROP_REPLACED`` and
+``DROP_STALE`` instead stops at ``0xFFFF`` and reads ``0xFFFF`` while further
+drops go on, until the reset that clears it (``rst_sample_n`` for
+``DROP_QUEUE``, ``rst_readout_n`` for the other two). A reading of ``0xFFFF``
+from that level therefore means 65,535 drops or more. Nothing else at the
+ports or registers differs between that level and the 150 MHz grade.
+
 A count read while it increments returns the value from before or after the
 increment, never a mixture. Counts kept in the readout domain
 (``DROP_REPLACED`` and ``DROP_STALE``) reach the registers through

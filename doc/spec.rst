@@ -919,6 +919,121 @@ the SRAM places, the pin channels and the passage beside the state table, the
 power grid, the placement density, the clock-tree settings, the SRAM clock
 leaves and the repair on extracted parasitics.
 
+Metal-only revision of the 150 MHz grade
+----------------------------------------
+
+The three drop counts of the register file wrap at 2^16, so software that
+polls them cannot tell 65,536 drops from none. In the revision of the 150 MHz
+grade (``scawtite_trg_150_eco``) each count stops at ``0xFFFF`` and stays there
+until the reset that clears it. The 115 MHz levels and the 150 MHz grade
+itself keep wrapping counts.
+
+The revision reuses every base layer of the grade: the same cells stand in the
+same places, with the same fill, and TopVia1 and TopMetal1 stay as they are.
+Only Metal1 to Metal5 and Via1 to Via4 change, so a revised wafer needs nine
+new masks. The change is made from the grade's spare cells, which are rewired
+by a script on the grade's routed database. No cell is added, moved, resized or
+removed, so no repair step runs, and every spare that is used stays marked
+don't-touch. The RTL, model and testbench changes are patches that the build
+applies to copies, and the released sources stay as they are.
+
+Logic
+~~~~~
+
+Each count's increment enable is gated by the count's all-ones term. The term
+must depend on the count bits alone, because the enable must not feed back
+into its own gate. Each Gray copy is loaded with the same gated enable, so it
+stops with its count and the crossing still changes one bit at a time.
+
+``DROP_QUEUE`` (``status.queue_drop_count``)
+  In the grade's netlist the first carry gate of the count takes the
+  queue-full term, the trigger and bit 0 together, so every carry into the
+  upper bits contains the enable. Gating the enable with such a carry would
+  close a loop that oscillates at ``0xFFFF``. The all-ones term is therefore
+  built from the carry into bit 14 without the enable (a NAND of bits 0 to
+  13, which depends on those 14 bits alone) and a spare NAND2 of bits 14 and
+  15, joined by a spare NOR2. A spare MUX2 passes the queue-full term while
+  the count is not full and selects its tied-low input when it is, and its
+  output replaces the queue-full term on the three gates where it enters the
+  count. The queue's own logic keeps the ungated term.
+
+``DROP_REPLACED`` (``window_manager.replaced_count``)
+  The count's carry into bit 15 (a NAND of bits 0 to 14) and inverted bit 15
+  give the all-ones term through a spare NOR2. A spare MUX2 gates the replace
+  enable ahead of the two inverters that fan it out to the count and its Gray
+  copy.
+
+``DROP_STALE`` (``window_manager.stale_count``)
+  The count's load enable also carries the readout reset, so only its discard
+  part may be gated. A spare NAND2 of the carry into bit 15 (an AND of bits 0
+  to 14) and bit 15, and a spare NOR2 with the readout reset, give a hold term
+  that is high while the count is full and the reset is off. A spare inverter
+  drives it to a spare MUX2 beside the enable's driver, which passes the
+  enable while the hold term is low and its tied-low input while it is high.
+
+Spares and timing
+~~~~~~~~~~~~~~~~~
+
+The script takes each gate from the nearest cluster that still has a free
+spare of its kind, a spare being free while its inputs sit on its cluster's
+tie nets. Nine of the 224 spares are used, and no spare flip-flop.
+
+.. list-table:: Spares used by the revision
+   :header-rows: 1
+
+   * - Count
+     - Cluster
+     - Cells
+     - Distance
+   * - ``DROP_QUEUE``
+     - 0
+     - NAND2, NOR2, MUX2
+     - 321 um from the count
+   * - ``DROP_REPLACED``
+     - 3
+     - NOR2, MUX2
+     - 34 um from the count
+   * - ``DROP_STALE``
+     - 3 and 2
+     - NAND2, NOR2, inverter in 3, MUX2 in 2
+     - 116 um from the count, 164 um from the enable's driver
+
+Cluster 0 is the nearest to ``queue_drop_count`` and still about 320 um away,
+so bits 14 and 15, the carry term and the queue-full term travel there and the
+gated term travels back, on nets of up to 0.055 pF. The count's paths keep over 1.2 ns of setup slack at 6.666 ns, and the
+slews on these nets stay under 0.5 ns at the slow corner, so no inverter pair
+is needed as a repeater.
+The stale enable comes from the readout domain's window age compare, whose
+paths are among the latest of the grade at 7.667 ns. Its driver sits beside
+the inverter that fans it out, and the nearest MUX2 is 164 um away, so the
+gate and the wires to it and back cost about 0.67 ns on that path. The table
+gives the figures after routing (run rev-1 of the run records, the flow's own
+extraction).
+
+.. list-table:: Worst setup path through each gated enable, slow corner
+   :header-rows: 1
+
+   * - Enable
+     - Period (ns)
+     - Grade (ns)
+     - Revision (ns)
+   * - ``DROP_QUEUE``
+     - 6.666
+     - +3.611
+     - +1.291
+   * - ``DROP_REPLACED``
+     - 7.667
+     - +1.668
+     - +1.388
+   * - ``DROP_STALE``
+     - 7.667
+     - +0.912
+     - +0.240
+
+The grade's worst setup paths, the history banks' reads into their capture
+registers on ``clk_readout`` and the state table's read into its condition
+copies on ``clk_sample``, are left as they are.
+
 Sign-off targets
 ----------------
 
