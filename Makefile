@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/growth.mk
 include eco/eco.mk
 include eco/saturate/saturate.mk
+include eco/saturate/tests.mk
 -include tools/equiv.mk
 include checks/checks.mk
 include flow/handoff.mk
@@ -93,7 +94,7 @@ signoff: route gds routed-def picture eco $(GRADE_BUILT) $(REVISION_BUILT)
 	$(FROZEN_CHECKS) || verdict=1; \
 	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
 	$(MAKE) --no-print-directory grade-checks equiv-150 || verdict=1; \
-	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit || verdict=1; \
+	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit revision-record mask-changes || verdict=1; \
 	grep -h '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level).log); \
 	exit $$verdict
 
@@ -107,7 +108,7 @@ signoff-150: routed-def $(GRADE_BUILT)
 # Whole sign-off of the revision alone
 signoff-revision: $(GRADE_BUILT) $(REVISION_BUILT)
 	@verdict=0; signoff run signoff/scawtite_trg_150_eco.toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
-	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit || verdict=1; \
+	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit revision-record mask-changes || verdict=1; \
 	exit $$verdict
 
 # Whole sign-off of the frozen level alone

@@ -441,8 +441,8 @@ revision-reset-x-bad:
 SPARE_USE_TABLE ?= $(REVISION_LAYOUT_DIR)/spare_use.rst
 SPARE_USE_DOC ?= $(ROOT_DIR)/doc/integration.rst
 REVISION_SPARE_TIED ?=
-SPARE_USE_RUN = python3 $(ROOT_DIR)/flow/scripts/spare_table.py $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS)) \
-    $(addprefix --tied ,$(REVISION_SPARE_TIED))
+SPARE_USE_SCRIPT = python3 $(ROOT_DIR)/flow/scripts/spare_table.py $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
+SPARE_USE_RUN = $(SPARE_USE_SCRIPT) $(addprefix --tied ,$(REVISION_SPARE_TIED))
 
 spare-use-table:
 	@$(SPARE_USE_RUN) --grade $(GRADE_DEF) $(REVISED_DEF) $(SPARE_USE_TABLE)
@@ -452,10 +452,11 @@ spare-use-doc:
 	@$(SPARE_USE_RUN) --grade $(GRADE_DEF) --into $(SPARE_USE_DOC) $(REVISED_DEF) $(SPARE_USE_TABLE)
 
 # Check a rewired cluster with one used input on no net and one still tied
+# The revision's list of inputs that stay tied does not apply to it.
 SPARE_USE_BAD = $(REVISION_CHECKS_DIR)/spare_use_bad
 spare-use-table-bad:
 	@mkdir -p $(REVISION_CHECKS_DIR)
-	@if $(SPARE_USE_RUN) --grade $(ROOT_DIR)/tests/cases/spare_use_grade.def $(ROOT_DIR)/tests/cases/spare_use_bad.def \
+	@if $(SPARE_USE_SCRIPT) --grade $(ROOT_DIR)/tests/cases/spare_use_grade.def $(ROOT_DIR)/tests/cases/spare_use_bad.def \
 	    $(SPARE_USE_BAD).rst > $(SPARE_USE_BAD).log 2>&1; then \
 	    cat $(SPARE_USE_BAD).log; echo "checks: the spare use table passed faulty used spares"; exit 1; \
 	fi; grep -E '^spare_table: (unconnected|used spare|FAIL)' $(SPARE_USE_BAD).log

@@ -8,8 +8,10 @@ Rows 1 to 8 and S1 and S2 come from that review. Rows A to F are cases found
 later by reading the fixed plan, with nothing run, and their fixes are now in
 the interface specification, *Scawtite-TRG interface*. Rows G to I come from
 reading the 150 MHz grade's plan against its budgets before the grade was
-built (*Scawtite-TRG specification*, section "The 150 MHz grade"). No
-requirement was eased.
+built (*Scawtite-TRG specification*, section "The 150 MHz grade"). Rows R1
+to R4 come from reading the plan of the metal-only revision against the design,
+the grade's routed netlist and its spare table (*Scawtite-TRG specification*,
+section "Metal-only revision of the 150 MHz grade"). No requirement was eased.
 
 Tests are runs of the top-level testbench, named by their ``+test=`` argument.
 
@@ -222,6 +224,52 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        one at 7.733 ns (``make bench-readout-over``)
      - passed: the run at 7.732 ns passes (window 257, skipped 0, latency 7)
        and the run at 7.733 ns fails at its start
+   * - R1
+     - ``DROP_STALE`` cannot be saturated through the ports within the
+       bench's budget. A stale count takes one streamed window (257 readout
+       cycles) or one sample reset of about 40 sample cycles, so 65,536 of
+       them take at least 2.6 million sample cycles.
+     - serious
+     - The patched bench saturates ``DROP_QUEUE`` and ``DROP_REPLACED``
+       through the ports. ``DROP_STALE`` is saturated in a simulation of
+       ``window_manager`` alone that drives its discard inputs, and the
+       revised netlist is proved equal to the patched RTL.
+     - the patched bench's saturation run, ``make revision-unit``, sign-off
+       ``equiv`` and ``rtl`` on the revision
+     - R1_RESULT
+   * - R2
+     - In the grade's netlist the first carry gate of ``queue_drop_count``
+       takes the queue-full term, the trigger and bit 0 together, so its
+       carry into bit 15 contains the enable. Gating the enable with it
+       closes a loop that oscillates at ``0xFFFF``.
+     - serious
+     - The all-ones term of ``DROP_QUEUE`` is built from the carry into bit
+       14 without the enable and a spare NAND2 of bits 14 and 15. The
+       rewiring script checks that every carry term it taps depends on count
+       bits alone.
+     - sign-off ``structure`` (no loop) and ``equiv`` on the revision, the
+       saturation run on its netlist
+     - R2_RESULT
+   * - R3
+     - The Gray copies share their counts' enables, so gating the enable
+       changes ``replaced_gray`` and ``stale_gray`` too, and equivalence with
+       the released RTL fails on five buses, not three.
+     - moderate
+     - The expected difference is exactly ``queue_drop_count``,
+       ``replaced_count``, ``replaced_gray``, ``stale_count`` and
+       ``stale_gray``.
+     - sign-off ``equiv`` and ``rtl`` of the revision against the released
+       RTL (``make revision-record``)
+     - R3_RESULT
+   * - R4
+     - Listing used spares under ``except`` would let repair upsize a used
+       ``nand2_1`` without the ``frozen`` check seeing it, since
+       ``base_layers`` compares cells and places, not connections.
+     - moderate
+     - Nothing is listed under ``except``. Used spares stay don't-touch, and
+       no repair step runs in the revision.
+     - sign-off ``frozen`` on the revision
+     - R4_RESULT
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a
