@@ -63,6 +63,15 @@ step "150 MHz grade: early sign-off on the placed layout" signoff_step build/ci/
 step "150 MHz grade: equivalence of the placed netlist" make equiv-150
 step "spare cell table fails on a floating spare input" make spare-table-bad-150
 
+# Metal-only revision of the 150 MHz grade
+# Its RTL, model and bench are patched copies, and the stale count saturates
+# only in the window manager's own simulation.
+step "revision: patched copies of the RTL, model and bench" make revision-src
+step "revision: lock, design and bench at the grade's clocks" signoff_step build/ci/function_rev.log \
+    signoff/scawtite_trg_150_eco.toml --only lock,design,bench --out build/signoff/ci_function_rev
+step "revision: stale count saturates in the window manager's simulation" make revision-unit
+step "revision: the same simulation fails on the released window manager" make revision-unit-released
+
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
 done
