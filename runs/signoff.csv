@@ -31,6 +31,22 @@ scawtite_trg_150,setup_slack_ns,0.074471
 scawtite_trg_150,synth_cells,34182
 scawtite_trg_150,timed_endpoints,36489
 scawtite_trg_150,wire_length_um,4.29767e+06
+scawtite_trg_150_eco,bench_skipped_positions,0
+scawtite_trg_150_eco,bench_trigger_latency_cycles,7
+scawtite_trg_150_eco,bench_window_cycles,257
+scawtite_trg_150_eco,cell_area_um2,932874
+scawtite_trg_150_eco,core_area_um2,3.97685e+06
+scawtite_trg_150_eco,die_area_um2,4.08317e+06
+scawtite_trg_150_eco,excepted_endpoints,356
+scawtite_trg_150_eco,exceptions,24
+scawtite_trg_150_eco,hold_slack_ns,0.036722
+scawtite_trg_150_eco,max_delays_ns,27.665
+scawtite_trg_150_eco,period_ns,6.666
+scawtite_trg_150_eco,power_mw,131.313
+scawtite_trg_150_eco,setup_slack_ns,0.074461
+scawtite_trg_150_eco,synth_cells,34448
+scawtite_trg_150_eco,timed_endpoints,36489
+scawtite_trg_150_eco,wire_length_um,4.30016e+06
 scawtite_trg_eco,bench_skipped_positions,0
 scawtite_trg_eco,bench_trigger_latency_cycles,7
 scawtite_trg_eco,bench_window_cycles,257

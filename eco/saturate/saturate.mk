@@ -111,7 +111,7 @@ $(REVISION_GDS): $(REVISION_DEF)
 # Layout picture
 REVISION_PICTURE = $(REVISION_DIR)/$(REVISION_LEVEL).png
 $(REVISION_PICTURE): $(REVISION_DEF) $(ROOT_DIR)/flow/scripts/picture.tcl
-	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 \
+	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=560 \
 	    PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	    $(VIEW_EXE) -no_init -no_splash -exit $(ROOT_DIR)/flow/scripts/picture.tcl > $(REVISION_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(REVISION_DIR)/picture.log; exit 1; }
