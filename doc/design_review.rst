@@ -236,7 +236,10 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        revised netlist is proved equal to the patched RTL.
      - the patched bench's saturation run, ``make revision-unit``, sign-off
        ``equiv`` and ``rtl`` on the revision
-     - R1_RESULT
+     - passed: the saturation run in signoff-rev-2 (bench 17 of 17, gatesim
+       24 of 24), ``make revision-unit`` on the patched window manager, and
+       its failure at the stale count's limit on the released one; ``equiv``
+       and ``rtl`` passed
    * - R2
      - In the grade's netlist the first carry gate of ``queue_drop_count``
        takes the queue-full term, the trigger and bit 0 together, so its
@@ -249,7 +252,9 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        bits alone.
      - sign-off ``structure`` (no loop) and ``equiv`` on the revision, the
        saturation run on its netlist
-     - R2_RESULT
+     - passed: the carry term tapped for ``DROP_QUEUE`` depends on 14 count
+       bits alone (rev-1), ``structure`` and ``equiv`` passed in
+       signoff-rev-2, and the saturation run passed on the routed netlist
    * - R3
      - The Gray copies share their counts' enables, so gating the enable
        changes ``replaced_gray`` and ``stale_gray`` too, and equivalence with
@@ -260,7 +265,9 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        ``stale_gray``.
      - sign-off ``equiv`` and ``rtl`` of the revision against the released
        RTL (``make revision-record``)
-     - R3_RESULT
+     - shown: against the released RTL ``equiv`` and ``rtl`` fail on 80 of
+       8,685 registers, every bit of the five buses and nothing else
+       (rev-record-1)
    * - R4
      - Listing used spares under ``except`` would let repair upsize a used
        ``nand2_1`` without the ``frozen`` check seeing it, since
@@ -269,7 +276,8 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - Nothing is listed under ``except``. Used spares stay don't-touch, and
        no repair step runs in the revision.
      - sign-off ``frozen`` on the revision
-     - R4_RESULT
+     - passed: ``frozen`` with nothing under ``except`` in signoff-rev-2, 0
+       cells added, removed, resized or moved
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a

@@ -350,3 +350,43 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,170, 52,443 and 47,833
      - `grade_150 <grade_150.rst>`_
+   * - rev-1
+     - ``42898f0``
+     - revision: nine spares rewired on the grade's routed database, 28 nets rerouted incrementally, detailed route 0 violations
+     - +0.075 (stale enable +0.240 at 7.667)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 47,833, 932,874 um2
+     - `eco_150 <eco_150.rst>`_
+   * - signoff-rev-1
+     - ``42898f0``
+     - sign-off of rev-1 with the released bench: 30 pass, ``record`` fails (no row yet)
+     - sign-off +0.074
+     - 0
+     - sign-off +0.037
+     -
+     - 0 (DRC deck, LVS clean)
+     - 47,833
+     - `eco_150 <eco_150.rst>`_
+   * - rev-record-1
+     - ``91877c8``
+     - ``equiv`` and ``rtl`` of rev-1 against the released RTL: fail on exactly the five buses (80 registers), as they must
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_150 <eco_150.rst>`_
+   * - signoff-rev-2
+     - ``d07d761``
+     - sign-off of rev-1 with the patched bench and ``--record``: **SIGNOFF PASS** on ``scawtite_trg_150_eco`` (30 pass)
+     - sign-off +0.074
+     - 0
+     - sign-off +0.037
+     -
+     - 0 (DRC deck, LVS clean)
+     - 47,833, 932,874 um2
+     - `eco_150 <eco_150.rst>`_
