@@ -8,22 +8,25 @@ threads over them in one interleaved pipeline. A thread that fires sends a
 trigger pulse with a 48-bit timestamp, and the window of 128 sample words
 around it is streamed out over AXI4-Stream on a 100 MHz readout clock. The
 block is configured over AXI4-Lite. It is one flat level, `scawtite_trg`, with
-nine SRAM macros, and it is delivered in three layouts: the frozen design,
+nine SRAM macros, and it is delivered in four layouts: the frozen design,
 `scawtite_trg_eco`, the same design updated by ECO for the kit's late update,
-and `scawtite_trg_150`, a 150 MHz grade of the same RTL with every functional
+`scawtite_trg_150`, a 150 MHz grade of the same RTL with every functional
 clock scaled by 150/115, built on the updated kit in the same outline and
-pins.
+pins, and `scawtite_trg_150_eco`, a metal-only revision of that grade in which
+the three drop counts stop at `0xFFFF`, made from its spare cells.
 
 ![ECO layout: the spine of logic in the west with the state table in it, the passage east of the table, and the eight history banks in two columns of facing pairs](doc/layout.png)
 
 The picture is the ECO layout of run eco-3 (commit `f4ff83e`), drawn by
 `make picture-eco` and reduced to 560 pixels. The 150 MHz grade has the same
 floorplan ([doc/layout_150.png](doc/layout_150.png), run g150-8, drawn from
-its routed DEF by the picture script at 560 pixels).
+its routed DEF by the picture script at 560 pixels), and so has its revision
+([doc/layout_150_eco.png](doc/layout_150_eco.png), run rev-1, drawn by `make
+revision` at 560 pixels), whose cells are the grade's.
 
 ## Status
 
-All three levels are signed off. The two 115 MHz levels passed in the release
+All four levels are signed off. The two 115 MHz levels passed in the release
 run of 1.0.1 from a clean checkout (run release-1.0.1, see "Release"):
 **SIGNOFF PASS** on `scawtite_trg` (layout of route-19, first signed off in
 run signoff-5 at commit `d9edb9c`) and on `scawtite_trg_eco` (run eco-3,
@@ -31,7 +34,11 @@ commit `f4ff83e`). The 150 MHz grade `scawtite_trg_150` passed in run
 signoff-150-3 (**SIGNOFF PASS**, 30 checks, commit `7fabcef`, layout of
 g150-8), with its own checks passing (7 of 7, and 5 of 5 on their bad
 inputs), and all three passed again in the release run of 1.1 from a clean
-checkout (run release-1.1, see "Release").
+checkout (run release-1.1). The metal-only revision `scawtite_trg_150_eco`
+passed in run signoff-rev-2 (**SIGNOFF PASS**, 30 checks, commit `d07d761`,
+layout of rev-1), with its own checks passing (7 of 7, and 6 of 6 on their
+bad inputs). The release run of 1.2 from a clean checkout (run release-1.2)
+is recorded under "Release" once it has ended.
 
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
@@ -39,36 +46,41 @@ utilization. The **frozen database** from which the ECO starts is the routed
 layout of route-19, which `make route` rebuilds from commit `a6c6f4d` or any
 later commit: the flow's files changed for the 150 MHz grade, and the 115 MHz
 grade's routed DEF is still byte for byte that of release 1.0.1. The ECO and
-the 150 MHz grade change no RTL. [runs/runs.rst](runs/runs.rst) lists every
-run, and [runs/grade_150.rst](runs/grade_150.rst) records the grade's.
+the 150 MHz grade change no RTL. The revision's RTL, model and bench
+changes are patches in `eco/saturate/` that the build applies to copies, so
+`rtl/`, `model/` and `tb/` stay as released. [runs/runs.rst](runs/runs.rst)
+lists every run, [runs/grade_150.rst](runs/grade_150.rst) records the grade's
+and [runs/eco_150.rst](runs/eco_150.rst) the revision's.
 
-| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) |
-|---|---|---|---|---|
-| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns |
-| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | |
-| Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met |
-| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns |
-| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | |
-| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps |
-| Signal layers | Metal1 to Metal5 | met | met | met |
-| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) |
-| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) |
-| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) |
-| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) |
-| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) |
-| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist |
-| Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) |
-| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells |
-| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Readout cycles per window | at most 257 | 257 | 257 | 257 |
-| Skipped trigger positions | 0 | 0 | 0 | 0 |
-| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors |
-| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) |
-| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise |
-| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW |
+| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) |
+|---|---|---|---|---|---|
+| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns |
+| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | | |
+| Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met | met; stale count enable +0.240 ns on the flow's extraction (rev-1) |
+| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns |
+| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | | |
+| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps |
+| Signal layers | Metal1 to Metal5 | met | met | met | met |
+| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) |
+| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) |
+| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) |
+| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) |
+| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) |
+| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) |
+| Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) | the grade's |
+| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used |
+| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 |
+| Skipped trigger positions | 0 | 0 | 0 | 0 | 0 |
+| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) |
+| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) | 7.667 ns, the grade's bench with one more run |
+| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise |
+| Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) |
+| Base layers | the grade's for the revision | | | | Metal1 to Metal5 and Via1 to Via4 changed, every base layer, TopVia1 and TopMetal1 unchanged (`make mask-changes`) |
+| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW |
 
 The figures come from the runs named in the header, recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks of the frozen level are
@@ -88,8 +100,16 @@ rules (starting utilization at most 54% in the given outline), and run the
 scan shift through its traced chains and the four-state reset simulation on
 its routed netlist. `make grade-checks-bad` saw the banned cell, pin order,
 floorplan, scan shift and reset checks fail on their bad inputs (at commit
-`7fabcef`). The block is flat, so flat timing across a hierarchy does not
-apply.
+`7fabcef`). The revision's own checks (`make revision-checks`) apply the
+grade's to its routed netlist and layout, with its traced chains held equal to
+the grade's, and add the table of spares used and left, which fails on a used
+spare with an input floating or still tied or an open output; `make
+revision-checks-bad` saw the banned cell, pin order, scan shift, reset, spare
+use and mask comparison fail on their bad inputs (6 of 6, on rev-1). `make
+revision-unit` saturates the stale count in a simulation of the window manager
+alone, and `make revision-record` holds the revision's difference from the
+released RTL to the five changed buses. The block is flat, so flat timing
+across a hierarchy does not apply.
 
 What is open: the ECO repairs the functional mode only, and the 115 MHz
 levels' shift mode is judged by sign-off alone (it passes; hold in shift mode
@@ -104,12 +124,42 @@ no run checks a held descriptor against a full queue. Outside the readout
 clock requirement the specification's statements (up to 1.4 sample periods)
 rest on its derivation; the bench ran there once, in an uncommitted copy
 without the requirement check (bench-clk-5). The 150 MHz grade's spare
-flip-flops are outside the scan chains, and no metal-only ECO has yet been
-tried with its spares.
+flip-flops are outside the scan chains. In the revision the stale count's
+enable keeps +0.240 ns at 7.667 ns on the flow's extraction, against
++0.912 ns in the grade, because its nearest spare multiplexer is 164 um away.
+The stale count saturates only in the window manager's own simulation, which
+sign-off's mutants and coverage do not count; the bench infers
+`DROP_REPLACED` from other counts, since the model does not predict it; and
+the patched model also fixes a flaw of the released model's `cut_off` that
+no released run meets ([runs/eco_150.rst](runs/eco_150.rst), Weaknesses).
 
 ## Release
 
-**Release 1.1 is at commit `c322dd2`.** At that commit `make signoff`, run
+**Release 1.2** is declared at the commit where `make signoff`, run from a
+clean checkout with `build/` empty (run release-1.2), passes on all four
+levels with every own check; this section records that run once it has ended.
+Until then the revision's figures are those of runs rev-1 and signoff-rev-2.
+
+Changes since 1.1:
+
+- A fourth level, `scawtite_trg_150_eco`: a metal-only revision of the 150 MHz
+  grade in which `DROP_QUEUE`, `DROP_REPLACED` and `DROP_STALE` stop at
+  `0xFFFF` until their resets, built from nine of the grade's spare gates by a
+  script on its routed database. No cell is added, moved, resized or removed;
+  Metal1 to Metal5 and Via1 to Via4 change, and sign-off's `frozen` check
+  holds the base layers, pins, pin order and outline to the grade's. The
+  interface specification gives the registers' behaviour by level, and the
+  specification's section "Metal-only revision of the 150 MHz grade" gives
+  the logic, the spares and the timing.
+- The RTL, model and bench changes are patches in `eco/saturate/`, applied to
+  copies in `build/`. The patched bench adds a saturation run through the
+  ports, and `make revision-unit` saturates the stale count in a simulation of
+  the window manager alone.
+- The revision's own checks, its hand-off views (`build/handoff/grade150eco`),
+  the mask comparison and the spare use tables in the integration notes, its
+  CI steps, and design review rows R1 to R4.
+
+**Release 1.1 was at commit `c322dd2`.** At that commit `make signoff`, run
 from a clean checkout with `build/` empty (run release-1.1), rebuilt all three
 levels from the RTL and gave **SIGNOFF PASS** on `scawtite_trg` (30 checks
 pass, `record` among them), on `scawtite_trg_eco` (31 pass, `record` and
@@ -198,7 +248,7 @@ on 15 cores.
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, and the hand-off views |
 | [doc/pin_order.txt](doc/pin_order.txt) | pin order of every level, written by `make pin-order` |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs, with records of the runs that decided something |
-| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst), [runs/grade_150.rst](runs/grade_150.rst) | closure of the frozen design, the kit update's ECO, and the 150 MHz grade |
+| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst), [runs/grade_150.rst](runs/grade_150.rst), [runs/eco_150.rst](runs/eco_150.rst) | closure of the frozen design, the kit update's ECO, the 150 MHz grade and its metal-only revision |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -218,7 +268,10 @@ an early sign-off on the placed layout, and the equivalence of the placed
 netlist with the RTL. For the 150 MHz grade it adds the lock, design and
 bench checks at the grade's clocks, its flow through global placement with
 the early sign-off, its floorplan rules and the equivalence of its placed
-netlist; the grade has the same RTL, so mutants and coverage run once. Each of
+netlist; the grade has the same RTL, so mutants and coverage run once. For the
+revision it applies the patches, runs the lock, design and bench checks with
+the saturation run, and the stale count's unit simulation with its failing
+twin on the released window manager. Each of
 the project's own checks that CI can reach also runs once on a bad input,
 where it must fail. It ends with a line such as `19 passed, 0 failed`.
 
@@ -230,11 +283,14 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make route gds routed-def picture` | the frozen level to the routed layout, GDS and picture |
 | `make route-150` (any flow target with `-150`) | the 150 MHz grade, in `build/scawtite_trg_150` |
 | `make eco` | the kit update's ECO on the frozen routed database, to GDS |
-| `make signoff` | every level from RTL to GDS, the three whole sign-offs side by side, and the own checks of each (about an hour) |
-| `make signoff-frozen`, `make signoff-eco`, `make signoff-150` | one level's sign-off and own checks |
+| `make revision` | the metal-only revision of the 150 MHz grade, from the grade's routed database (`make revision-src`, `revision-synth` for the patched copies and their synthesis) |
+| `make signoff` | every level from RTL to GDS, the four whole sign-offs side by side, and the own checks of each (about an hour) |
+| `make signoff-frozen`, `make signoff-eco`, `make signoff-150`, `make signoff-revision` | one level's sign-off and own checks |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC, reports and pin order of every level, in `build/handoff` |
 | `make equiv`, `make equiv-eco` | equivalence of the placed and of the ECO netlist with the RTL |
-| `make checks`, `make eco-checks`, `make grade-checks` | the project's own checks of each level; `checks-bad`, `eco-checks-bad` and `grade-checks-bad` run them on bad inputs |
+| `make checks`, `make eco-checks`, `make grade-checks`, `make revision-checks` | the project's own checks of each level; `checks-bad`, `eco-checks-bad`, `grade-checks-bad` and `revision-checks-bad` run them on bad inputs |
+| `make equiv-revision`, `make revision-record`, `make revision-unit` | the revision's netlist proved against the patched RTL, its sign-off difference from the released RTL, and the stale count's unit simulation |
+| `make mask-changes`, `make spare-use-doc` | the revision's changed masks by layer, and its spare use tables in the integration notes |
 | `make bench-readout-limit`, `make bench-readout-over` | the workload at 6.666 / 7.732 ns, which passes, and at 7.733 ns, which must fail at its start |
 | `make spare-table-150` | the 150 MHz grade's spare cells, as the integration notes list them |
 | `make stage-report STAGE=...`, `make cell-growth` | timing and cells of one stage, cell growth by kind |
