@@ -390,3 +390,23 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 47,833, 932,874 um2
      - `eco_150 <eco_150.rst>`_
+   * - release-1.2-stopped
+     - ``d35cf12``, clean checkout, ``build/`` empty
+     - ``make signoff`` of all four levels; stopped by a shutdown of the machine during the own checks, after the four sign-offs had passed; not counted
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_150 <eco_150.rst>`_
+   * - release-1.2
+     - ``b79eac6``, clean checkout, ``build/`` empty
+     - ``make signoff``: all four levels rebuilt from the RTL, routed DEFs equal to release-1.1's and rev-1's; **SIGNOFF PASS** on ``scawtite_trg`` (30 pass), ``scawtite_trg_eco`` (31), ``scawtite_trg_150`` (31) and ``scawtite_trg_150_eco`` (31), own checks pass (5, 5, 7 and 7, with the revision's unit simulation, record and mask comparison); ``make handoff`` of all four levels; 88 minutes and 2
+     - +1.594 frozen, +1.451 ECO, +0.074 150 MHz, +0.074 revision
+     - 0
+     - +0.027 frozen, +0.032 ECO, +0.037 150 MHz, +0.037 revision
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 43,170, 52,443, 47,833 and 47,833
+     - `eco_150 <eco_150.rst>`_

@@ -37,8 +37,8 @@ inputs), and all three passed again in the release run of 1.1 from a clean
 checkout (run release-1.1). The metal-only revision `scawtite_trg_150_eco`
 passed in run signoff-rev-2 (**SIGNOFF PASS**, 30 checks, commit `d07d761`,
 layout of rev-1), with its own checks passing (7 of 7, and 6 of 6 on their
-bad inputs). The release run of 1.2 from a clean checkout (run release-1.2)
-is recorded under "Release" once it has ended.
+bad inputs). All four passed in the release run of 1.2 from a clean checkout
+(run release-1.2, see "Release").
 
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
@@ -135,10 +135,25 @@ no released run meets ([runs/eco_150.rst](runs/eco_150.rst), Weaknesses).
 
 ## Release
 
-**Release 1.2** is declared at the commit where `make signoff`, run from a
-clean checkout with `build/` empty (run release-1.2), passes on all four
-levels with every own check; this section records that run once it has ended.
-Until then the revision's figures are those of runs rev-1 and signoff-rev-2.
+**Release 1.2 is at commit `b79eac6`.** At that commit `make signoff`, run
+from a clean checkout with `build/` empty (run release-1.2), rebuilt all four
+levels from the RTL and gave **SIGNOFF PASS** on `scawtite_trg` (30 checks
+pass, `record` among them), on `scawtite_trg_eco` (31 pass), on
+`scawtite_trg_150` (31 pass) and on `scawtite_trg_150_eco` (31 pass). The
+routed DEFs of the 115 MHz grade, the 150 MHz grade and the revision were
+byte for byte those of release 1.1 and of run rev-1 (sha256 `18aaf08c`,
+`a10c2269` and `078cd7be`), so the figures of the table above stand. The own
+checks passed on every level (frozen 5 of 5, ECO 5 of 5 with `make
+equiv-eco`, 150 MHz grade 7 of 7 with `make equiv-150`, revision 7 of 7 with
+`make equiv-revision`, `make revision-unit`, `make revision-record`, which
+found exactly the five changed buses different from the released RTL, and
+`make mask-changes`, which found Metal1 to Metal5 and Via1 to Via4 changed
+and every base layer, TopVia1 and TopMetal1 unchanged). `make signoff` took
+88 minutes on 15 cores, with four whole sign-offs side by side, and `make
+handoff` then wrote and checked the views of all four levels in 2 minutes.
+CI in a clean clone with an empty HOME passed at the same commit (24 passed,
+0 failed, 21 minutes). An earlier release run at `d35cf12` was stopped by a
+shutdown of the machine during its own checks and is not counted.
 
 Changes since 1.1:
 
@@ -284,7 +299,7 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make route-150` (any flow target with `-150`) | the 150 MHz grade, in `build/scawtite_trg_150` |
 | `make eco` | the kit update's ECO on the frozen routed database, to GDS |
 | `make revision` | the metal-only revision of the 150 MHz grade, from the grade's routed database (`make revision-src`, `revision-synth` for the patched copies and their synthesis) |
-| `make signoff` | every level from RTL to GDS, the four whole sign-offs side by side, and the own checks of each (about an hour) |
+| `make signoff` | every level from RTL to GDS, the four whole sign-offs side by side, and the own checks of each (88 minutes in release-1.2) |
 | `make signoff-frozen`, `make signoff-eco`, `make signoff-150`, `make signoff-revision` | one level's sign-off and own checks |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC, reports and pin order of every level, in `build/handoff` |
 | `make equiv`, `make equiv-eco` | equivalence of the placed and of the ECO netlist with the RTL |
