@@ -25,6 +25,14 @@ if {$::env(KIT_UPDATE) eq "1"} {
     close $list_file
     puts "synthesis: kit update on, barred cells: $barred"
 }
+
+# Free the clock gate cell where synthesis infers gates
+# The platform bars the scan gate from mapping, which would leave nothing to
+# infer with.
+set gate_cell [expr {[info exists ::env(SYNTH_CLOCK_GATE_CELL)] ? $::env(SYNTH_CLOCK_GATE_CELL) : ""}]
+if {$gate_cell ne ""} {
+    set barred [lsearch -all -inline -not -exact $barred $gate_cell]
+}
 set_dont_use $barred
 
 # Keep registers as written
@@ -68,6 +76,18 @@ set bypasses [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
 puts "synthesis: [llength $bypasses] reset bypass multiplexers kept"
 if {[llength $bypasses]} {
     set_dont_touch $bypasses
+}
+
+# Infer clock gates
+# Registers named in SYNTH_CLOCK_GATE_EXCEPT keep their multiplexers: their
+# enables are late, or they load on nearly every cycle.
+if {$gate_cell ne ""} {
+    set gating [list -cells $gate_cell -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)]
+    if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && [string trim $::env(SYNTH_CLOCK_GATE_EXCEPT)] ne ""} {
+        lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+    }
+    set_clock_gating {*}$gating
+    puts "synthesis: clock gating with $gating"
 }
 
 set effort [expr {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne "" ? $::env(SYNTH_EFFORT) : "medium"}]
