@@ -14,6 +14,12 @@ set_max_transition $::env(ROUTED_SLEW_TARGET) [current_design]
 if {[info exists ::env(KIT_UPDATE)] && $::env(KIT_UPDATE) eq "1"} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Give slack back for area where ROUTED_RECOVER is 1
+set recover {}
+if {[info exists ::env(ROUTED_RECOVER)] && $::env(ROUTED_RECOVER) eq "1"} {
+    lappend recover -recover
+}
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)] \
-    -design_args [list -cap_margin $::env(CAP_MARGIN)]
+    -design_args [list -cap_margin $::env(CAP_MARGIN)] {*}$recover
