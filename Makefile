@@ -7,8 +7,13 @@ include flow/growth.mk
 include eco/eco.mk
 include eco/saturate/saturate.mk
 include eco/saturate/tests.mk
+include respin/respin.mk
+include respin/power_table.mk
 -include tools/equiv.mk
 include checks/checks.mk
+include checks/gate_scan_enable.mk
+include checks/clock_arrival.mk
+include checks/lp_checks.mk
 include flow/handoff.mk
 include tb/bench.mk
 
@@ -32,6 +37,8 @@ help:
 	@echo "make signoff-eco the whole sign-off of the ECO level and its own checks"
 	@echo "make revision    the metal-only revision of the 150 MHz grade, from the grade's routed database"
 	@echo "make signoff-revision the whole sign-off of the revision and its own checks"
+	@echo "make lp-route    the low-power respin of the 150 MHz grade (any flow target with lp- builds it)"
+	@echo "make signoff-lp  the whole sign-off of the respin and its own checks"
 	@echo "make handoff     views for chip integration of every signed-off level, in build/handoff"
 
 # Readout clock requirement at 150 MHz
@@ -68,9 +75,12 @@ power-sources: $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def
 
 # Whole sign-off of every level, and the project's own checks on each
 # The ECO starts from the frozen level's routed database, the 150 MHz grade
-# is held to the frozen level's routed outline and pins, and the revision
-# starts from the grade's routed database. The four sign-off runs are
-# independent, so they run side by side, each with SIGNOFF_JOBS jobs.
+# is held to the frozen level's routed outline and pins, the revision starts
+# from the grade's routed database, and the low-power respin is held to the
+# grade's. The sign-off runs are independent. Five whole runs side by side do
+# not fit the machine's memory, so the four released levels run side by side,
+# each with SIGNOFF_JOBS jobs, and the respin runs after them with twice as
+# many.
 FINAL_DIR = $(ROOT_DIR)/build/scawtite_trg/orfs/results/ihp-sg13g2/scawtite_trg/base
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(ROOT_DIR)/build/signoff_logs
@@ -79,23 +89,26 @@ FROZEN_CHECKS = $(MAKE) --no-print-directory checks SCAN_NETLIST=$(FINAL_DIR)/6_
 GRADE_BUILT = route-150 gds-150 routed-def-150 picture-150 kit-update-rules-150
 SIGNOFF_LEVELS = scawtite_trg scawtite_trg_eco scawtite_trg_150 scawtite_trg_150_eco
 REVISION_BUILT = revision revision-synth
+LP_BUILT = lp-route lp-gds lp-routed-def lp-picture lp-synth
 
-.PHONY: signoff-frozen signoff-150 signoff-revision
-signoff: route gds routed-def picture eco $(GRADE_BUILT) $(REVISION_BUILT)
+.PHONY: signoff-frozen signoff-150 signoff-revision signoff-lp
+signoff: route gds routed-def picture eco $(GRADE_BUILT) $(REVISION_BUILT) $(LP_BUILT)
 	python3 signoff/power_sources.py $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def signoff/power_sources.toml
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(SIGNOFF_LEVELS) side by side, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(SIGNOFF_LEVELS) side by side, then $(LP_LEVEL), logs in $(SIGNOFF_LOGS)"
 	@verdict=0; pids=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || verdict=1; done; \
-	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level).log); \
+	signoff run signoff/$(LP_LEVEL).toml -j $$(($(SIGNOFF_JOBS) * 2)) > $(SIGNOFF_LOGS)/$(LP_LEVEL).log 2>&1 || verdict=1; \
+	cat $(foreach level,$(SIGNOFF_LEVELS) $(LP_LEVEL),$(SIGNOFF_LOGS)/$(level).log); \
 	$(FROZEN_CHECKS) || verdict=1; \
 	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
 	$(MAKE) --no-print-directory grade-checks equiv-150 || verdict=1; \
 	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit revision-record mask-changes || verdict=1; \
-	grep -h '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level).log); \
+	$(MAKE) --no-print-directory lp-checks lp-record || verdict=1; \
+	grep -h '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS) $(LP_LEVEL),$(SIGNOFF_LOGS)/$(level).log); \
 	exit $$verdict
 
 # Whole sign-off of the 150 MHz grade alone
@@ -109,6 +122,12 @@ signoff-150: routed-def $(GRADE_BUILT)
 signoff-revision: $(GRADE_BUILT) $(REVISION_BUILT)
 	@verdict=0; signoff run signoff/scawtite_trg_150_eco.toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
 	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit revision-record mask-changes || verdict=1; \
+	exit $$verdict
+
+# Whole sign-off of the low-power respin alone
+signoff-lp: $(GRADE_BUILT) $(LP_BUILT)
+	@verdict=0; signoff run signoff/$(LP_LEVEL).toml -j $$(($(SIGNOFF_JOBS) * 2)) || verdict=$$?; \
+	$(MAKE) --no-print-directory lp-checks lp-record || verdict=1; \
 	exit $$verdict
 
 # Whole sign-off of the frozen level alone

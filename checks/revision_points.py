@@ -39,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("points", help="points.txt of the equiv check")
     parser.add_argument("--undecided", help="points.txt of the rtl check, whose undecided points are listed")
+    parser.add_argument("--none", action="store_true", help="no register may differ, as for a respin of the same function")
     arguments = parser.parse_args()
 
     # Sort the differing registers by bus
@@ -59,10 +60,11 @@ def main():
             print("check revision_points: FAIL (the rtl check differs on other registers than equiv)")
             return 1
 
-    # Compare with the five buses
+    # Compare with the five buses, or with none
+    expected = [] if arguments.none else EXPECTED
     wrong = [f"{name} ({len(bits)} bits)" for name, bits in buses.items()
-             if name not in EXPECTED or bits != set(range(WIDTH))]
-    missing = [name for name in EXPECTED if name not in buses]
+             if name not in expected or bits != set(range(WIDTH))]
+    missing = [name for name in expected if name not in buses]
     if wrong or missing or other:
         reasons = []
         if wrong:
@@ -73,7 +75,10 @@ def main():
             reasons.append(f"{len(other)} other points")
         print(f"check revision_points: FAIL ({'; '.join(reasons)})")
         return 1
-    print(f"check revision_points: PASS (exactly the {len(EXPECTED)} buses differ, every bit)")
+    if arguments.none:
+        print("check revision_points: PASS (no register differs)")
+    else:
+        print(f"check revision_points: PASS (exactly the {len(EXPECTED)} buses differ, every bit)")
     return 0
 
 

@@ -30,6 +30,14 @@ endif
 GRADE_SETTINGS = GRADE=$(GRADE) $(foreach name,SAMPLE_PERIOD_NS SAMPLE_SETUP_UNCERTAINTY_NS LITE_PERIOD_NS \
     LITE_SETUP_UNCERTAINTY_NS READOUT_PERIOD_NS READOUT_SETUP_UNCERTAINTY_NS,$(name)=$($(name)))
 
+# Low-power respin
+# LOW_POWER=1 builds the 150 MHz grade's low-power respin. LP_LEVERS names the
+# levers it takes, so that each step of the respin builds from the same
+# floorplan, macro places and seed with one lever more.
+LOW_POWER ?= 0
+LP_LEVERS ?= gating tree drive
+lp_lever = $(if $(filter 1,$(LOW_POWER)),$(filter $(1),$(LP_LEVERS)))
+
 # Run
 FLOW_THREADS ?= 8
 export NUM_CORES = $(FLOW_THREADS)
@@ -59,6 +67,14 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/scawtite_trg.v
 SYNTH_LATE_DERATE = $(if $(filter 150,$(GRADE)),1.10)
 SYNTH_EFFORT = $(if $(filter 150,$(GRADE)),high)
+# The respin turns the enables of registers into clock gates, four bits to a
+# gate, so that a gate drives its registers without a buffer behind it.
+# Registers that load on nearly every cycle, and those on late enables, keep
+# their multiplexers.
+SYNTH_CLOCK_GATE_CELL = $(if $(call lp_lever,gating),sg13g2_slgcp_1)
+SYNTH_CLOCK_GATE_MIN_BITS = 4
+SYNTH_CLOCK_GATE_MAX_BITS = 4
+SYNTH_CLOCK_GATE_EXCEPT = window_manager.current* window_manager.skid_*
 
 # Floorplan
 # The outline was sized by flow/scripts/outline.tcl from the synthesis at RTL
@@ -102,6 +118,10 @@ export TREE_THROUGH_INVERTERS = $(if $(filter 150,$(GRADE)),1,0)
 export TREE_KEEP_NETS = $(if $(filter 150,$(GRADE)),1,0)
 # The 150 MHz grade gets spare cells for a later metal-only ECO (spares.tcl)
 export SPARE_CELLS = $(if $(filter 150,$(GRADE)),1,0)
+# Inferred clock gates leave synthesis with their scan enable on a tie cell.
+# The respin moves each onto scan_en before the fanout trees are built
+# (gate_scan_enable.tcl), so that every gate is open in shift mode.
+export GATE_SCAN_ENABLE = $(if $(call lp_lever,gating),1,0)
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
 
@@ -115,9 +135,23 @@ export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
 export CTS_CLUSTER_SIZE = 8
 # Sign-off allows 150 ps at clock pins at the typical corner. The cells' slews
 # are 1.54 times slower at the slow corner, where the tree is built, so the tree
-# aims at 0.2 ns there and keeps 13% for the routes.
-export CLOCK_SLEW_SLOW = 0.2
+# aims at 0.2 ns there and keeps 13% for the routes. The grade's tree reached
+# 101 ps at typical on that aim, so the low-power respin aims at 0.26 ns, for
+# about 130 ps, with fewer and smaller buffers.
+export CLOCK_SLEW_SLOW = $(if $(call lp_lever,tree),0.26,0.2)
+# The respin's tree keeps the grade's mean clock arrival at each register, which
+# the chip balances its neighbours to. Its gates add a gate delay behind the
+# leaves for a third of the registers, so the root and the branches of the tree
+# take the strongest buffer, and each root is then padded to the grade's mean
+# arrival at the slow corner (cts_repair.tcl), which the tree's estimate read
+# within 35 ps of sign-off in run lp-d.
+export CTS_ARGS = $(if $(call lp_lever,tree),-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16)
+export CLOCK_ARRIVAL_TARGETS = $(if $(call lp_lever,tree),clk_sample 1.536 clk_lite 1.55 clk_readout 1.75)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram.tcl
+# The respin's gates of four registers, those of synthesis and the slices of
+# its RTL patch, join the tree behind its leaves (cts_sram.tcl)
+export CTS_LEAF_GATES =
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -141,11 +175,17 @@ export ROUTED_SLEW_TARGET = 1.35
 MAX_RC_SCALE = 1.12
 MIN_RC_SCALE = 0.88
 export POST_DETAIL_ROUTE_TCL = $(ROOT_DIR)/tools/route_repair.tcl
+# The low-power respin gives setup slack back on the extracted routes: cells
+# that repair upsized, flip-flops among them, go back down where a path keeps
+# over 1% of its period.
+export ROUTED_RECOVER = $(if $(call lp_lever,drive),1,0)
 # The 150 MHz grade repairs shift-mode hold on the routed layout too, since
-# its crossings between the trees are timed for hold only in that mode.
+# its crossings between the trees are timed for hold only in that mode. In the
+# low-power respin a scan input can feed a register behind a clock gate, which
+# sign-off read 66 ps worse than this repair's estimate, so it keeps 0.1 ns.
 SHIFT_SDC = $(ROOT_DIR)/constraints/shift.sdc
 SHIFT_HOLD_REPAIR = $(if $(filter 150,$(GRADE)),1,0)
-SHIFT_HOLD_MARGIN = 0.03
+SHIFT_HOLD_MARGIN = $(if $(call lp_lever,tree),0.1,0.03)
 
 # Routing
 # Timing is repaired on the global routes, which read setup within 0.06 ns of

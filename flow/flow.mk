@@ -44,9 +44,11 @@ EARLY_SETTINGS = $(shell sed '/^\# Clock trees/,/^\# Kit update/d' $(ROOT_DIR)/f
 stage_settings = $(foreach name,$(1),$(name)=$($(name)))
 DETAIL_PLACE_SETTINGS = $(call stage_settings,CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN)
 CTS_SETTINGS = $(call stage_settings,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS CLOCK_SLEW_SLOW SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN) \
-    $(if $(HOLD_CELL_PADDING),HOLD_CELL_PADDING=$(HOLD_CELL_PADDING))
+    $(if $(HOLD_CELL_PADDING),HOLD_CELL_PADDING=$(HOLD_CELL_PADDING)) $(if $(CTS_LEAF_GATES),CTS_LEAF_GATES=$(CTS_LEAF_GATES)) \
+    $(if $(CLOCK_ARRIVAL_TARGETS),CLOCK_ARRIVAL_TARGETS=$(CLOCK_ARRIVAL_TARGETS))
 GRT_SETTINGS = $(call stage_settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR)
 ROUTE_SETTINGS = $(call stage_settings,DETAILED_ROUTE_ARGS FILL_CELLS ROUTED_HOLD_MARGIN ROUTED_SLEW_TARGET SLEW_MARGIN CAP_MARGIN) \
+    $(if $(filter 1,$(ROUTED_RECOVER)),ROUTED_RECOVER=1) \
     $(if $(filter 1,$(SHIFT_HOLD_REPAIR)),$(call stage_settings,SHIFT_HOLD_REPAIR SHIFT_HOLD_MARGIN))
 
 # Hash a stage's inputs
@@ -63,7 +65,8 @@ FORCE:
 
 # Synthesis
 SYNTH_SETTINGS = KIT_UPDATE=$(KIT_UPDATE) DONT_USE=$(PLATFORM_DONT_USE) $(GRADE_SETTINGS) \
-    SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_EFFORT=$(SYNTH_EFFORT)
+    SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+    $(if $(SYNTH_CLOCK_GATE_CELL),$(call stage_settings,SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_MIN_BITS SYNTH_CLOCK_GATE_MAX_BITS SYNTH_CLOCK_GATE_EXCEPT))
 synth: $(SYNTH_DIR)/scawtite_trg.v
 
 $(STAMPS)/synth.sha: FORCE
@@ -78,6 +81,9 @@ $(SYNTH_DIR)/scawtite_trg.v: $(STAMPS)/synth.sha
 	    SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	    SYNTH_DONT_USE="$(PLATFORM_DONT_USE)" KIT_UPDATE=$(KIT_UPDATE) \
 	    SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_CLOCK_GATE_CELL=$(SYNTH_CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
+	    SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
+	    SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" \
 	    KIT_UPDATE_DONT_USE=$(ROOT_DIR)/flow/kit_update/dont_use.txt \
 	    SYNTH_SOURCES="$(RTL_FILES)" SYNTH_TOP=scawtite_trg SYNTH_SDC=$(SDC_FILE) \
 	    SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_NETLIST=$@.tmp \
@@ -111,11 +117,12 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/scawtite_trg.v
 
 # Placement, through global placement
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(addprefix $(ROOT_DIR)/flow/scripts/,global_place_start.tcl groups.tcl fanout_trees.tcl \
-    inverter_trees.tcl global_place_done.tcl scan_stitch.tcl spares.tcl)
+    inverter_trees.tcl global_place_done.tcl scan_stitch.tcl spares.tcl $(if $(filter 1,$(GATE_SCAN_ENABLE)),gate_scan_enable.tcl))
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.sha
-	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS) TREE_THROUGH_INVERTERS=$(TREE_THROUGH_INVERTERS) TREE_KEEP_NETS=$(TREE_KEEP_NETS) SPARE_CELLS=$(SPARE_CELLS))
+	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS) TREE_THROUGH_INVERTERS=$(TREE_THROUGH_INVERTERS) TREE_KEEP_NETS=$(TREE_KEEP_NETS) SPARE_CELLS=$(SPARE_CELLS) \
+	    $(if $(filter 1,$(GATE_SCAN_ENABLE)),GATE_SCAN_ENABLE=1))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -166,6 +166,61 @@ foreach entry $::sram_clock_pins {
 }
 puts "cts: $shared of [llength $::sram_clock_pins] SRAM clock pins share a leaf with their registers"
 
+# Put the clock gates back in the tree
+# A gate's registers hang on one or two leaves. The gate takes the place of
+# such a leaf: its clock comes from the net above the leaf that clocks most of
+# its registers, where that net has room under the fanout limit, and else from
+# the leaf itself. Its registers go back behind it. A gate delay is about a
+# leaf buffer's, so the gated registers arrive with their neighbours.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set leaf_nets {}
+set above_leaf 0
+foreach entry $::lifted_gates {
+    lassign $entry inst clock_net gated_net sinks
+    set votes {}
+    foreach iterm $sinks {
+        dict incr votes [[$iterm getNet] getName]
+    }
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+    set driver [clock_driver $leaf]
+    set target $leaf
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set above [[$driver findITerm A] getNet]
+        if {[sink_count $above] < $max_fanout} {
+            set target $above
+            incr above_leaf
+        }
+    }
+    [$inst findITerm CLK] connect $target
+    foreach iterm $sinks {
+        dict set leaf_nets [[$iterm getNet] getName] 1
+        $iterm disconnect
+        $iterm connect $gated_net
+    }
+}
+
+# Take out leaves left without loads
+set removed 0
+dict for {name unused} $leaf_nets {
+    set net [$block findNet $name]
+    if {[sink_count $net] > 0} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+}
+if {[llength $::lifted_gates]} {
+    puts "cts: [llength $::lifted_gates] clock gates back in the tree, $above_leaf of them above a leaf, $removed leaf buffers left without loads taken out"
+}
+
 # Read the constraints against the built tree
 # Port budgets count from the mean arrival at the registers, which exists only
 # now. SDC_FILE is unset in this step, so the path comes under a name of its own.
@@ -186,14 +241,140 @@ read_constraints
 # tree's. The mean comes from the helper that the constraints source for the
 # port budgets.
 set balanced 0
-foreach clock {clk_lite clk_readout} {
-    for {set added 0} {$added < 12} {incr added} {
-        set lag [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival $clock slow]}]
-        puts [format "cts: %s leads clk_sample by %.3f ns" $clock $lag]
-        if {$lag < 0.05} break
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $clock -buffer_name ${clock}_delay -net_name ${clock}_delayed
-        estimate_parasitics -placement
-        incr balanced
+if {![info exists ::env(CLOCK_ARRIVAL_TARGETS)] || $::env(CLOCK_ARRIVAL_TARGETS) eq ""} {
+    foreach clock {clk_lite clk_readout} {
+        for {set added 0} {$added < 12} {incr added} {
+            set lag [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival $clock slow]}]
+            puts [format "cts: %s leads clk_sample by %.3f ns" $clock $lag]
+            if {$lag < 0.05} break
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $clock -buffer_name ${clock}_delay -net_name ${clock}_delayed
+            estimate_parasitics -placement
+            incr balanced
+        }
+    }
+}
+
+# Pad each root to its target arrival
+# A layout that replaces another on the chip keeps that layout's mean clock
+# arrival. CLOCK_ARRIVAL_TARGETS gives it for each clock at the slow corner.
+# Buffers go in at the root while they do not pass the target. A root buffer
+# moves the mean by about 95 ps, so the rest of the way is made up by a buffer
+# in front of some of the branches below the tree's root, as many as carry
+# the right share of the registers.
+proc root_delays {clock} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match ${clock}_delay* [$inst getName]]} continue
+        set inst
+    }
+}
+proc remove_root_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+proc clock_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            foreach output [$inst getITerms] {
+                if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    incr count [clock_sinks [$output getNet]]
+                }
+            }
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr count [clock_sinks [[$inst findITerm GCLK] getNet]]
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            incr count
+        }
+    }
+    return $count
+}
+if {[info exists ::env(CLOCK_ARRIVAL_TARGETS)] && $::env(CLOCK_ARRIVAL_TARGETS) ne ""} {
+    foreach {clock target} $::env(CLOCK_ARRIVAL_TARGETS) {
+        set mean [mean_clock_arrival $clock slow]
+        puts [format "cts: %s arrives at %.3f ns, target %.3f ns" $clock $mean $target]
+        set step 0.095
+        for {set added 0} {$added < 12 && $target - $mean > 0.02} {incr added} {
+            set before [root_delays $clock]
+            insert_buffer -buffer_cell sg13g2_buf_16 -net $clock -buffer_name ${clock}_delay -net_name ${clock}_delayed
+            estimate_parasitics -placement
+            set padded [mean_clock_arrival $clock slow]
+            if {$padded > $target + 0.01} {
+                foreach buffer [root_delays $clock] {
+                    if {[lsearch -exact $before $buffer] < 0} {
+                        remove_root_delay $buffer
+                    }
+                }
+                estimate_parasitics -placement
+                set step [expr {$padded - $mean}]
+                break
+            }
+            puts [format "cts: %s arrives at %.3f ns with a root buffer more" $clock $padded]
+            set mean $padded
+            incr balanced
+        }
+
+        # Delay a share of the branches for the rest
+        set root [$block findInst clkbuf_0_$clock]
+        if {$target - $mean > 0.01 && $root ne "NULL"} {
+            set share [expr {($target - $mean) / $step}]
+            set net [[$root findITerm X] getNet]
+            while {[sink_count $net] == 1} {
+                set next ""
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                        set next [[$inst findITerm X] getNet]
+                    }
+                }
+                if {$next eq ""} break
+                set net $next
+            }
+            set branches {}
+            set total 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set count 0
+                foreach output [$inst getITerms] {
+                    if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        set count [clock_sinks [$output getNet]]
+                    }
+                }
+                lappend branches [list "[$inst getName]/[[$iterm getMTerm] getName]" $count]
+                incr total $count
+            }
+            set chosen {}
+            set taken 0
+            set goal [expr {$share * $total}]
+            foreach branch [lsort -integer -decreasing -index 1 $branches] {
+                lassign $branch pin count
+                if {abs($taken + $count - $goal) < abs($taken - $goal)} {
+                    lappend chosen $pin
+                    incr taken $count
+                }
+            }
+            if {[llength $chosen] && $taken < $total} {
+                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $chosen] \
+                    -buffer_name ${clock}_branch_delay -net_name ${clock}_branch_delayed
+                estimate_parasitics -placement
+                set mean [mean_clock_arrival $clock slow]
+                incr balanced
+                puts [format "cts: %s arrives at %.3f ns with %d of %d registers behind a branch buffer" \
+                    $clock $mean $taken $total]
+            }
+        }
     }
 }
 if {$balanced} {

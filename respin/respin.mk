@@ -1,0 +1,94 @@
+# Low-power respin of the 150 MHz grade
+# The respin has the revision's function: its sources are the revision's
+# patched copies, with the respin's own RTL patches on top. It is built by the
+# grade's flow with LOW_POWER=1, in a folder of its own.
+
+LP_LEVEL = scawtite_trg_150_lp
+LP_DIR = $(ROOT_DIR)/build/$(LP_LEVEL)
+LP_SRC = $(LP_DIR)/src
+LP_STAMPS = $(LP_DIR)/stamps
+LP_PATCHES = $(sort $(wildcard $(ROOT_DIR)/respin/rtl_*.patch))
+LP_RTL = $(addprefix $(LP_SRC)/,$(shell sed -e 's@//.*@@' -e '/^[+-]/d' $(ROOT_DIR)/rtl/files.f))
+LP_FLOW = $(MAKE) --no-print-directory GRADE=150 LOW_POWER=1
+
+.PHONY: lp-src lp-steps-src
+
+# Patched copies
+# The revision's copies, then each patch of the respin in the order given.
+# $(1) is the folder of the copies, $(2) the stamp folder, $(3) the patches.
+define lp_copies
+$(2)/src.sha: FORCE $(REVISION_STAMPS)/src.done
+	$$(call stamp_inputs,$(REVISION_STAMPS)/src.sha $(3),)
+
+$(2)/src.done: $(2)/src.sha
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r $(REVISION_SRC)/. $(1)
+	@for patch in $(3); do \
+	    echo "respin: applying $$$$(basename $$$$patch) in $(1)"; \
+	    patch --quiet --forward --batch -p1 -d $(1) < $$$$patch || exit 1; \
+	done
+	@if find $(1) -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	    echo "respin: a patch left rejected or fuzzed hunks"; exit 1; fi
+	@touch $$@
+endef
+
+# The level: every patch, the clock gates and the event line as a ring
+lp-src: $(LP_STAMPS)/src.done
+$(eval $(call lp_copies,$(LP_SRC),$(LP_STAMPS),$(LP_PATCHES)))
+
+# The first attempt's steps: the clock gates' patch alone
+LP_STEPS_DIR = $(ROOT_DIR)/build/$(LP_LEVEL)_steps
+LP_STEPS_SRC = $(LP_STEPS_DIR)/src
+LP_STEPS_STAMPS = $(LP_STEPS_DIR)/stamps
+LP_STEPS_PATCHES = $(ROOT_DIR)/respin/rtl_gating.patch
+LP_STEPS_RTL = $(addprefix $(LP_STEPS_SRC)/,$(shell sed -e 's@//.*@@' -e '/^[+-]/d' $(ROOT_DIR)/rtl/files.f))
+lp-steps-src: $(LP_STEPS_STAMPS)/src.done
+$(eval $(call lp_copies,$(LP_STEPS_SRC),$(LP_STEPS_STAMPS),$(LP_STEPS_PATCHES)))
+
+# Flow targets of the respin
+# Any flow target with lp- in front builds the respin, as make lp-route.
+lp-%: $(LP_STAMPS)/src.done
+	@$(LP_FLOW) BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL)" $*
+
+# Steps of the first attempt
+# Each step takes one lever more, from the same floorplan, macro places and
+# seed: step 1 the clock gates alone, step 2 the gates and the clock tree,
+# step 3 drive recovery as well. The level adds the event line as a ring to
+# step 3.
+LP_STEP1_DIR = $(ROOT_DIR)/build/$(LP_LEVEL)_step1
+LP_STEP2_DIR = $(ROOT_DIR)/build/$(LP_LEVEL)_step2
+LP_STEP3_DIR = $(ROOT_DIR)/build/$(LP_LEVEL)_step3
+
+lp-step1-%: $(LP_STEPS_STAMPS)/src.done
+	@$(LP_FLOW) BUILD_DIR=$(LP_STEP1_DIR) RTL_FILES="$(LP_STEPS_RTL)" LP_LEVERS=gating $*
+
+lp-step2-%: $(LP_STEPS_STAMPS)/src.done
+	@$(LP_FLOW) BUILD_DIR=$(LP_STEP2_DIR) RTL_FILES="$(LP_STEPS_RTL)" LP_LEVERS="gating tree" $*
+
+lp-step3-%: $(LP_STEPS_STAMPS)/src.done
+	@$(LP_FLOW) BUILD_DIR=$(LP_STEP3_DIR) RTL_FILES="$(LP_STEPS_RTL)" LP_LEVERS="gating tree drive" $*
+
+# Equivalence with the revision's RTL
+# As a record, sign-off's equiv and rtl compare the respin with the revision's
+# RTL and synthesis, which have no clock gates of the respin. Clock gates are
+# proved as enables, so no register may differ: a gate whose enable missed a
+# load or a reset would show here, where the proof against the respin's own
+# RTL cannot see it.
+LP_RECORD = $(ROOT_DIR)/build/signoff/$(LP_LEVEL)_revision
+.PHONY: lp-record lp-record-bad
+
+lp-record: revision-synth
+	@echo "respin: equiv and rtl against the revision's RTL, in $(LP_RECORD)"
+	@cd $(ROOT_DIR) && signoff run signoff/$(LP_LEVEL).toml --only equiv,rtl -D rtl=$(REVISION_LEVEL) \
+	    --out $(LP_RECORD) -j 2 > $(LP_DIR)/record.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|SIGNOFF)' $(LP_DIR)/record.log
+	@python3 $(ROOT_DIR)/checks/revision_points.py --none $(LP_RECORD)/equiv/points.txt \
+	    --undecided $(LP_RECORD)/rtl/points.txt
+
+lp-record-bad:
+	@test -f $(LP_RECORD)/equiv/points.txt || { echo "respin: run make lp-record first"; exit 1; }
+	@{ cat $(LP_RECORD)/equiv/points.txt; echo "differs registers status.trigger_count[3]"; } \
+	    > $(LP_DIR)/points_extra.txt
+	@if python3 $(ROOT_DIR)/checks/revision_points.py --none $(LP_DIR)/points_extra.txt; then \
+	    echo "respin: the point list passed with a trigger count bit among the differences"; exit 1; \
+	else echo "respin: the point list failed on a trigger count bit among the differences, as it must"; fi
