@@ -143,15 +143,13 @@ export CLOCK_SLEW_SLOW = $(if $(call lp_lever,tree),0.26,0.2)
 # the chip balances its neighbours to. Its gates add a gate delay behind the
 # leaves for a third of the registers, so the root and the branches of the tree
 # take the strongest buffer, and each root is then padded to the grade's mean
-# arrival at the slow corner (cts_repair.tcl), which the tree's estimate read
-# within 35 ps of sign-off in run lp-d.
+# arrival at the slow corner (cts_repair.tcl). Sign-off read the respin's
+# arrivals 10 to 40 ps later than this estimate, so the targets of the sample
+# and readout clocks are set that much early.
 export CTS_ARGS = $(if $(call lp_lever,tree),-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
     -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16)
 export CLOCK_ARRIVAL_TARGETS = $(if $(call lp_lever,tree),clk_sample 1.536 clk_lite 1.55 clk_readout 1.75)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram.tcl
-# The respin's gates of four registers, those of synthesis and the slices of
-# its RTL patch, join the tree behind its leaves (cts_sram.tcl)
-export CTS_LEAF_GATES =
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -166,61 +166,6 @@ foreach entry $::sram_clock_pins {
 }
 puts "cts: $shared of [llength $::sram_clock_pins] SRAM clock pins share a leaf with their registers"
 
-# Put the clock gates back in the tree
-# A gate's registers hang on one or two leaves. The gate takes the place of
-# such a leaf: its clock comes from the net above the leaf that clocks most of
-# its registers, where that net has room under the fanout limit, and else from
-# the leaf itself. Its registers go back behind it. A gate delay is about a
-# leaf buffer's, so the gated registers arrive with their neighbours.
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-set leaf_nets {}
-set above_leaf 0
-foreach entry $::lifted_gates {
-    lassign $entry inst clock_net gated_net sinks
-    set votes {}
-    foreach iterm $sinks {
-        dict incr votes [[$iterm getNet] getName]
-    }
-    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
-    set driver [clock_driver $leaf]
-    set target $leaf
-    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        set above [[$driver findITerm A] getNet]
-        if {[sink_count $above] < $max_fanout} {
-            set target $above
-            incr above_leaf
-        }
-    }
-    [$inst findITerm CLK] connect $target
-    foreach iterm $sinks {
-        dict set leaf_nets [[$iterm getNet] getName] 1
-        $iterm disconnect
-        $iterm connect $gated_net
-    }
-}
-
-# Take out leaves left without loads
-set removed 0
-dict for {name unused} $leaf_nets {
-    set net [$block findNet $name]
-    if {[sink_count $net] > 0} continue
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-}
-if {[llength $::lifted_gates]} {
-    puts "cts: [llength $::lifted_gates] clock gates back in the tree, $above_leaf of them above a leaf, $removed leaf buffers left without loads taken out"
-}
-
 # Read the constraints against the built tree
 # Port budgets count from the mean arrival at the registers, which exists only
 # now. SDC_FILE is unset in this step, so the path comes under a name of its own.
