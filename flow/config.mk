@@ -116,6 +116,10 @@ export TREE_THROUGH_INVERTERS = $(if $(filter 150,$(GRADE)),1,0)
 # The 150 MHz grade keeps the tree nets from repair to the end, so the trees
 # stay trees (fanout_trees.tcl)
 export TREE_KEEP_NETS = $(if $(filter 150,$(GRADE)),1,0)
+# The respin's trees from logic cells start at a buffer beside the driver
+# (fanout_trees.tcl), since the ring's row selects drive their gates across
+# the event line
+export TREE_ROOT_BUFFER = $(if $(filter 1,$(LOW_POWER)),1,0)
 # The 150 MHz grade gets spare cells for a later metal-only ECO (spares.tcl)
 export SPARE_CELLS = $(if $(filter 150,$(GRADE)),1,0)
 # Inferred clock gates leave synthesis with their scan enable on a tie cell.
@@ -124,6 +128,12 @@ export SPARE_CELLS = $(if $(filter 150,$(GRADE)),1,0)
 export GATE_SCAN_ENABLE = $(if $(call lp_lever,gating),1,0)
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_REPORT = $(BUILD_DIR)/scan_chains.txt
+
+# The respin spreads the thread bank's clock gates (detail_place_start.tcl)
+ifeq ($(LOW_POWER),1)
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_start.tcl
+export GATE_PADDING = 12
+endif
 
 # Clock trees
 # The library's fanout limit of 8 binds the tree too, so no leaf drives more than
@@ -141,14 +151,17 @@ export CTS_CLUSTER_SIZE = 8
 export CLOCK_SLEW_SLOW = $(if $(call lp_lever,tree),0.26,0.2)
 # The respin's tree keeps the grade's mean clock arrival at each register, which
 # the chip balances its neighbours to. Its gates add a gate delay behind the
-# leaves for a third of the registers, so the root and the branches of the tree
-# take the strongest buffer, and each root is then padded to the grade's mean
-# arrival at the slow corner (cts_repair.tcl). Sign-off read the respin's
-# arrivals 10 to 40 ps later than this estimate, so the targets of the sample
-# and readout clocks are set that much early.
+# leaves for a third of the registers, so the root takes the strongest buffer
+# and the branches the two strongest, and each root is then padded to the
+# grade's mean arrival at the slow corner (cts_repair.tcl). Sign-off read the
+# respin's arrivals up to 40 ps off this estimate either way, and the readout
+# tree gains less at the fast corner than at the slow one, so each target is
+# the one that put its clock nearest the grade's at all three corners in the
+# runs of the respin. Branches of sg13g2_buf_16 alone filled a bin beside the
+# thread bank's gates to 74%.
 export CTS_ARGS = $(if $(call lp_lever,tree),-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16)
-export CLOCK_ARRIVAL_TARGETS = $(if $(call lp_lever,tree),clk_sample 1.536 clk_lite 1.55 clk_readout 1.75)
+    -root_buf sg13g2_buf_16 -tree_buf {sg13g2_buf_8 sg13g2_buf_16})
+export CLOCK_ARRIVAL_TARGETS = $(if $(call lp_lever,tree),clk_sample 1.536 clk_lite 1.55 clk_readout 1.82)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -161,8 +174,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # On the updated kit the SRAMs' data and mask hold is met by chains of plain
 # buffers. The 150 MHz grade keeps four sites free beside each hold buffer as it
 # is legalized, so that they spread out of the state table's pin strip, which
-# they had filled to 70.5% (cts_repair.tcl).
-export HOLD_CELL_PADDING = $(if $(filter 150,$(GRADE)),4)
+# they had filled to 70.5% (cts_repair.tcl). The low-power respin, whose gated
+# registers add hold buffers there, keeps six (77.6% with four).
+export HOLD_CELL_PADDING = $(if $(filter 150,$(GRADE)),$(if $(filter 1,$(LOW_POWER)),6,4))
 export ROUTED_HOLD_MARGIN = 0.05
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10

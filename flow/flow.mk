@@ -42,7 +42,8 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # config.mk up to its clock tree section holds the floorplan and placement.
 EARLY_SETTINGS = $(shell sed '/^\# Clock trees/,/^\# Kit update/d' $(ROOT_DIR)/flow/config.mk | sha256sum | cut -c1-16)
 stage_settings = $(foreach name,$(1),$(name)=$($(name)))
-DETAIL_PLACE_SETTINGS = $(call stage_settings,CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN)
+DETAIL_PLACE_SETTINGS = $(call stage_settings,CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN) \
+    $(if $(GATE_PADDING),GATE_PADDING=$(GATE_PADDING))
 CTS_SETTINGS = $(call stage_settings,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS CLOCK_SLEW_SLOW SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN) \
     $(if $(HOLD_CELL_PADDING),HOLD_CELL_PADDING=$(HOLD_CELL_PADDING)) \
     $(if $(CLOCK_ARRIVAL_TARGETS),CLOCK_ARRIVAL_TARGETS=$(CLOCK_ARRIVAL_TARGETS))
@@ -122,7 +123,7 @@ place: $(STAMPS)/place.done
 
 $(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.sha
 	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS) TREE_THROUGH_INVERTERS=$(TREE_THROUGH_INVERTERS) TREE_KEEP_NETS=$(TREE_KEEP_NETS) SPARE_CELLS=$(SPARE_CELLS) \
-	    $(if $(filter 1,$(GATE_SCAN_ENABLE)),GATE_SCAN_ENABLE=1))
+	    $(if $(filter 1,$(GATE_SCAN_ENABLE)),GATE_SCAN_ENABLE=1) $(if $(filter 1,$(TREE_ROOT_BUFFER)),TREE_ROOT_BUFFER=1))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -142,7 +143,7 @@ $(PLACED_DEF): $(STAMPS)/place.done
 detail-place: $(STAMPS)/detail_place.done
 
 $(STAMPS)/detail_place.sha: FORCE $(STAMPS)/place.sha
-	$(call stamp_inputs,$(STAMPS)/place.sha,$(DETAIL_PLACE_SETTINGS))
+	$(call stamp_inputs,$(STAMPS)/place.sha $(PRE_DETAIL_PLACE_TCL),$(DETAIL_PLACE_SETTINGS))
 
 $(STAMPS)/detail_place.done: $(STAMPS)/detail_place.sha $(STAMPS)/place.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

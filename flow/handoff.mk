@@ -5,7 +5,7 @@
 # another layout and run folder.
 
 HANDOFF_DIR ?= $(ROOT_DIR)/build/handoff
-HANDOFF_LEVELS ?= frozen eco grade150 grade150eco
+HANDOFF_LEVELS ?= frozen eco grade150 grade150eco grade150lp
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = $(PNR_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SCRIPTS = $(ROOT_DIR)/flow/handoff
@@ -61,6 +61,18 @@ HANDOFF_GRADE150ECO_CONFIG ?= $(ROOT_DIR)/signoff/scawtite_trg_150_eco.toml
 HANDOFF_GRADE150ECO_CLOCKS ?= $(eval HANDOFF_GRADE150ECO_CLOCKS := $(shell python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
     --settings-of $(HANDOFF_GRADE150ECO_CONFIG) --mode func))$(HANDOFF_GRADE150ECO_CLOCKS)
 
+# Low-power respin of the 150 MHz grade
+# A layout of its own at the grade's clocks, with chains traced by its own flow.
+HANDOFF_GRADE150LP_BUILD ?= $(ROOT_DIR)/build/scawtite_trg_150_lp
+HANDOFF_GRADE150LP_DEF ?= $(HANDOFF_GRADE150LP_BUILD)/scawtite_trg.routed.def
+HANDOFF_GRADE150LP_NETLIST ?= $(HANDOFF_GRADE150LP_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.v
+HANDOFF_GRADE150LP_GDS ?= $(HANDOFF_GRADE150LP_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.gds
+HANDOFF_GRADE150LP_CHAINS ?= $(HANDOFF_GRADE150LP_BUILD)/scan_chains.txt
+HANDOFF_GRADE150LP_SIGNOFF ?= $(ROOT_DIR)/build/signoff/scawtite_trg_150_lp
+HANDOFF_GRADE150LP_CONFIG ?= $(ROOT_DIR)/signoff/scawtite_trg_150_lp.toml
+HANDOFF_GRADE150LP_CLOCKS ?= $(eval HANDOFF_GRADE150LP_CLOCKS := $(shell python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
+    --settings-of $(HANDOFF_GRADE150LP_CONFIG) --mode func))$(HANDOFF_GRADE150LP_CLOCKS)
+
 # Corners and modes
 # Each corner is timed with the Liberty files that sign-off reads there, so the
 # typical corner takes the SRAMs' typical views.
@@ -80,7 +92,7 @@ HANDOFF_UNREAD = s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_aradd
 
 .PHONY: handoff pin-order pin-order-check pin-order-check-bad lef-check-bad liberty-check-bad
 .PHONY: handoff-inputs-bad handoff-checks-bad
-.PHONY: handoff-frozen handoff-eco handoff-grade150 handoff-grade150eco mask-changes mask-changes-bad
+.PHONY: handoff-frozen handoff-eco handoff-grade150 handoff-grade150eco handoff-grade150lp mask-changes mask-changes-bad
 
 # Settings of the grade
 # Each level is written at the clocks of its own level. GRADE=150 (make
@@ -246,10 +258,13 @@ $(eval $(call handoff_level,grade150,GRADE150))
 $(eval $(call handoff_grade,grade150,GRADE150))
 $(eval $(call handoff_level,grade150eco,GRADE150ECO))
 $(eval $(call handoff_grade,grade150eco,GRADE150ECO))
+$(eval $(call handoff_level,grade150lp,GRADE150LP))
+$(eval $(call handoff_grade,grade150lp,GRADE150LP))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,frozen,FROZEN,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,eco,ECO,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150,GRADE150,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150eco,GRADE150ECO,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150lp,GRADE150LP,$(corner))))
 
 # Masks changed by the revision
 # Every layer and datatype of the revision's GDS is compared with the grade's,

@@ -255,7 +255,7 @@ if {[info exists ::env(CLOCK_ARRIVAL_TARGETS)] && $::env(CLOCK_ARRIVAL_TARGETS) 
             insert_buffer -buffer_cell sg13g2_buf_16 -net $clock -buffer_name ${clock}_delay -net_name ${clock}_delayed
             estimate_parasitics -placement
             set padded [mean_clock_arrival $clock slow]
-            if {$padded > $target + 0.01} {
+            if {$padded > $target + 0.02} {
                 foreach buffer [root_delays $clock] {
                     if {[lsearch -exact $before $buffer] < 0} {
                         remove_root_delay $buffer

@@ -91,6 +91,40 @@ proc build_tree {net loads} {
         }
         set members $next
     }
+
+    # Drive a tree through a root buffer beside its driver
+    # With TREE_ROOT_BUFFER=1 a tree gets a buffer at its driver, a cell or a
+    # port, when it is built again after global placement, because a small gate
+    # or a port's weak driver cannot drive the top level's wires across the die:
+    # a four-input NOR reached 2.2 ns of slew there, and scan_en 1.53 ns.
+    # Global placement itself still sees the trees without it.
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+            set driver $bterm
+        }
+    }
+    set rebuild [expr {[info exists ::tree_rebuild] && $::tree_rebuild}]
+    if {$rebuild && $level > 0 && $driver ne "" && [info exists ::env(TREE_ROOT_BUFFER)] && $::env(TREE_ROOT_BUFFER) eq "1"} {
+        set buffer_name "tree_0_0_[regsub -all {[^A-Za-z0-9_]} $name _]"
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $buffer_name]
+        set branch [odb::dbNet_create $block ${buffer_name}_net]
+        $buffer setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm X] connect $branch
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        incr added
+    }
     puts [format "trees: %s, %d loads, %d levels" $name [llength $loads] $level]
     return $added
 }
