@@ -72,6 +72,24 @@ step "revision: lock, design and bench at the grade's clocks" signoff_step build
 step "revision: stale count saturates in the window manager's simulation" make revision-unit
 step "revision: the same simulation fails on the released window manager" make revision-unit-released
 
+# Low-power respin of the 150 MHz grade
+# Its RTL is the revision's with the respin's two patches; mutants and coverage
+# run on it in its whole sign-off. The mean clock arrival check needs a routed
+# layout and a sign-off run, so it and its bad input run in make lp-checks and
+# lp-checks-bad, not here.
+LP_PLACED=build/scawtite_trg_150_lp/scawtite_trg.placed.v
+POWER_SMALL="small=tests/cases/power_small.tsv=tests/cases/power_small.v"
+step "respin: patched copies of the RTL" make lp-src
+step "respin: lock, design and bench at the grade's clocks" signoff_step build/ci/function_lp.log \
+    signoff/scawtite_trg_150_lp.toml --only lock,design,bench --out build/signoff/ci_function_lp
+step "respin: flow through global placement" make lp-place lp-placed-netlist
+step "respin: every clock gate's scan enable on scan_en" make gate-scan-enable GATE_NETLIST=$LP_PLACED
+step "respin: scan enable check fails on a gate left tied" make gate-scan-enable-bad GATE_NETLIST=$LP_PLACED \
+    GATE_CHECK_DIR=build/ci/gate_scan_enable
+step "power table of a small case" make power-table POWER_TABLE_RUNS="$POWER_SMALL" POWER_TABLE_OUT=build/ci/power_small
+step "power table fails on bad inputs" make power-table-bad POWER_TABLE_RUNS="$POWER_SMALL" \
+    POWER_TABLE_BAD_DIR=build/ci/power_table_bad
+
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
 done

@@ -64,7 +64,7 @@ lp-pin-order-bad:
 
 # Floorplan and scan rules on the respin's placed layout
 lp-floorplan: $(LP_STAMPS)/src.done
-	@$(LP_FLOW) BUILD_DIR=$(LP_DIR) floorplan-check
+	@$(LP_FLOW) BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL)" floorplan-check
 
 # Scan enable of every clock gate
 lp-gate-scan-enable:
