@@ -11,7 +11,11 @@ reading the 150 MHz grade's plan against its budgets before the grade was
 built (*Scawtite-TRG specification*, section "The 150 MHz grade"). Rows R1
 to R4 come from reading the plan of the metal-only revision against the design,
 the grade's routed netlist and its spare table (*Scawtite-TRG specification*,
-section "Metal-only revision of the 150 MHz grade"). No requirement was eased.
+section "Metal-only revision of the 150 MHz grade"). Rows L1 to L4 come from
+reading the plan of the low-power respin against the design, the grade's
+sign-off figures and its per-instance power at the workload
+(*Scawtite-TRG specification*, section "Low-power respin of the 150 MHz
+grade"). No requirement was eased.
 
 Tests are runs of the top-level testbench, named by their ``+test=`` argument.
 
@@ -278,6 +282,58 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - sign-off ``frozen`` on the revision
      - passed: ``frozen`` with nothing under ``except`` in signoff-rev-2, 0
        cells added, removed, resized or moved
+
+   * - L1
+     - The power goal has almost no margin: 120 mW needs 11.3 mW, and of the
+       13.9 mW of enable registers without a gate of their own, the stream
+       and skid registers, the history read addresses and
+       ``window_manager.current`` cannot save, which leaves about 10.2 mW less
+       the gates' own power.
+     - serious
+     - Only rarely loaded registers are gated, each gate's power is counted,
+       drive recovery is added, and the event line as a ring is the second
+       attempt.
+     - sign-off ``power`` against the goal, and the stepwise record
+     - the three levers reached 122.3 mW in their steps, short of the goal;
+       with the ring the level drew 115.2 to 118.1 mW in runs lp-7 to lp-15
+       (run records of the low-power respin)
+   * - L2
+     - Nothing holds the mean clock arrival that the chip balances to, so
+       gates and a trimmed tree that move ``clk_sample`` by 150 ps pass every
+       block check while the chip loses that much hold and setup.
+     - serious
+     - The respin's mean arrival at the registers of each functional clock,
+       at each corner, stays within 50 ps of the grade's, held by an own
+       check with a bad input, and the roots are padded where needed.
+     - ``make lp-clock-arrival`` and ``make clock-arrival-bad``
+     - shown: the check reproduced the grade's nine figures within 1 ps and
+       failed on three delay cells at the sample root; it found the first
+       layouts 0.13 to 0.52 ns late, and held the later ones (lp-10, lp-14)
+   * - L3
+     - Equivalence against a gating patch's own RTL does not prove the
+       revision's function: a gate whose enable lacks the reset stops the
+       reset clearing its registers, and the netlist still equals that RTL.
+     - serious
+     - Every RTL gate's enable includes its registers' synchronous reset, and
+       a record run of ``equiv`` and ``rtl`` against the revision's RTL shows
+       which registers differ.
+     - ``make lp-record``, the bench's reset runs on the respin
+     - partly shown: against the revision's RTL (lp-record-1 on lp-16) every
+       register pairs and is proved except the ring's event line, condition
+       registers, pointers and the match count and stamp index behind them,
+       so no gate lost a load or a reset; the record's own point check does
+       not yet know the ring's points
+   * - L4
+     - One finished layout against the grade cannot attribute the saving to
+       the levers, since gating and the tree both lower the tree line and a
+       new layout moves buffer and logic power on its own.
+     - serious
+     - Steps from the same seed and floorplan, with sign-off's power after
+       each, side by side by unit and kind.
+     - ``make lp-step1-route`` to ``lp-step3-route``, ``make power-table``
+     - shown: gates 122.4 mW, tree 122.6 mW, drive 122.3 mW; the tree lever
+       as built costs power, because holding the arrival needs strong branch
+       buffers (run records of the low-power respin, Steps)
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a

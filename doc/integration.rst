@@ -1090,3 +1090,42 @@ does not count. Changed pins are those on another net than in the grade.
    =================  ===============  =======  =================================================================================================  ============  ====
 
 .. End of the spare use tables
+
+Low-power respin of the 150 MHz grade
+-------------------------------------
+
+The respin ``scawtite_trg_150_lp`` is not signed off yet, and it has no
+hand-off views so far (``make handoff-grade150lp`` writes them once its
+sign-off run exists). It is meant to replace the 150 MHz grade, or its
+revision, as a set: the same die, ports, pin places and pin order, clocks
+and port timing, and at the ports and registers the revision's behaviour,
+drop counts that stop at ``0xFFFF`` included. Every mask is new.
+
+.. list-table:: Power at the workload (mW)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Run
+   * - 150 MHz grade and revision
+     - 131.3
+     - signoff-150-3, signoff-rev-2
+   * - Respin, layout of the current flow
+     - 114.8
+     - lp-16 (not signed off)
+
+The chip balances the block's neighbours to the grade's mean clock arrival
+at its registers (table "Mean clock arrival at the registers (ns), run
+signoff-150-3"), and the respin is to stay within 50 ps of it at every corner.
+The layout of the current flow does not yet: in run lp-16 ``clk_sample``
+arrives 97 ps late at the slow corner, 89 ps at the typical and 76 ps at the
+fast, and ``clk_readout`` 59 ps late at the fast corner. Do not balance a chip
+to the respin's own figures.
+
+The respin adds clock gates (``sg13g2_slgcp_1``), each driving four
+registers: 722 inferred by synthesis, on the window queue, the event line's
+rows, the register file's write registers and the thread bank, and 125 from
+its RTL patch, on the window FIFO's entries, the counts and cycle stamps of
+``status`` and the trigger outputs, beside the grade's 77. Every gate's scan
+enable is on ``scan_en``, so every gate is open in shift mode, and the chains
+are the respin's own, eight of 1,086 to 1,087 flip-flops.

@@ -603,6 +603,14 @@ drops go on, until the reset that clears it (``rst_sample_n`` for
 from that level therefore means 65,535 drops or more. Nothing else at the
 ports or registers differs between that level and the 150 MHz grade.
 
+The low-power respin of the 150 MHz grade (``scawtite_trg_150_lp``) is a
+drop-in for the grade. It has the grade's ports, pin places and pin order, the
+same clocks and port timing, and a mean clock arrival at its registers within
+50 ps of the grade's at every corner, so a chip built around the grade takes
+it unchanged. At the ports and registers it behaves exactly as the revision,
+with drop counts that stop at ``0xFFFF``. Its clock gates are invisible at the
+ports, and every register still clears on its reset.
+
 A count read while it increments returns the value from before or after the
 increment, never a mixture. Counts kept in the readout domain
 (``DROP_REPLACED`` and ``DROP_STALE``) reach the registers through

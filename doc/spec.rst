@@ -1034,6 +1034,124 @@ The grade's worst setup paths, the history banks' reads into their capture
 registers on ``clk_readout`` and the state table's read into its condition
 copies on ``clk_sample``, are left as they are.
 
+Low-power respin of the 150 MHz grade
+-------------------------------------
+
+At the sustained workload the 150 MHz grade draws 131.3 mW. The low-power
+respin (``scawtite_trg_150_lp``) must draw at most 120 mW there, 11.3 mW
+less, and meet every other limit of the grade. It is a drop-in for the grade
+and has the revision's function, so it is a full-mask respin: every mask
+changes, and everything that the chip sees stays.
+
+.. list-table:: What the respin keeps and what it changes
+   :header-rows: 1
+
+   * - Kept from the grade
+     - Changed
+   * - clocks, periods and uncertainties, port budgets, port environment
+     - every mask, from a new synthesis and layout
+   * - die, outline, ports, pin places and pin order
+     - clock gates on the rarely loaded registers
+   * - mean clock arrival at the registers of each clock, within 50 ps at
+       every corner
+     - the clock tree and the drive of cells on paths with slack
+   * - the revision's function: drop counts that stop at ``0xFFFF``
+     - the scan chains, traced afresh
+   * - the spare plan of 16 clusters, the floorplan, the macro places and
+       the seed
+     -
+
+The mean clock arrival is held because the chip balances the block's
+neighbours to it. Port budgets count from the block's own mean arrival, so a
+respin whose tree ends 150 ps later would pass every block check while the
+chip lost that much hold on the sample inputs and setup on the trigger
+outputs.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The table splits sign-off's per-instance power of the grade at the workload
+by kind (``make power-table``, run power-150, which gives the 131.3 mW of
+release 1.2). A flip-flop behind a gate has a clock gate on its clock path,
+whether or not that gate closes in the workload: ``event_gate`` and
+``pipeline_gate`` are open in 91% of the cycles.
+
+.. list-table:: Power of the 150 MHz grade by kind (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Power
+   * - SRAMs (eight history banks and the state table)
+     - 65.3
+   * - flip-flops behind a clock gate
+     - 21.8
+   * - flip-flops without one
+     - 19.5
+   * - clock tree buffers
+     - 14.7
+   * - buffers on data nets
+     - 5.6
+   * - other logic
+     - 4.2
+   * - clock gates
+     - 0.2
+
+The history banks are written on every sample cycle, which the function
+needs, and the event line (12.0 mW) shifts on every sample cycle. What loads
+rarely is the window queue's entries and last word (996 bits, 5.8 mW), the
+window FIFO's storage (304 bits, 1.8 mW), the counts and cycle stamps of
+``status`` (140 bits, 0.9 mW) and the trigger thread and timestamp (52 bits,
+0.3 mW). A flip-flop that rests behind a closed gate saves most of the 5 to 6
+uW that its clock pin draws in every cycle.
+
+Levers
+~~~~~~
+
+The respin takes three levers, in this order, each built from the grade's
+floorplan, macro places and seed, so that each one's yield is measured.
+
+Clock gates
+  Synthesis turns the load enables of the rarely loaded registers into scan
+  clock gates (``sg13g2_slgcp_1``), four bits to a gate, so that a gate
+  drives its registers without a buffer behind it. The registers of
+  ``window_manager.current`` keep their multiplexer, because their enable is
+  synthesis's latest path at 7.667 ns, and so do the skid register's, which
+  load on every beat of a streaming window. Synthesis leaves the FIFO's
+  storage ungated, because the constraints name it in the crossing's
+  exception, and registers with a synchronous reset. An RTL patch therefore
+  gates the FIFO's four entries, each count and cycle stamp of ``status`` and
+  the trigger thread and timestamp, also four registers to a gate. The
+  enable of each of these gates includes the registers' synchronous reset,
+  so every register still clears on its reset. Inferred gates leave
+  synthesis with their scan enable on a tie cell, so a flow step moves each
+  onto ``scan_en`` before the buffer trees are built, and every gate is open
+  in shift mode.
+Clock tree
+  The leaves aim at 0.26 ns at the slow corner instead of 0.2 ns, for about
+  130 ps at the typical corner against sign-off's 150 ps, with fewer and
+  smaller buffers. A third of the registers sit behind a gate, which adds a
+  gate delay behind their leaves, so the tree builder balances the whole tree
+  later. To keep the grade's mean arrival, the root takes the strongest
+  buffer and the branches the two strongest, and each root is then padded to
+  the grade's arrival at the slow corner: buffers at the root, about 95 ps
+  each, and a buffer in front of a share of the branches for the rest.
+Drive
+  After detailed routing, repair gives setup slack back where a path keeps
+  over 1% of its period: cells that earlier repairs upsized, flip-flops among
+  them, go back down.
+
+The three levers reached 122.3 mW (run records of the low-power
+respin), so the respin takes the plan's second attempt as well: the event line
+is a ring written one row a cycle. The newest word is written over the oldest
+row, a pointer names the row of the newest word, and only that row loads, so
+the other rows rest behind their clock gates. The condition selects evaluate
+each row of the ring, and match reduction puts the 32-bit match vector in
+window order by the pointer, after the selects, since the selects are the
+grade's second-worst paths (+0.35 ns at 6.666 ns). Each pair of rows takes its
+selects from one copy, as each pair of words did, and every copy holds the
+same selects. The row selects drive their gates through buffer trees, which
+start at a buffer beside their driver.
+
 Sign-off targets
 ----------------
 

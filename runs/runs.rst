@@ -410,3 +410,63 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,170, 52,443, 47,833 and 47,833
      - `eco_150 <eco_150.rst>`_
+   * - power-150
+     - ``c783e3d``
+     - sign-off ``power`` of the grade's routed layout, 131.31 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - `lp_150 <lp_150.rst>`_
+   * - lp-1 to lp-6
+     - uncommitted, then ``3c5c55c``
+     - the respin's first attempt: clock gates, tree and drive; sign-off ``slack`` and ``power``, 125.2 to 120.7 mW; mean clock arrival 0.09 to 0.52 ns late
+     - sign-off +0.031 to +0.145
+     - 0
+     - sign-off -0.027 (lp-4, shift) to +0.099
+     -
+     -
+     -
+     - `lp_150 <lp_150.rst>`_
+   * - lp-step1 to lp-step3
+     - ``659f977`` and later settings of lp-12
+     - the first attempt's steps: 122.39, 122.59, 122.30 mW
+     - sign-off +0.095, +0.144, +0.145
+     - 0
+     - sign-off +0.047, +0.085, +0.084
+     -
+     -
+     -
+     - `lp_150 <lp_150.rst>`_
+   * - lp-7 to lp-13
+     - ``3c5c55c`` to ``ed28951``
+     - the event line as a ring: 115.2 to 118.1 mW; arrival met in lp-10 only; lp-12 a whole sign-off stopped after timing (setup -0.062, one slew)
+     - sign-off -0.062 (lp-12) to +0.145
+     - 
+     - sign-off +0.094 to +0.099
+     -
+     -
+     -
+     - `lp_150 <lp_150.rst>`_
+   * - lp-14, lp-15
+     - ``ed28951`` before its last settings
+     - 115.69 and 115.01 mW, arrival met; densest bin 77.6% and 73.5%
+     - sign-off +0.082, +0.111
+     - 0
+     - sign-off +0.067, +0.078
+     -
+     -
+     -
+     - `lp_150 <lp_150.rst>`_
+   * - lp-16
+     - ``ed28951``
+     - ``make lp-route``: 114.82 mW, ``slack``, ``electrical`` and ``clocks`` pass, densest bin 68.8%; mean clock arrival missed by 47 ps (``clk_sample`` +97 ps)
+     - sign-off +0.112
+     - 0
+     - sign-off +0.078
+     -
+     -
+     - 47,801
+     - `lp_150 <lp_150.rst>`_

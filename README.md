@@ -13,7 +13,9 @@ nine SRAM macros, and it is delivered in four layouts: the frozen design,
 `scawtite_trg_150`, a 150 MHz grade of the same RTL with every functional
 clock scaled by 150/115, built on the updated kit in the same outline and
 pins, and `scawtite_trg_150_eco`, a metal-only revision of that grade in which
-the three drop counts stop at `0xFFFF`, made from its spare cells.
+the three drop counts stop at `0xFFFF`, made from its spare cells. A fifth
+layout, `scawtite_trg_150_lp`, a low-power respin of the grade with the
+revision's function, is under way and not signed off.
 
 ![ECO layout: the spine of logic in the west with the state table in it, the passage east of the table, and the eight history banks in two columns of facing pairs](doc/layout.png)
 
@@ -40,6 +42,20 @@ layout of rev-1), with its own checks passing (7 of 7, and 6 of 6 on their
 bad inputs). All four passed in the release run of 1.2 from a clean checkout
 (run release-1.2, see "Release").
 
+The low-power respin `scawtite_trg_150_lp` is **not signed off**. Its goal is
+at most 120 mW at the workload, where the grade draws 131.3 mW, with the
+grade's clocks, pins and mean clock arrival (within 50 ps at every corner)
+and the revision's function. Clock gates, a trimmed tree and drive recovery
+reached 122.3 mW in their steps, so the event line became a ring, as the
+plan's second attempt. The layout of the last run, lp-16 (commit `ed28951`'s
+flow, rebuilt by `make lp-route`), draws 114.8 mW and meets setup (+0.112 ns),
+hold (+0.078 ns), sign-off's `electrical` and `clocks`, the density (68.8%),
+hold cells, banned cells, pin order and every gate's scan enable, and misses
+the mean clock arrival by 47 ps on `clk_sample` (+97 ps). Runs lp-14 and lp-15
+met the arrival and missed the density or a slew. No whole sign-off of the
+respin has passed; [runs/lp_150.rst](runs/lp_150.rst) records every run and
+the power by unit and kind.
+
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
 utilization. The **frozen database** from which the ECO starts is the routed
@@ -52,35 +68,36 @@ changes are patches in `eco/saturate/` that the build applies to copies, so
 lists every run, [runs/grade_150.rst](runs/grade_150.rst) records the grade's
 and [runs/eco_150.rst](runs/eco_150.rst) the revision's.
 
-| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) |
-|---|---|---|---|---|---|
-| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns |
-| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | | |
-| Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met | met; stale count enable +0.240 ns on the flow's extraction (rev-1) |
-| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns |
-| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | | |
-| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps |
-| Signal layers | Metal1 to Metal5 | met | met | met | met |
-| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) |
-| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) |
-| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) |
-| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) |
-| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) |
-| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) |
-| Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) | the grade's |
-| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used |
-| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 |
-| Skipped trigger positions | 0 | 0 | 0 | 0 | 0 |
-| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) |
-| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) | 7.667 ns, the grade's bench with one more run |
-| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise |
-| Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) |
-| Base layers | the grade's for the revision | | | | Metal1 to Metal5 and Via1 to Via4 changed, every base layer, TopVia1 and TopMetal1 unchanged (`make mask-changes`) |
-| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW |
+| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) | Low-power respin (lp-16, not signed off) |
+|---|---|---|---|---|---|---|
+| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns | met, +0.112 ns (sign-off `slack` alone) |
+| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | | | |
+| Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met | met; stale count enable +0.240 ns on the flow's extraction (rev-1) | met |
+| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns | met, +0.078 ns |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps | met (sign-off `slack`, `clocks`) |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns | met (sign-off `electrical`) |
+| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | | | |
+| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps | met (sign-off `clocks`) |
+| Signal layers | Metal1 to Metal5 | met | met | met | met | not judged on lp-16 |
+| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | not judged on lp-16 |
+| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) | 3.00% (`make lp-hold-cells`) |
+| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) | 68.8% (`make lp-density`) |
+| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) | none (`make lp-banned-cells`) |
+| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) | pin order of the grade (`make lp-pin-order`); sign-off `frozen` passed on lp-12, not run on lp-16 |
+| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) | sign-off `equiv` passed on lp-12 against the respin's RTL, not run on lp-16 |
+| Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) | the grade's | the grade's die |
+| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used | 33,279 synthesized from the respin's RTL, 47,801 routed |
+| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 | 257 |
+| Skipped trigger positions | 0 | 0 | 0 | 0 | 0 | 0 |
+| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench | not run |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) | not run |
+| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) | 7.667 ns, the grade's bench with one more run | 7.667 ns, the revision's bench |
+| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise | not run |
+| Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) | stop at `0xFFFF`, as the revision |
+| Base layers | the grade's for the revision | | | | Metal1 to Metal5 and Via1 to Via4 changed, every base layer, TopVia1 and TopMetal1 unchanged (`make mask-changes`) | every mask new |
+| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW | 114.8 mW (goal 120 mW) |
+| Mean clock arrival | the 150 MHz grade's within 50 ps, each clock and corner, for the respin | | | the reference (signoff-150-3) | the grade's | missed: `clk_sample` +97 ps, `clk_readout` +59 ps at fast (`make lp-clock-arrival`); met in lp-14 and lp-15 |
 
 The figures come from the runs named in the header, recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks of the frozen level are
@@ -111,7 +128,17 @@ alone, and `make revision-record` holds the revision's difference from the
 released RTL to the five changed buses. The block is flat, so flat timing
 across a hierarchy does not apply.
 
-What is open: the ECO repairs the functional mode only, and the 115 MHz
+What is open: the low-power respin is not signed off. Its mean clock arrival
+moves by up to 0.1 ns with any change of placement, since a third of its
+registers sit behind small gates, and its roots can only be padded later, so
+no layout has yet met the arrival and the density together with every
+sign-off limit; its whole sign-off, mutants and coverage on its RTL, its
+hand-off views are still to run on a layout that does. Against the
+revision's RTL, sign-off's `equiv` and `rtl` prove every register of lp-16
+but the ring's event line, condition registers and pointers and the match
+count behind them, which cannot pair; the record's point check does not yet
+know those points, so `make lp-record` fails. Its steps were built before the last flow
+changes. The ECO repairs the functional mode only, and the 115 MHz
 levels' shift mode is judged by sign-off alone (it passes; hold in shift mode
 is the thinnest margin, +0.027 ns on the `scan_in` ports of the frozen level).
 The 150 MHz grade repairs shift-mode hold on its routed layout. The scan
@@ -263,7 +290,7 @@ on 15 cores.
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, and the hand-off views |
 | [doc/pin_order.txt](doc/pin_order.txt) | pin order of every level, written by `make pin-order` |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs, with records of the runs that decided something |
-| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst), [runs/grade_150.rst](runs/grade_150.rst), [runs/eco_150.rst](runs/eco_150.rst) | closure of the frozen design, the kit update's ECO, the 150 MHz grade and its metal-only revision |
+| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst), [runs/grade_150.rst](runs/grade_150.rst), [runs/eco_150.rst](runs/eco_150.rst), [runs/lp_150.rst](runs/lp_150.rst) | closure of the frozen design, the kit update's ECO, the 150 MHz grade, its metal-only revision and its low-power respin |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -286,7 +313,10 @@ the early sign-off, its floorplan rules and the equivalence of its placed
 netlist; the grade has the same RTL, so mutants and coverage run once. For the
 revision it applies the patches, runs the lock, design and bench checks with
 the saturation run, and the stale count's unit simulation with its failing
-twin on the released window manager. Each of
+twin on the released window manager. For the low-power respin it applies
+its patches, runs its lock, design and bench checks, its flow through global
+placement with the check that every clock gate's scan enable is on
+`scan_en`, and the power table on a small case. Each of
 the project's own checks that CI can reach also runs once on a bad input,
 where it must fail. It ends with a line such as `19 passed, 0 failed`.
 
@@ -299,12 +329,15 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make route-150` (any flow target with `-150`) | the 150 MHz grade, in `build/scawtite_trg_150` |
 | `make eco` | the kit update's ECO on the frozen routed database, to GDS |
 | `make revision` | the metal-only revision of the 150 MHz grade, from the grade's routed database (`make revision-src`, `revision-synth` for the patched copies and their synthesis) |
-| `make signoff` | every level from RTL to GDS, the four whole sign-offs side by side, and the own checks of each (88 minutes in release-1.2) |
+| `make signoff` | every level from RTL to GDS, the four released levels' whole sign-offs side by side, then the respin's, and the own checks of each (the four took 88 minutes in release-1.2) |
 | `make signoff-frozen`, `make signoff-eco`, `make signoff-150`, `make signoff-revision` | one level's sign-off and own checks |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC, reports and pin order of every level, in `build/handoff` |
 | `make equiv`, `make equiv-eco` | equivalence of the placed and of the ECO netlist with the RTL |
 | `make checks`, `make eco-checks`, `make grade-checks`, `make revision-checks` | the project's own checks of each level; `checks-bad`, `eco-checks-bad`, `grade-checks-bad` and `revision-checks-bad` run them on bad inputs |
 | `make equiv-revision`, `make revision-record`, `make revision-unit` | the revision's netlist proved against the patched RTL, its sign-off difference from the released RTL, and the stale count's unit simulation |
+| `make lp-route` (any flow target with `lp-`), `make lp-step1-route` to `lp-step3-route` | the low-power respin in `build/scawtite_trg_150_lp`, and the first attempt's steps |
+| `make signoff-lp`, `make lp-checks`, `make lp-checks-bad`, `make lp-record` | the respin's whole sign-off and own checks, the checks on bad inputs, and its sign-off against the revision's RTL |
+| `make power-table`, `make lp-clock-arrival` | sign-off's power by unit and kind, and the respin's mean clock arrival against the grade's |
 | `make mask-changes`, `make spare-use-doc` | the revision's changed masks by layer, and its spare use tables in the integration notes |
 | `make bench-readout-limit`, `make bench-readout-over` | the workload at 6.666 / 7.732 ns, which passes, and at 7.733 ns, which must fail at its start |
 | `make spare-table-150` | the 150 MHz grade's spare cells, as the integration notes list them |
