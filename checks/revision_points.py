@@ -15,6 +15,70 @@ EXPECTED = [
 ]
 WIDTH = 16
 
+# Points of the low-power respin against the revision's RTL
+# The event line is a ring, so its rows, the condition registers behind them
+# and the match count and stamp index behind those hold the words in another
+# order and cannot pair with the revision's registers. The ring's pointers
+# exist in the respin alone.
+RING_EXPECTED = {
+    "event_line.line": {"differs", "unmatched"},
+    "cond_select.condition_a": {"differs"},
+    "cond_select.condition_b": {"differs"},
+    "match_reduce.match_count": {"differs", "unmatched", "undecided"},
+    "match_reduce.stamp_index": {"differs", "unmatched", "undecided"},
+    "event_line.newest": {"only"},
+    "cond_select.rotation": {"only"},
+}
+
+
+def read_ring_points(path):
+    points = collections.defaultdict(set)
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            line = line.strip()
+            if not line:
+                continue
+            match = re.fullmatch(r"(differs|unmatched|undecided) registers (\S+?)(?:\[(\d+)\])?", line)
+            if match:
+                verdict, name, bit = match.groups()
+            else:
+                match = re.fullmatch(r"only in the final netlist: (\S+?)(?:\[(\d+)\])?", line)
+                if not match:
+                    sys.exit(f"revision_points: {path}:{number}: unparsed line: {line}")
+                verdict = "only"
+                name, bit = match.groups()
+            points[name].add((verdict, bit))
+    return points
+
+
+def check_ring(equiv_path, rtl_path):
+    failures = []
+    for label, path in (("equiv", equiv_path), ("rtl", rtl_path)):
+        if path is None:
+            continue
+        points = read_ring_points(path)
+        print(f"revision_points: {label}: {path}")
+        for name in sorted(points):
+            verdicts = sorted({verdict for verdict, bit in points[name]})
+            print(f"  {name}: {len(points[name])} points, {', '.join(verdicts)}")
+            allowed = RING_EXPECTED.get(name)
+            if allowed is None:
+                # The rtl check's random runs may leave other points undecided
+                if label == "rtl" and verdicts == ["undecided"]:
+                    continue
+                failures.append(f"{label}: {name} is not a register of the ring")
+            elif not set(verdicts) <= allowed:
+                failures.append(f"{label}: {name} {', '.join(sorted(set(verdicts) - allowed))}")
+        missing = [name for name in ("event_line.line", "cond_select.condition_a", "cond_select.condition_b")
+                   if name not in points]
+        if missing:
+            failures.append(f"{label}: not differing: {', '.join(missing)}")
+    if failures:
+        print(f"check revision_points: FAIL ({'; '.join(failures)})")
+        return 1
+    print("check revision_points: PASS (only the ring's registers and those behind them differ)")
+    return 0
+
 
 def read_points(path):
     buses = collections.defaultdict(set)
@@ -40,7 +104,10 @@ def main():
     parser.add_argument("points", help="points.txt of the equiv check")
     parser.add_argument("--undecided", help="points.txt of the rtl check, whose undecided points are listed")
     parser.add_argument("--none", action="store_true", help="no register may differ, as for a respin of the same function")
+    parser.add_argument("--ring", action="store_true", help="only the registers of the respin's ring may differ")
     arguments = parser.parse_args()
+    if arguments.ring:
+        return check_ring(arguments.points, arguments.undecided)
 
     # Sort the differing registers by bus
     buses, other = read_points(arguments.points)

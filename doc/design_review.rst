@@ -318,11 +318,12 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        a record run of ``equiv`` and ``rtl`` against the revision's RTL shows
        which registers differ.
      - ``make lp-record``, the bench's reset runs on the respin
-     - partly shown: against the revision's RTL (lp-record-1 on lp-16) every
+     - shown: against the revision's RTL (lp-record-1 on lp-16) every
        register pairs and is proved except the ring's event line, condition
        registers, pointers and the match count and stamp index behind them,
-       so no gate lost a load or a reset; the record's own point check does
-       not yet know the ring's points
+       so no gate lost a load or a reset (``make lp-record``, and
+       ``lp-record-bad`` fails on a count bit); with the ring, no differing
+       register at all cannot be shown
    * - L4
      - One finished layout against the grade cannot attribute the saving to
        the levers, since gating and the tree both lower the tree line and a

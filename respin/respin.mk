@@ -71,9 +71,10 @@ lp-step3-%: $(LP_STEPS_STAMPS)/src.done
 # Equivalence with the revision's RTL
 # As a record, sign-off's equiv and rtl compare the respin with the revision's
 # RTL and synthesis, which have no clock gates of the respin. Clock gates are
-# proved as enables, so no register may differ: a gate whose enable missed a
-# load or a reset would show here, where the proof against the respin's own
-# RTL cannot see it.
+# proved as enables, so a gate whose enable missed a load or a reset shows
+# here, where the proof against the respin's own RTL cannot see it. Only the
+# ring's registers, which hold the words in another order, and those behind
+# them may differ.
 LP_RECORD = $(ROOT_DIR)/build/signoff/$(LP_LEVEL)_revision
 .PHONY: lp-record lp-record-bad
 
@@ -82,13 +83,13 @@ lp-record: revision-synth
 	@cd $(ROOT_DIR) && signoff run signoff/$(LP_LEVEL).toml --only equiv,rtl -D rtl=$(REVISION_LEVEL) \
 	    --out $(LP_RECORD) -j 2 > $(LP_DIR)/record.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(LP_DIR)/record.log
-	@python3 $(ROOT_DIR)/checks/revision_points.py --none $(LP_RECORD)/equiv/points.txt \
+	@python3 $(ROOT_DIR)/checks/revision_points.py --ring $(LP_RECORD)/equiv/points.txt \
 	    --undecided $(LP_RECORD)/rtl/points.txt
 
 lp-record-bad:
 	@test -f $(LP_RECORD)/equiv/points.txt || { echo "respin: run make lp-record first"; exit 1; }
 	@{ cat $(LP_RECORD)/equiv/points.txt; echo "differs registers status.trigger_count[3]"; } \
 	    > $(LP_DIR)/points_extra.txt
-	@if python3 $(ROOT_DIR)/checks/revision_points.py --none $(LP_DIR)/points_extra.txt; then \
+	@if python3 $(ROOT_DIR)/checks/revision_points.py --ring $(LP_DIR)/points_extra.txt; then \
 	    echo "respin: the point list passed with a trigger count bit among the differences"; exit 1; \
 	else echo "respin: the point list failed on a trigger count bit among the differences, as it must"; fi

@@ -371,10 +371,18 @@ Every other register pairs with the revision's and is proved, the registers
 behind the gating patch's and synthesis's gates among them, so no gate lost a
 load or a reset. The match count and stamp index cannot be proved by pairing
 registers, since the registers in front of them hold the words in another
-order; the bench checks them through the ports. The point list's own check
-(``revision_points.py --none``) stopped on the first line it does not know
-(``only in the final netlist``), so ``make lp-record`` fails as it stands; a
-list of the ring's expected points is still to be written.
+order; the bench checks them through the ports. The point list's check
+(``checks/revision_points.py --ring``) holds both lists to exactly these
+registers, and lets the random runs of ``rtl`` leave other points undecided
+(25 of ``window_manager.position`` and 3 of ``axil_regs.s_axil_rdata``, as in
+the revision's record)::
+
+    check revision_points: PASS (only the ring's registers and those behind them differ)
+
+``make lp-record-bad`` adds a bit of ``status.trigger_count`` to the list, and
+the check fails on it::
+
+    check revision_points: FAIL (equiv: status.trigger_count is not a register of the ring)
 
 What is open
 ------------

@@ -136,8 +136,8 @@ sign-off limit; its whole sign-off, mutants and coverage on its RTL, its
 hand-off views are still to run on a layout that does. Against the
 revision's RTL, sign-off's `equiv` and `rtl` prove every register of lp-16
 but the ring's event line, condition registers and pointers and the match
-count behind them, which cannot pair; the record's point check does not yet
-know those points, so `make lp-record` fails. Its steps were built before the last flow
+count behind them, which cannot pair (`make lp-record` holds the difference
+to exactly those). Its steps were built before the last flow
 changes. The ECO repairs the functional mode only, and the 115 MHz
 levels' shift mode is judged by sign-off alone (it passes; hold in shift mode
 is the thinnest margin, +0.027 ns on the `scan_in` ports of the frozen level).
