@@ -151,17 +151,17 @@ export CTS_CLUSTER_SIZE = 8
 export CLOCK_SLEW_SLOW = $(if $(call lp_lever,tree),0.26,0.2)
 # The respin's tree keeps the grade's mean clock arrival at each register, which
 # the chip balances its neighbours to. Its gates add a gate delay behind the
-# leaves for a third of the registers, so the root takes the strongest buffer
-# and the branches the two strongest, and each root is then padded to the
-# grade's mean arrival at the slow corner (cts_repair.tcl). Sign-off read the
-# respin's arrivals up to 40 ps off this estimate either way, and the readout
-# tree gains less at the fast corner than at the slow one, so each target is
-# the one that put its clock nearest the grade's at all three corners in the
-# runs of the respin. Branches of sg13g2_buf_16 alone filled a bin beside the
-# thread bank's gates to 74%.
+# leaves for a third of the registers, and with the grade's buffers its sample
+# tree came out up to 0.1 ns late, which no padding mends. Inverters of
+# sg13g2_inv_8 and _16 beside the buffers in the tree, and leaves of
+# sg13g2_buf_2 or _4, build it about 0.15 ns earlier than buffers of _8 and _16
+# alone, with less clock power. Each root is then padded towards the grade's
+# mean arrival (cts_repair.tcl): CLOCK_ARRIVAL_TARGETS gives for each clock the
+# tree's own estimate at the slow corner to aim at.
 export CTS_ARGS = $(if $(call lp_lever,tree),-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -root_buf sg13g2_buf_16 -tree_buf {sg13g2_buf_8 sg13g2_buf_16})
-export CLOCK_ARRIVAL_TARGETS = $(if $(call lp_lever,tree),clk_sample 1.536 clk_lite 1.55 clk_readout 1.82)
+    -root_buf sg13g2_buf_16 -tree_buf {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16} \
+    -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4})
+export CLOCK_ARRIVAL_TARGETS = $(if $(call lp_lever,tree),clk_sample 1.53 clk_lite 1.55 clk_readout 1.76)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_sram.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -201,11 +201,14 @@ if {![info exists ::env(CLOCK_ARRIVAL_TARGETS)] || $::env(CLOCK_ARRIVAL_TARGETS)
 
 # Pad each root to its target arrival
 # A layout that replaces another on the chip keeps that layout's mean clock
-# arrival. CLOCK_ARRIVAL_TARGETS gives it for each clock at the slow corner.
-# Buffers go in at the root while they do not pass the target. A root buffer
-# moves the mean by about 95 ps, so the rest of the way is made up by a buffer
-# in front of some of the branches below the tree's root, as many as carry
-# the right share of the registers.
+# arrival. CLOCK_ARRIVAL_TARGETS gives, for each clock, the mean arrival to aim
+# at in the tree's own estimate at the slow corner; the estimate at the fast
+# corner in this session is no guide (it read the sample tree 0.07 ns later
+# than sign-off did). Buffers go in at the root, so that every register of the
+# clock moves by the same time and no skew is added. A root buffer of
+# sg13g2_buf_16 moves the mean by about 85 to 95 ps, and other sizes little
+# differently, so the last step is one buffer or a pair of inverters, whichever
+# lands nearest the target.
 proc root_delays {clock} {
     lmap inst [[ord::get_db_block] getInsts] {
         if {![string match ${clock}_delay* [$inst getName]]} continue
@@ -213,8 +216,13 @@ proc root_delays {clock} {
     }
 }
 proc remove_root_delay {buffer} {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $buffer} continue
         $iterm disconnect
@@ -223,103 +231,98 @@ proc remove_root_delay {buffer} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
 }
-proc clock_sinks {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            foreach output [$inst getITerms] {
-                if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                    incr count [clock_sinks [$output getNet]]
+proc arrival_miss {clock target} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock slow]
+    list [expr {abs($mean - $target)}] $mean
+}
+# Put cells in series at the root, the last of them nearest the port
+# A pair of inverters is put in by hand, since insert_buffer takes buffers.
+proc add_root_delay {clock cells} {
+    set block [ord::get_db_block]
+    set before [root_delays $clock]
+    if {[llength $cells] == 1} {
+        insert_buffer -buffer_cell [lindex $cells 0] -net $clock -buffer_name ${clock}_delay -net_name ${clock}_delayed
+    } else {
+        set net [$block findNet $clock]
+        set loads [lmap iterm [$net getITerms] {set iterm}]
+        lassign [box_centre [[lindex $loads 0] getInst]] x y
+        set driven $net
+        foreach cell $cells {
+            set count [llength [root_delays $clock]]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${clock}_delay_pair_$count]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set next [odb::dbNet_create $block ${clock}_delayed_pair_$count]
+            $next setSigType CLOCK
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $driven
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $next
                 }
             }
-        } elseif {$master eq "sg13g2_slgcp_1"} {
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
-                incr count [clock_sinks [[$inst findITerm GCLK] getNet]]
-            }
-        } elseif {![[$inst getMaster] isBlock]} {
-            incr count
+            set driven $next
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $driven
         }
     }
-    return $count
+    set added {}
+    foreach buffer [root_delays $clock] {
+        if {[lsearch -exact $before $buffer] < 0} {
+            lappend added $buffer
+        }
+    }
+    if {[llength $added] != [llength $cells]} {
+        error "cts: [llength $added] of [llength $cells] root cells were added to $clock"
+    }
+    return $added
 }
+# The last step's choices: one buffer, or a pair of inverters for about half
+# a buffer's delay
+set root_choices {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+    {sg13g2_inv_16 sg13g2_inv_16} {sg13g2_inv_8 sg13g2_inv_8} {sg13g2_inv_4 sg13g2_inv_8}}
 if {[info exists ::env(CLOCK_ARRIVAL_TARGETS)] && $::env(CLOCK_ARRIVAL_TARGETS) ne ""} {
+    if {[llength $::env(CLOCK_ARRIVAL_TARGETS)] % 2} {
+        error "cts: CLOCK_ARRIVAL_TARGETS wants a clock and a target for each clock"
+    }
     foreach {clock target} $::env(CLOCK_ARRIVAL_TARGETS) {
-        set mean [mean_clock_arrival $clock slow]
+        lassign [arrival_miss $clock $target] miss mean
         puts [format "cts: %s arrives at %.3f ns, target %.3f ns" $clock $mean $target]
-        set step 0.095
-        for {set added 0} {$added < 12 && $target - $mean > 0.02} {incr added} {
-            set before [root_delays $clock]
-            insert_buffer -buffer_cell sg13g2_buf_16 -net $clock -buffer_name ${clock}_delay -net_name ${clock}_delayed
-            estimate_parasitics -placement
-            set padded [mean_clock_arrival $clock slow]
-            if {$padded > $target + 0.02} {
-                foreach buffer [root_delays $clock] {
-                    if {[lsearch -exact $before $buffer] < 0} {
-                        remove_root_delay $buffer
-                    }
-                }
-                estimate_parasitics -placement
-                set step [expr {$padded - $mean}]
+        # Whole buffers while the clock stays early
+        for {set added 0} {$added < 12} {incr added} {
+            set buffer [add_root_delay $clock sg13g2_buf_16]
+            lassign [arrival_miss $clock $target] padded_miss padded
+            if {$padded > $target} {
+                remove_root_delay [lindex $buffer 0]
                 break
             }
+            set miss $padded_miss
             puts [format "cts: %s arrives at %.3f ns with a root buffer more" $clock $padded]
-            set mean $padded
             incr balanced
         }
-
-        # Delay a share of the branches for the rest
-        set root [$block findInst clkbuf_0_$clock]
-        if {$target - $mean > 0.01 && $root ne "NULL"} {
-            set share [expr {($target - $mean) / $step}]
-            set net [[$root findITerm X] getNet]
-            while {[sink_count $net] == 1} {
-                set next ""
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                        set next [[$inst findITerm X] getNet]
-                    }
-                }
-                if {$next eq ""} break
-                set net $next
+        # The last step: the choice that lands nearest, or none
+        set best [list $miss "" {}]
+        foreach cells $root_choices {
+            set added [add_root_delay $clock $cells]
+            lassign [arrival_miss $clock $target] padded_miss padded
+            foreach buffer $added {
+                remove_root_delay $buffer
             }
-            set branches {}
-            set total 0
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-                set inst [$iterm getInst]
-                set count 0
-                foreach output [$inst getITerms] {
-                    if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        set count [clock_sinks [$output getNet]]
-                    }
-                }
-                lappend branches [list "[$inst getName]/[[$iterm getMTerm] getName]" $count]
-                incr total $count
-            }
-            set chosen {}
-            set taken 0
-            set goal [expr {$share * $total}]
-            foreach branch [lsort -integer -decreasing -index 1 $branches] {
-                lassign $branch pin count
-                if {abs($taken + $count - $goal) < abs($taken - $goal)} {
-                    lappend chosen $pin
-                    incr taken $count
-                }
-            }
-            if {[llength $chosen] && $taken < $total} {
-                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $chosen] \
-                    -buffer_name ${clock}_branch_delay -net_name ${clock}_branch_delayed
-                estimate_parasitics -placement
-                set mean [mean_clock_arrival $clock slow]
-                incr balanced
-                puts [format "cts: %s arrives at %.3f ns with %d of %d registers behind a branch buffer" \
-                    $clock $mean $taken $total]
+            if {$padded_miss < [lindex $best 0]} {
+                set best [list $padded_miss $cells $padded]
             }
         }
+        lassign $best miss cell padded
+        if {$cell ne ""} {
+            add_root_delay $clock $cell
+            incr balanced
+            puts [format "cts: %s arrives at %.3f ns with %s last at the root" $clock $padded [join $cell " and "]]
+        }
+        estimate_parasitics -placement
+        puts [format "cts: %s misses its target by %.1f ps" $clock [expr {$miss * 1000}]]
     }
 }
 if {$balanced} {
