@@ -93,3 +93,23 @@ lp-record-bad:
 	@if python3 $(ROOT_DIR)/checks/revision_points.py --ring $(LP_DIR)/points_extra.txt; then \
 	    echo "respin: the point list passed with a trigger count bit among the differences"; exit 1; \
 	else echo "respin: the point list failed on a trigger count bit among the differences, as it must"; fi
+
+# Clock tree trials
+# make lp-cts-trial CTS_TRIAL_NAME=N CTS_TRIAL_ARGS="..." builds the trees on
+# the respin's placed layout with other settings and writes what they give to
+# build/scawtite_trg_150_lp/cts_trials/N.log (flow/scripts/cts_trial.tcl).
+# Without CTS_TRIAL_ARGS the respin's own settings are tried.
+CTS_TRIAL_NAME ?= respin
+CTS_TRIAL_ARGS ?= $(CTS_ARGS)
+CTS_TRIAL_DIR = $(BUILD_DIR)/cts_trials
+.PHONY: cts-trial
+cts-trial: $(STAMPS)/place.done
+	@mkdir -p $(CTS_TRIAL_DIR)
+	@env $$(python3 $(ROOT_DIR)/flow/handoff/grade_sdc.py --settings-of $(ROOT_DIR)/signoff/$(LP_LEVEL).toml --mode func) \
+	    TRIAL_DB=$(BUILD_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/3_place.odb \
+	    TRIAL_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" TRIAL_LIBS="$(SLOW_LIB_FILES)" \
+	    CTS_TRIAL_ARGS="$(CTS_TRIAL_ARGS)" FUNC_SDC=$(ROOT_DIR)/constraints/func.sdc FLOW_DIR=$(FLOW_DIR) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	    $(PNR_RUN) $(FLOW_DIR)/scripts/cts_trial.tcl > $(CTS_TRIAL_DIR)/$(CTS_TRIAL_NAME).log 2>&1 \
+	    || { tail -5 $(CTS_TRIAL_DIR)/$(CTS_TRIAL_NAME).log; exit 1; }
+	@grep '^trial:' $(CTS_TRIAL_DIR)/$(CTS_TRIAL_NAME).log
