@@ -47,6 +47,22 @@ scawtite_trg_150_eco,setup_slack_ns,0.074461
 scawtite_trg_150_eco,synth_cells,34448
 scawtite_trg_150_eco,timed_endpoints,36489
 scawtite_trg_150_eco,wire_length_um,4.30016e+06
+scawtite_trg_150_lp,bench_skipped_positions,0
+scawtite_trg_150_lp,bench_trigger_latency_cycles,7
+scawtite_trg_150_lp,bench_window_cycles,257
+scawtite_trg_150_lp,cell_area_um2,933786
+scawtite_trg_150_lp,core_area_um2,3.97685e+06
+scawtite_trg_150_lp,die_area_um2,4.08317e+06
+scawtite_trg_150_lp,excepted_endpoints,356
+scawtite_trg_150_lp,exceptions,24
+scawtite_trg_150_lp,hold_slack_ns,0.094228
+scawtite_trg_150_lp,max_delays_ns,27.665
+scawtite_trg_150_lp,period_ns,6.666
+scawtite_trg_150_lp,power_mw,114.369
+scawtite_trg_150_lp,setup_slack_ns,0.184176
+scawtite_trg_150_lp,synth_cells,33270
+scawtite_trg_150_lp,timed_endpoints,38215
+scawtite_trg_150_lp,wire_length_um,4.31494e+06
 scawtite_trg_eco,bench_skipped_positions,0
 scawtite_trg_eco,bench_trigger_latency_cycles,7
 scawtite_trg_eco,bench_window_cycles,257
