@@ -47,3 +47,13 @@ report_checks -path_delay max -corner slow -group_path_count 1000 -endpoint_path
     -slack_max 0.5
 report_checks -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3
+
+# Worst setup checks at the enables of the clock gates
+# A gate's enable is captured by its latch half a cycle early, so these are
+# among the tightest paths of a gated layout.
+set gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates]} {
+    puts "paths: [llength $gates] clock gates, worst checks at their enables"
+    report_checks -path_delay max -corner slow -to [get_pins -of_objects $gates -filter "lib_pin_name == GATE"] \
+        -group_path_count 5 -endpoint_path_count 1 -format end
+}
