@@ -294,9 +294,10 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        drive recovery is added, and the event line as a ring is the second
        attempt.
      - sign-off ``power`` against the goal, and the stepwise record
-     - the three levers reached 122.3 mW in their steps, short of the goal;
-       with the ring the level drew 115.2 to 118.1 mW in runs lp-7 to lp-15
-       (run records of the low-power respin)
+     - the three levers reached 121.7 mW in their steps (lp-steps-2), short
+       of the goal; with the ring the level drew 114.3 to 118.1 mW in runs
+       lp-7 to lp-20, and the signed-off layout lp-20 draws 114.37 mW
+       (signoff-lp-1; run records of the low-power respin)
    * - L2
      - Nothing holds the mean clock arrival that the chip balances to, so
        gates and a trimmed tree that move ``clk_sample`` by 150 ps pass every
@@ -308,7 +309,9 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - ``make lp-clock-arrival`` and ``make clock-arrival-bad``
      - shown: the check reproduced the grade's nine figures within 1 ps and
        failed on three delay cells at the sample root; it found the first
-       layouts 0.13 to 0.52 ns late, and held the later ones (lp-10, lp-14)
+       layouts 0.13 to 0.52 ns late and lp-16 97 ps late, and passes on the
+       signed-off layout lp-20 with 28.9 ps at the worst figure, after the
+       tree was built early and padded at its roots alone
    * - L3
      - Equivalence against a gating patch's own RTL does not prove the
        revision's function: a gate whose enable lacks the reset stops the
@@ -318,7 +321,8 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        a record run of ``equiv`` and ``rtl`` against the revision's RTL shows
        which registers differ.
      - ``make lp-record``, the bench's reset runs on the respin
-     - shown: against the revision's RTL (lp-record-1 on lp-16) every
+     - shown: against the revision's RTL (lp-record-1 on lp-16, lp-record-2
+       on lp-20) every
        register pairs and is proved except the ring's event line, condition
        registers, pointers and the match count and stamp index behind them,
        so no gate lost a load or a reset (``make lp-record``, and
@@ -332,9 +336,10 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - Steps from the same seed and floorplan, with sign-off's power after
        each, side by side by unit and kind.
      - ``make lp-step1-route`` to ``lp-step3-route``, ``make power-table``
-     - shown: gates 122.4 mW, tree 122.6 mW, drive 122.3 mW; the tree lever
-       as built costs power, because holding the arrival needs strong branch
-       buffers (run records of the low-power respin, Steps)
+     - shown (lp-steps-2, the final flow): gates 122.5 mW, tree 122.0 mW,
+       drive 121.7 mW, by unit and kind beside the grade and lp-20 (run
+       records of the low-power respin, Steps); in the first build
+       (lp-steps-1) the tree lever cost power, with strong branch buffers
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a

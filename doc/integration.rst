@@ -37,6 +37,14 @@ of one level together.
      - g150-8
      - signoff-150-3, SIGNOFF PASS
      - ``build/handoff/grade150``
+   * - 150 MHz revision
+     - rev-1
+     - signoff-rev-2, SIGNOFF PASS
+     - ``build/handoff/grade150eco``
+   * - 150 MHz low-power respin
+     - lp-20
+     - signoff-lp-1, SIGNOFF PASS
+     - ``build/handoff/grade150lp``
 
 For the 115 MHz grade, integrate the ECO level. It is the one built with the
 kit's late update, so its timing models and parasitics match a chip that uses
@@ -407,8 +415,9 @@ Hand-off views
 ``make handoff`` builds every view of every level from the routed DEF that the
 level's sign-off run judged, and from that run's parasitics and reports. It
 refuses a layout that the run did not judge. Each level's views lie in
-``build/handoff/frozen``, ``build/handoff/eco`` or ``build/handoff/grade150``,
-and ``MANIFEST`` lists their SHA-256 checksums. The 150 MHz grade's
+``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/grade150``,
+``build/handoff/grade150eco`` or ``build/handoff/grade150lp``, and
+``MANIFEST`` lists their SHA-256 checksums. The 150 MHz grade's
 ``sdc/func.sdc`` has the grade's periods written out, and its timing models
 are written at those periods.
 
@@ -1094,12 +1103,13 @@ does not count. Changed pins are those on another net than in the grade.
 Low-power respin of the 150 MHz grade
 -------------------------------------
 
-The respin ``scawtite_trg_150_lp`` is not signed off yet, and it has no
-hand-off views so far (``make handoff-grade150lp`` writes them once its
-sign-off run exists). It is meant to replace the 150 MHz grade, or its
-revision, as a set: the same die, ports, pin places and pin order, clocks
-and port timing, and at the ports and registers the revision's behaviour,
-drop counts that stop at ``0xFFFF`` included. Every mask is new.
+The respin ``scawtite_trg_150_lp`` is signed off (run signoff-lp-1 on the
+layout of lp-20), and ``make handoff-grade150lp`` writes its views to
+``build/handoff/grade150lp``, with its timing models and SDC at the grade's
+clocks. It is meant to replace the 150 MHz grade, or its revision, as a set:
+the same die, ports, pin places and pin order, clocks and port timing, and at
+the ports and registers the revision's behaviour, drop counts that stop at
+``0xFFFF`` included. Every mask is new.
 
 .. list-table:: Power at the workload (mW)
    :header-rows: 1
@@ -1110,17 +1120,36 @@ drop counts that stop at ``0xFFFF`` included. Every mask is new.
    * - 150 MHz grade and revision
      - 131.3
      - signoff-150-3, signoff-rev-2
-   * - Respin, layout of the current flow
-     - 114.8
-     - lp-16 (not signed off)
+   * - Respin
+     - 114.4
+     - signoff-lp-1
+
+The respin's static drop is 0.10% on VDD and 0.13% on VSS (signoff-lp-1).
 
 The chip balances the block's neighbours to the grade's mean clock arrival
 at its registers (table "Mean clock arrival at the registers (ns), run
-signoff-150-3"), and the respin is to stay within 50 ps of it at every corner.
-The layout of the current flow does not yet: in run lp-16 ``clk_sample``
-arrives 97 ps late at the slow corner, 89 ps at the typical and 76 ps at the
-fast, and ``clk_readout`` 59 ps late at the fast corner. Do not balance a chip
-to the respin's own figures.
+signoff-150-3"), and the respin stays within 50 ps of it at every corner.
+Keep balancing to the grade's figures; the respin's own are:
+
+.. list-table:: Mean clock arrival at the registers of the respin (ns), run signoff-lp-1
+   :header-rows: 1
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_sample``
+     - 1.527 (-28.9 ps from the grade)
+     - 0.990 (+4.5)
+     - 0.681 (+21.2)
+   * - ``clk_lite``
+     - 1.588 (+9.7)
+     - 1.020 (+19.7)
+     - 0.700 (+21.4)
+   * - ``clk_readout``
+     - 1.762 (-23.5)
+     - 1.135 (-5.9)
+     - 0.788 (+18.7)
 
 The respin adds clock gates (``sg13g2_slgcp_1``), each driving four
 registers: 722 inferred by synthesis, on the window queue, the event line's

@@ -1131,17 +1131,24 @@ Clock tree
   130 ps at the typical corner against sign-off's 150 ps, with fewer and
   smaller buffers. A third of the registers sit behind a gate, which adds a
   gate delay behind their leaves, so the tree builder balances the whole tree
-  later. To keep the grade's mean arrival, the root takes the strongest
-  buffer and the branches the two strongest, and each root is then padded to
-  the grade's arrival at the slow corner: buffers at the root, about 95 ps
-  each, and a buffer in front of a share of the branches for the rest.
+  later. To keep the grade's mean arrival, the tree is built early on
+  purpose and then padded: the root takes the strongest buffer, the branches
+  buffers of ``sg13g2_buf_8`` and ``_16`` and inverters of ``sg13g2_inv_8``
+  and ``_16``, whose single stage is faster than a buffer's two, and the
+  leaves small buffers (``sg13g2_buf_2`` or ``_4``), which load the level
+  above them less. Each root is then padded towards the grade's arrival at
+  the slow corner by cells at the root alone, so that every register of a
+  clock moves by the same time: whole buffers of about 90 ps, and a last
+  buffer or pair of inverters, whichever lands nearest. The respin's trees
+  gain less than the grade's from the slow to the fast corner, so each
+  target lies a little below the grade's slow figure.
 Drive
   After detailed routing, repair gives setup slack back where a path keeps
   over 1% of its period: cells that earlier repairs upsized, flip-flops among
   them, go back down.
 
-The three levers reached 122.3 mW (run records of the low-power
-respin), so the respin takes the plan's second attempt as well: the event line
+The three levers reached 121.7 mW (run records of the low-power
+respin, steps), so the respin takes the plan's second attempt as well: the event line
 is a ring written one row a cycle. The newest word is written over the oldest
 row, a pointer names the row of the newest word, and only that row loads, so
 the other rows rest behind their clock gates. The condition selects evaluate

@@ -14,10 +14,10 @@ workload (``--only slack,power`` with an ``--out`` of its own), arrivals are
 ``make lp-clock-arrival`` on that run's parasitics, and the tables by unit and
 kind come from ``make power-table``.
 
-The runs below are in the order they were made. Only the last layout and the
-three steps of the final flow are rebuilt by the committed files; the earlier
-runs used settings and scripts that were changed after them, as each section
-says.
+The runs below are in the order they were made. Only the last layout, lp-20,
+and the three steps of the final flow (lp-steps-2) are rebuilt by the
+committed files; the earlier runs used settings and scripts that were changed
+after them, as each section says.
 
 Power of the grade
 ------------------
@@ -189,6 +189,35 @@ the three corners.
      - +0.112
      - +0.078
      - ``clk_sample`` +97, +89 typical, +76 fast; ``clk_readout`` +59 fast
+   * - lp-17
+     - lp-16 with tree buffers of ``sg13g2_buf_16`` and leaves of
+       ``sg13g2_buf_8``; branch buffers in front of 929 of the 1,082
+       readout registers
+     - 120.16
+     - -0.161 (``history[2]`` read)
+     - +0.072
+     - passes, largest 48.4 ps (``clk_sample`` slow, early)
+   * - lp-18
+     - lp-17 with other targets
+     - 119.83
+     - +0.079
+     - +0.093
+     - ``clk_sample`` +59 fast
+   * - lp-19
+     - inverters of ``sg13g2_inv_8`` and ``_16`` beside the buffers, leaves
+       of ``sg13g2_buf_2`` or ``_4``; whole root buffers only, no branch
+       buffers; densest bin 67.1%
+     - 114.29
+     - +0.091
+     - +0.085
+     - passes, largest +35.2 ps (``clk_sample`` fast)
+   * - lp-20
+     - lp-19 with a pair of inverters as the last root step; the layout of
+       ``make lp-route``, densest bin 64.7%
+     - 114.37
+     - +0.184
+     - +0.094
+     - passes, largest 28.9 ps (``clk_sample`` slow, early)
 
 lp-1 to lp-3: clock gates in the tree
 -------------------------------------
@@ -259,9 +288,15 @@ in global placement reached 75.1%.
 Steps
 -----
 
-The first attempt's steps were built from the gating patch alone with the
-tree settings of lp-12 and judged with ``--only slack,power``. Power by kind
-(mW), with lp-13, the level, beside them:
+The first attempt's steps are built from the gating patch alone, each from
+the grade's floorplan, macro places and seed, and judged with sign-off's
+``slack``, ``electrical``, ``clocks`` and ``power`` (``--only`` with an
+``--out`` of its own). Step 1 keeps the grade's tree settings, step 2 takes
+the tree lever and step 3 drive recovery as well. lp-steps-2 is their build
+with the final flow (commit ``46fb57c``); the first build, lp-steps-1 with the
+tree settings of lp-12, gave 122.39, 122.59 and 122.30 mW. Power by kind
+(mW) of lp-steps-2, with the level, lp-20, beside them (``make
+power-table``):
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +306,7 @@ tree settings of lp-12 and judged with ``--only slack,power``. Power by kind
      - Step 1, gates
      - Step 2, tree
      - Step 3, drive
-     - lp-13, ring
+     - lp-20, ring
    * - SRAMs
      - 65.27
      - 65.27
@@ -280,64 +315,96 @@ tree settings of lp-12 and judged with ``--only slack,power``. Power by kind
      - 65.27
    * - flip-flops behind a gate
      - 21.84
+     - 22.10
      - 22.07
-     - 22.04
-     - 22.03
-     - 12.26
+     - 22.06
+     - 12.34
    * - flip-flops without one
      - 19.49
      - 10.50
      - 10.50
-     - 10.49
-     - 10.64
+     - 10.50
+     - 10.60
    * - clock tree
      - 14.73
-     - 13.23
-     - 13.79
-     - 13.79
-     - 12.87
+     - 13.68
+     - 13.20
+     - 13.20
+     - 12.33
    * - clock gates
      - 0.19
-     - 1.10
+     - 1.11
      - 1.13
      - 1.13
      - 2.59
    * - buffers
      - 5.57
-     - 5.80
-     - 5.50
-     - 5.33
-     - 7.31
+     - 5.56
+     - 5.47
+     - 5.31
+     - 6.66
    * - logic
      - 4.22
-     - 4.41
-     - 4.36
-     - 4.26
-     - 5.11
+     - 4.32
+     - 4.32
+     - 4.24
+     - 4.59
    * - total
      - 131.31
-     - 122.39
-     - 122.59
-     - 122.30
-     - 116.05
+     - 122.54
+     - 121.95
+     - 121.70
+     - 114.37
 
-Setup was +0.095, +0.144 and +0.145 ns and hold +0.047, +0.085 and +0.084 ns
-in the three steps. Step 1 keeps the grade's tree settings, and its
-``clk_readout`` arrived 168 ps early; built in the flow of lp-10, steps 2 and
-3 passed the arrival check (largest 31.7 ps, at 124.1 and 123.9 mW). The tree
-lever as built here costs
-power: holding the grade's arrival with gates in the tree needs strong
-branch buffers, which take back what fewer leaves save. Drive recovery gave
-0.3 mW; in lp-3 it resized 1,417 cells down and 238 up on the routed layout.
+Worst paths at each step, from sign-off's ``slack`` (setup at slow, hold at
+fast) and, for the clock gates' enables, from ``make paths-report
+STAGE=6_final`` on the flow's extraction at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+     - Worst gate enable (``clk_sample``)
+     - Mean clock arrival
+   * - Step 1
+     - +0.080, ``history[4]`` read into its read data
+     - +0.036, shift mode, FIFO write pointer into its synchronizer
+     - +1.15, a synthesis gate
+     - ``clk_lite`` +488 ps (the grade's tree, no padding)
+   * - Step 2
+     - +0.094, ``history[1]`` read
+     - +0.085, ``s_axil_wdata[17]``
+     - +1.53, a FIFO entry's slice
+     - ``clk_sample`` 50.1 ps, over by 0.1 ps
+   * - Step 3
+     - +0.094, ``history[1]`` read
+     - +0.086, ``s_axil_wdata[17]``
+     - +0.94, a FIFO entry's slice
+     - ``clk_sample`` 50.3 ps, over by 0.3 ps
+   * - lp-20
+     - +0.184, thread issue into a thread step's count
+     - +0.094, ``smp_data[216]``
+     - +1.11, a status drop count's slice
+     - passes, 28.9 ps
+
+The steps are built to measure each lever's yield, and their targets for the
+padding are the level's, so their arrivals are not held to the limit. The
+gates' enables keep about a nanosecond at every step. The tree lever, with
+the final tree settings, takes 0.5 mW off the trees of step 1 and drive
+recovery 0.25 mW more, mostly off buffers; the gates took 9.0 mW off the
+flip-flops without a gate, for 0.9 mW of gates. Together the three levers end at 121.7 mW,
+above the goal, so the ring is needed.
 
 By unit, the gates took 5.2 mW off the window queue, 1.6 mW off the FIFO and
-0.8 mW off ``status``, and the ring took 7.4 mW off the event line and 1.2 mW
-off ``event_gate``'s tree; ``match_reduce`` grew by 0.4 mW with the rotation.
+0.8 mW off ``status``, and the ring took 7.4 mW off the event line and 1.1 mW
+off ``event_gate``'s tree; ``match_reduce`` grew by 0.2 mW with the rotation.
 
-lp-16: the layout of the committed flow
----------------------------------------
+lp-16: the layout of commit ed28951
+-----------------------------------
 
-``make lp-route`` at commit ``ed28951`` builds lp-16. Besides sign-off's
+``make lp-route`` at commit ``ed28951`` built lp-16. Besides sign-off's
 ``slack``, ``electrical``, ``clocks`` and ``power``, its own checks gave::
 
     check banned_cells: PASS (none of 47801 instances is a banned cell)
@@ -354,11 +421,205 @@ The spare table lists the grade's 16 clusters with every input tied. The
 tree of lp-16 read 1.624 ns at the slow corner before padding, against the
 target of 1.536 ns, so no root was padded and the sample tree stayed late.
 
-lp-record-1: the respin against the revision's RTL
---------------------------------------------------
+lp-17 to lp-20: a tree built early
+----------------------------------
 
-``make lp-record`` ran sign-off's ``equiv`` and ``rtl`` on lp-16 against the
-revision's RTL and synthesis. Both fail, on the registers that the ring
+The trees of lp-16 come out too late to be padded: its sample tree read
+1.624 ns before padding, where the grade's mean, less the estimate's usual
+error, asks for about 1.53. ``make lp-cts-trial`` builds the trees on lp-16's
+placed layout (which the final flow keeps) with other settings, as the
+flow's tree step does before its padding and repair, and gives each clock's
+mean arrival and the clock network's power in the flow's own estimate at the
+slow corner, with the clocks' own activity rather than the workload's. The
+same placement always gives the same figures. Seven settings were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree cells
+     - ``clk_sample`` (ns)
+     - ``clk_lite``
+     - ``clk_readout``
+     - Clock cells, area (um2)
+     - Clock power (mW)
+   * - root ``sg13g2_buf_16``, ``_8`` and ``_16`` (lp-16)
+     - 1.624
+     - 1.190
+     - 1.526
+     - 1,355, 29,633
+     - 11.6
+   * - ``sg13g2_buf_16`` alone
+     - 1.537
+     - 1.034
+     - 1.601
+     - 1,324, 34,439
+     - 13.2
+   * - ``sg13g2_buf_16``, leaves ``sg13g2_buf_8``
+     - 1.521
+     - 1.094
+     - 1.416
+     - 1,209, 37,095
+     - 14.7
+   * - ``_8`` and ``_16`` with inverters ``sg13g2_inv_8`` and ``_16``
+     - 1.536
+     - 1.072
+     - 1.417
+     - 1,610, 28,375
+     - 11.8
+   * - the same, leaves ``sg13g2_buf_2`` or ``_4`` (lp-19, lp-20)
+     - 1.477
+     - 1.164
+     - 1.390
+     - 1,418, 23,516
+     - 11.0
+   * - lp-16's cells, built without regard to the data paths
+     - 1.807
+     - 1.232
+     - 1.732
+     - 1,266, 26,986
+     - 11.9
+   * - lp-16's cells, skew bounded at 80 ps
+     - 1.963
+     - 1.184
+     - 1.651
+     - 1,736, 50,252
+     - 14.1
+
+Two more, taken from the tree builder's options and tried in the same way
+before the trial target was written, built later trees still: clock gates
+marked as the leaves of the tree (sample 1.969 ns, with a slew of 2.2 ns at
+the registers) and a tree balanced without the gates' own delays (sample
+2.187 ns, skew 1.7 ns).
+
+Buffers of ``sg13g2_buf_16`` throughout make the tree earlier but cost clock
+power: lp-17 and lp-18 took that tree into the flow, and sign-off read
+120.2 and 119.8 mW, 5 mW over lp-16, nearly all in the trees (17.6 mW in
+lp-18 against 12.8 in lp-16). Inverters beside the buffers cut a buffer's two stages to one
+where the builder takes them, and small leaves give the leaf level, which
+holds most of the tree's cells, less input capacitance: that tree is 0.15 ns
+earlier than lp-16's with less clock power and a fifth less clock cell area.
+
+Padding had to change too. lp-17's last padding step put a branch buffer in
+front of 929 of the 1,082 readout registers, and the SRAM's read into
+``history[2]`` then missed setup by 0.161 ns, as in lp-12; a branch buffer
+adds skew between the parts of a tree. From lp-19 on, only root buffers pad,
+so every register of a clock moves by the same time. A root buffer of
+``sg13g2_buf_16`` moves the mean by 85 to 95 ps and other sizes by nearly as
+much, so lp-20 takes as its last step the buffer or pair of inverters
+(``sg13g2_inv_4`` and ``_8``, 66 ps) that lands nearest the target. Its
+tree step logged::
+
+    cts: clk_sample arrives at 1.477 ns, target 1.530 ns
+    cts: clk_sample arrives at 1.543 ns with sg13g2_inv_4 and sg13g2_inv_8 last at the root
+    cts: clk_lite arrives at 1.561 ns with sg13g2_inv_4 and sg13g2_inv_8 last at the root
+    cts: clk_readout arrives at 1.756 ns with sg13g2_buf_8 last at the root
+
+(four whole buffers before the last step on ``clk_lite`` and three on
+``clk_readout``). The respin's trees are slower at the fast corner, against
+the slow one, than the grade's (fast over slow 0.446 against 0.424 for
+``clk_sample``), so a clock that sits 20 ps early at slow sits 15 to 20 ps
+late at fast. The targets of 1.53, 1.55 and 1.76 ns put each clock near the
+middle of that spread, after lp-19 had shown the estimate's error on this
+tree (-7, +26 and +8 ps at slow). Sign-off's parasitics give, against the
+grade's figures of signoff-150-3 (``make lp-clock-arrival``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow (ns)
+     - typical
+     - fast
+   * - ``clk_sample``
+     - 1.527 (-28.9 ps)
+     - 0.990 (+4.5)
+     - 0.681 (+21.2)
+   * - ``clk_lite``
+     - 1.588 (+9.7)
+     - 1.020 (+19.7)
+     - 0.700 (+21.4)
+   * - ``clk_readout``
+     - 1.762 (-23.5)
+     - 1.135 (-5.9)
+     - 0.788 (+18.7)
+
+lp-20 and signoff-lp-1
+----------------------
+
+``make lp-route`` at commit ``9de6007`` builds lp-20; its routed DEF has
+sha256 ``c6f70462``. The whole sign-off, signoff-lp-1 (the respin's
+configuration run with ``--record`` on lp-20 at that commit, as ``make
+signoff-lp`` runs it), gave **SIGNOFF PASS** with 30 checks passing, in 18 minutes
+on 10 jobs::
+
+    PASS  bench        17 of 17 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    figures: power_mw=114.37 period_ns=6.666 setup_slack_ns=0.18418 hold_slack_ns=0.094228
+    SIGNOFF PASS scawtite_trg_150_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Among its items: setup +0.184 ns (thread issue into a thread step's count),
+hold +0.094 ns (``smp_data[216]`` at fast), clock-pin slew 111.8 ps at
+typical, port-register skew at most 119 ps, data slew at most 0.333 ns, IR
+drop 0.10% on VDD and 0.13% on VSS, no DRC marker, LVS clean over 162,512
+instances, and ports, pins, pin order and outline unchanged from the grade's.
+Coverage on the respin's RTL is 99.57% of lines and 96.97% of branches.
+Mutants: 29 of 30 over all modules (one set aside by the tool's rule) and 18
+of 20 in control logic. Three survive:
+
+- 19, the clock gate of the event path held open while disarmed: the
+  released design's survivor 19, for the reason in
+  `mutants <mutants.rst>`_.
+- 109, the write enable of history bank 0 stuck at 1: the grade's survivor
+  105, renumbered, for the reason given there.
+- 93, ``fire`` inverted in the enable of the clock gate of timestamp bits 28
+  to 31 (``reset || fire``). New with the gating patch. The slice then loads
+  in every cycle but those in which a thread fires, so at a trigger it keeps
+  the previous cycle's value of these four bits. They differ from the
+  trigger's own only when a trigger falls on the cycle in which bit 28 of the
+  sample position changes, which first happens after 2^26 words, about 0.45 s
+  of sample time at 150 MHz; no run of the bench comes near that. No better
+  test has been written: a run idled to a position just below 2^28 would
+  take the bench's idle loop about 67 million cycles, which was not tried.
+  The mutant stays a listed miss.
+
+The own checks (``make lp-checks``, and ``make lp-checks-bad`` on their bad
+inputs) gave::
+
+    check banned_cells: PASS (none of 47915 instances is a banned cell)
+    check hold_limit: PASS (3.05% of cell area in hold cells, under 10%)
+    check density: PASS (64.7% in the densest of 1004 bins of 50 um, under 70%)
+    check pin_order: PASS (572 pins as in the layout)
+    check: 44759 items passed, 0 items failed                  (floorplan and scan rules)
+    check gate_scan_enable: PASS (924 gates, all on scan_en)
+    check scan_chains: PASS (8 chains, 8693 scan flops, 2 lockup latches, as in .../scan_chains.txt)
+    check scan_shift: PASS (8 chains of 1086 to 1087 flops, 2 lockup latches, 28 s)
+    check reset_x: PASS (9 control outputs known after reset for 3000 ns, 1 s)
+    check clock_arrival: PASS (largest difference 28.9 ps, limit 50 ps)
+    lp-checks: 10 passed, 0 failed
+
+and each of the six bad inputs failed as it must (a banned cell, swapped
+pins, a gate's scan enable tied low, swapped chain links, a flop without
+reset, and ``clk_sample`` delayed by 590 ps). The spare table lists the
+grade's 16 clusters with every input tied. ``make handoff-grade150lp`` wrote
+and checked the respin's views (61 files, each corner's timing model in a
+session of its own).
+
+lp-record-1 and lp-record-2: the respin against the revision's RTL
+------------------------------------------------------------------
+
+``make lp-record`` ran sign-off's ``equiv`` and ``rtl`` on lp-16 (lp-record-1)
+and on lp-20 (lp-record-2, the same lists) against the revision's RTL and
+synthesis. Both fail, on the registers that the ring
 changes and on nothing else. Of the points of ``equiv``::
 
     1,595 differ and 145 are unmatched     event_line.line (the 1,740 row bits)
@@ -374,8 +635,8 @@ registers, since the registers in front of them hold the words in another
 order; the bench checks them through the ports. The point list's check
 (``checks/revision_points.py --ring``) holds both lists to exactly these
 registers, and lets the random runs of ``rtl`` leave other points undecided
-(25 of ``window_manager.position`` and 3 of ``axil_regs.s_axil_rdata``, as in
-the revision's record)::
+(25 of ``window_manager.position`` and 3 of ``axil_regs.s_axil_rdata`` in
+lp-record-1, 26 and 4 in lp-record-2, as in the revision's record)::
 
     check revision_points: PASS (only the ring's registers and those behind them differ)
 
@@ -387,17 +648,19 @@ the check fails on it::
 What is open
 ------------
 
-No layout of the respin has met the power goal, the mean clock arrival and
-the density limit together with every sign-off limit, and no whole sign-off
-of it has passed. lp-14 and lp-15 met power, timing and the arrival and
-failed the density (and lp-14 a slew); lp-16 meets all but the arrival. The
-arrival's margin is what limits: the tree builder moves the sample tree by up
-to 0.1 ns with any change of placement, and padding can only make a clock
-later. A tree built early on purpose and padded to the target would hold it,
-as in lp-14 and lp-15, where the sample tree came out 20 to 30 ps early.
+lp-20 meets the power goal, 114.37 mW against 120, with every sign-off limit
+and every own check, so the respin is signed off (signoff-lp-1). Open or
+weak:
 
-Not run on any layout of the ring: the whole sign-off's DRC, LVS, IR drop,
-routing, mutants and coverage on the respin's RTL, the hand-off views and the
-bad inputs of the arrival check on the respin. The steps above were built before the root buffers of
-lp-13 and the padding of lp-16, so the committed flow no longer rebuilds them
-exactly.
+- Mutant 93 survives, and no test catches it (above).
+- The mean clock arrival keeps 21 ps of its 50 at the worst figure. The
+  targets were set from lp-19's sign-off, and a change that moves the
+  placement moves the tree again, so any later change to the respin's flow
+  must judge the arrival again on sign-off's parasitics.
+- The steps miss the arrival by up to 0.3 ps (steps 2 and 3) or far (step 1,
+  the grade's tree unpadded); they measure the levers and are not layouts to
+  hand off.
+- The match count and stamp index are proved against the revision's RTL
+  only through the bench at the ports (lp-record-2).
+- lp-1 to lp-19 were made with earlier scripts and settings, and the
+  committed flow does not rebuild them.

@@ -431,7 +431,7 @@ global routing's hard overflow. Area is standard-cell area without fill.
      -
      - `lp_150 <lp_150.rst>`_
    * - lp-step1 to lp-step3
-     - ``659f977`` and later settings of lp-12
+     - ``659f977`` and later settings of lp-12 (lp-steps-1)
      - the first attempt's steps: 122.39, 122.59, 122.30 mW
      - sign-off +0.095, +0.144, +0.145
      - 0
@@ -469,4 +469,54 @@ global routing's hard overflow. Area is standard-cell area without fill.
      -
      -
      - 47,801
+     - `lp_150 <lp_150.rst>`_
+   * - lp-17, lp-18
+     - ``6d3d73d`` with a tree of ``sg13g2_buf_16`` and leaves of ``sg13g2_buf_8`` on the command line
+     - the sample tree 0.1 ns earlier; lp-17 setup -0.161 (``history[2]`` read, 929 of 1,082 readout registers behind a branch buffer), arrival met (48.4 ps); lp-18 119.83 mW, arrival missed (59.4 ps, ``clk_sample`` fast)
+     - sign-off -0.161 (lp-17), +0.079 (lp-18)
+     -
+     - sign-off +0.093 (lp-18)
+     -
+     -
+     -
+     - `lp_150 <lp_150.rst>`_
+   * - lp-19
+     - ``9de6007`` before its last padding step
+     - inverters beside the buffers in the tree, leaves of ``sg13g2_buf_2`` or ``_4``, whole root buffers: 114.29 mW, arrival met (35.2 ps), densest bin 67.1%
+     - sign-off +0.091
+     - 0
+     - sign-off +0.085
+     -
+     -
+     -
+     - `lp_150 <lp_150.rst>`_
+   * - lp-20
+     - ``9de6007``
+     - ``make lp-route``, routed DEF ``c6f70462``: 114.37 mW, arrival met (28.9 ps), densest bin 64.7%; own checks 10 of 10
+     - sign-off +0.184
+     - 0
+     - sign-off +0.094
+     -
+     -
+     - 47,915
+     - `lp_150 <lp_150.rst>`_
+   * - signoff-lp-1
+     - ``9de6007``, layout of lp-20
+     - whole sign-off of ``scawtite_trg_150_lp``: **SIGNOFF PASS**, 30 checks, figures recorded; mutants 29 of 30 and 18 of 20, coverage 99.6% and 97.0%
+     - +0.184
+     - 0
+     - +0.094
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 47,915
+     - `lp_150 <lp_150.rst>`_
+   * - lp-steps-2
+     - ``46fb57c``
+     - the first attempt's steps in the final flow: 122.54, 121.95, 121.70 mW
+     - sign-off +0.080, +0.094, +0.094
+     - 0
+     - sign-off +0.036, +0.085, +0.086
+     -
+     -
+     -
      - `lp_150 <lp_150.rst>`_

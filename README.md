@@ -13,9 +13,10 @@ nine SRAM macros, and it is delivered in four layouts: the frozen design,
 `scawtite_trg_150`, a 150 MHz grade of the same RTL with every functional
 clock scaled by 150/115, built on the updated kit in the same outline and
 pins, and `scawtite_trg_150_eco`, a metal-only revision of that grade in which
-the three drop counts stop at `0xFFFF`, made from its spare cells. A fifth
-layout, `scawtite_trg_150_lp`, a low-power respin of the grade with the
-revision's function, is under way and not signed off.
+the three drop counts stop at `0xFFFF`, made from its spare cells. The fifth,
+`scawtite_trg_150_lp`, is a low-power respin of the grade with the revision's
+function: every mask new, 114.4 mW at the workload against the grade's
+131.3 mW, and the grade's die, pins, clocks and mean clock arrival.
 
 ![ECO layout: the spine of logic in the west with the state table in it, the passage east of the table, and the eight history banks in two columns of facing pairs](doc/layout.png)
 
@@ -24,11 +25,13 @@ The picture is the ECO layout of run eco-3 (commit `f4ff83e`), drawn by
 floorplan ([doc/layout_150.png](doc/layout_150.png), run g150-8, drawn from
 its routed DEF by the picture script at 560 pixels), and so has its revision
 ([doc/layout_150_eco.png](doc/layout_150_eco.png), run rev-1, drawn by `make
-revision` at 560 pixels), whose cells are the grade's.
+revision` at 560 pixels), whose cells are the grade's. The respin keeps the
+floorplan too ([doc/layout_150_lp.png](doc/layout_150_lp.png), run lp-20,
+drawn from its routed DEF by the picture script at 560 pixels).
 
 ## Status
 
-All four levels are signed off. The two 115 MHz levels passed in the release
+All five levels are signed off. The two 115 MHz levels passed in the release
 run of 1.0.1 from a clean checkout (run release-1.0.1, see "Release"):
 **SIGNOFF PASS** on `scawtite_trg` (layout of route-19, first signed off in
 run signoff-5 at commit `d9edb9c`) and on `scawtite_trg_eco` (run eco-3,
@@ -42,19 +45,18 @@ layout of rev-1), with its own checks passing (7 of 7, and 6 of 6 on their
 bad inputs). All four passed in the release run of 1.2 from a clean checkout
 (run release-1.2, see "Release").
 
-The low-power respin `scawtite_trg_150_lp` is **not signed off**. Its goal is
-at most 120 mW at the workload, where the grade draws 131.3 mW, with the
-grade's clocks, pins and mean clock arrival (within 50 ps at every corner)
-and the revision's function. Clock gates, a trimmed tree and drive recovery
-reached 122.3 mW in their steps, so the event line became a ring, as the
-plan's second attempt. The layout of the last run, lp-16 (commit `ed28951`'s
-flow, rebuilt by `make lp-route`), draws 114.8 mW and meets setup (+0.112 ns),
-hold (+0.078 ns), sign-off's `electrical` and `clocks`, the density (68.8%),
-hold cells, banned cells, pin order and every gate's scan enable, and misses
-the mean clock arrival by 47 ps on `clk_sample` (+97 ps). Runs lp-14 and lp-15
-met the arrival and missed the density or a slew. No whole sign-off of the
-respin has passed; [runs/lp_150.rst](runs/lp_150.rst) records every run and
-the power by unit and kind.
+The low-power respin `scawtite_trg_150_lp` passed in run signoff-lp-1
+(**SIGNOFF PASS**, 30 checks, commit `9de6007`, layout of lp-20, routed DEF
+sha256 `c6f70462`), with its own checks passing (10 of 10, and 6 of 6 on
+their bad inputs) and its record against the revision's RTL holding
+(`make lp-record`). It draws 114.4 mW at the workload against the goal of
+at most 120 mW and the grade's 131.3 mW, and keeps the grade's clocks, pins
+and mean clock arrival (28.9 ps at the worst of nine figures, against 50).
+Clock gates, a lighter tree and drive recovery reached 121.7 mW in their
+steps, so the event line became a ring, as the plan's second attempt; a
+tree with inverters and small leaves, built early and padded at its roots
+alone, then held the arrival. [runs/lp_150.rst](runs/lp_150.rst) records every
+run and the power by unit and kind.
 
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
@@ -68,36 +70,36 @@ changes are patches in `eco/saturate/` that the build applies to copies, so
 lists every run, [runs/grade_150.rst](runs/grade_150.rst) records the grade's
 and [runs/eco_150.rst](runs/eco_150.rst) the revision's.
 
-| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) | Low-power respin (lp-16, not signed off) |
+| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) | Low-power respin (signoff-lp-1) |
 |---|---|---|---|---|---|---|
-| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns | met, +0.112 ns (sign-off `slack` alone) |
+| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns | met, +0.184 ns |
 | Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | | | |
 | Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met | met; stale count enable +0.240 ns on the flow's extraction (rev-1) | met |
-| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns | met, +0.078 ns |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps | met (sign-off `slack`, `clocks`) |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns | met (sign-off `electrical`) |
+| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns | met, +0.094 ns |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps | met, port-register skew 119 ps |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns | met, worst data slew 0.333 ns |
 | Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | | | |
-| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps | met (sign-off `clocks`) |
-| Signal layers | Metal1 to Metal5 | met | met | met | met | not judged on lp-16 |
-| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | not judged on lp-16 |
-| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) | 3.00% (`make lp-hold-cells`) |
-| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) | 68.8% (`make lp-density`) |
-| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) | none (`make lp-banned-cells`) |
-| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) | pin order of the grade (`make lp-pin-order`); sign-off `frozen` passed on lp-12, not run on lp-16 |
-| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) | sign-off `equiv` passed on lp-12 against the respin's RTL, not run on lp-16 |
+| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps | 112 ps |
+| Signal layers | Metal1 to Metal5 | met | met | met | met | met |
+| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | 0.13% (1.50 mV) |
+| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) | 3.05% (`make lp-checks`) |
+| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) | 64.7% (`make lp-checks`) |
+| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) | none (`make lp-checks`) |
+| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) | the grade's outline, ports, pins and pin order (sign-off `frozen`, `make lp-pin-order`); the grade's SRAM places |
+| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) | sign-off `rtl`, `equiv` against the respin's RTL; against the revision's RTL only the ring's registers and those behind them differ (`make lp-record`) |
 | Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) | the grade's | the grade's die |
-| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used | 33,279 synthesized from the respin's RTL, 47,801 routed |
+| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used | 33,270 synthesized from the respin's RTL, 47,915 routed |
 | Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 | 257 |
 | Skipped trigger positions | 0 | 0 | 0 | 0 | 0 | 0 |
-| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench | not run |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) | not run |
+| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench | 99.6%, 97.0% on the respin's RTL |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) | 29 of 30, 18 of 20 on the respin's RTL; survivors 19, 109 (the grade's 105) and 93 (new, a listed miss in [runs/lp_150.rst](runs/lp_150.rst)) |
 | Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) | 7.667 ns, the grade's bench with one more run | 7.667 ns, the revision's bench |
-| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise | not run |
+| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise | clean, likewise |
 | Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) | stop at `0xFFFF`, as the revision |
 | Base layers | the grade's for the revision | | | | Metal1 to Metal5 and Via1 to Via4 changed, every base layer, TopVia1 and TopMetal1 unchanged (`make mask-changes`) | every mask new |
-| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW | 114.8 mW (goal 120 mW) |
-| Mean clock arrival | the 150 MHz grade's within 50 ps, each clock and corner, for the respin | | | the reference (signoff-150-3) | the grade's | missed: `clk_sample` +97 ps, `clk_readout` +59 ps at fast (`make lp-clock-arrival`); met in lp-14 and lp-15 |
+| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW | 114.4 mW (goal 120 mW) |
+| Mean clock arrival | the 150 MHz grade's within 50 ps, each clock and corner, for the respin | | | the reference (signoff-150-3) | the grade's | met, 28.9 ps at the worst figure (`clk_sample` slow, early; `make lp-clock-arrival`) |
 
 The figures come from the runs named in the header, recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks of the frozen level are
@@ -128,17 +130,13 @@ alone, and `make revision-record` holds the revision's difference from the
 released RTL to the five changed buses. The block is flat, so flat timing
 across a hierarchy does not apply.
 
-What is open: the low-power respin is not signed off. Its mean clock arrival
-moves by up to 0.1 ns with any change of placement, since a third of its
-registers sit behind small gates, and its roots can only be padded later, so
-no layout has yet met the arrival and the density together with every
-sign-off limit; its whole sign-off, mutants and coverage on its RTL, its
-hand-off views are still to run on a layout that does. Against the
-revision's RTL, sign-off's `equiv` and `rtl` prove every register of lp-16
-but the ring's event line, condition registers and pointers and the match
-count behind them, which cannot pair (`make lp-record` holds the difference
-to exactly those). Its steps were built before the last flow
-changes. The ECO repairs the functional mode only, and the 115 MHz
+What is open: in the low-power respin, mutant 93 (a clock gate of the
+trigger timestamp's bits 28 to 31 enabled on the inverse of `fire`) survives
+with no test that catches it, since those bits first change after 2^26
+sample words; its mean clock arrival keeps 21 ps of its 50, and any change
+that moves its placement must judge the arrival again on sign-off's
+parasitics; against the revision's RTL its match count and stamp index are
+checked only through the bench at the ports. The ECO repairs the functional mode only, and the 115 MHz
 levels' shift mode is judged by sign-off alone (it passes; hold in shift mode
 is the thinnest margin, +0.027 ns on the `scan_in` ports of the frozen level).
 The 150 MHz grade repairs shift-mode hold on its routed layout. The scan
@@ -338,6 +336,7 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make lp-route` (any flow target with `lp-`), `make lp-step1-route` to `lp-step3-route` | the low-power respin in `build/scawtite_trg_150_lp`, and the first attempt's steps |
 | `make signoff-lp`, `make lp-checks`, `make lp-checks-bad`, `make lp-record` | the respin's whole sign-off and own checks, the checks on bad inputs, and its sign-off against the revision's RTL |
 | `make power-table`, `make lp-clock-arrival` | sign-off's power by unit and kind, and the respin's mean clock arrival against the grade's |
+| `make lp-cts-trial CTS_TRIAL_NAME=... CTS_TRIAL_ARGS=...` | the respin's clock trees built with other settings on its placed layout: each clock's mean arrival, clock cells and clock power in the flow's estimate |
 | `make mask-changes`, `make spare-use-doc` | the revision's changed masks by layer, and its spare use tables in the integration notes |
 | `make bench-readout-limit`, `make bench-readout-over` | the workload at 6.666 / 7.732 ns, which passes, and at 7.733 ns, which must fail at its start |
 | `make spare-table-150` | the 150 MHz grade's spare cells, as the integration notes list them |
