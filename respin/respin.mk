@@ -113,3 +113,55 @@ cts-trial: $(STAMPS)/place.done
 	    $(PNR_RUN) $(FLOW_DIR)/scripts/cts_trial.tcl > $(CTS_TRIAL_DIR)/$(CTS_TRIAL_NAME).log 2>&1 \
 	    || { tail -5 $(CTS_TRIAL_DIR)/$(CTS_TRIAL_NAME).log; exit 1; }
 	@grep '^trial:' $(CTS_TRIAL_DIR)/$(CTS_TRIAL_NAME).log
+
+# Unit simulation of the trigger outputs
+# The timestamp's bits above 27 first change after 2^26 sample words, so the
+# block's bench never sees the clock gates of their slices at work. This bench
+# drives the thread step's cycle count past every power of two
+# (respin/unit/trigger_stamp_tb.sv). lp-unit runs it on the respin's thread
+# step and passes on its PASS line; lp-unit-mutant runs it on a copy whose
+# gate of timestamp bits 28 to 31 opens on the inverse of fire (the mutant of
+# sign-off's draw that the bench lets through), and must fail on a timestamp.
+LP_UNIT_TOP = trigger_stamp_tb
+LP_UNIT_DIR = $(LP_DIR)/unit
+LP_UNIT_BENCH = $(ROOT_DIR)/respin/unit/trigger_stamp_tb.sv
+
+# Build the unit bench on one thread step and run it
+# $(1) is the thread step's source, $(2) the run's folder.
+define lp_unit_run
+	@echo "unit: building $(LP_UNIT_TOP) on $(1)"
+	@verilator --binary --timing --timescale 1ns/1ps -j 4 \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	    --Mdir $(2)/obj --top-module $(LP_UNIT_TOP) -o unit \
+	    $(LP_SRC)/rtl/scawtite_pkg.sv $(LP_SRC)/rtl/clock_gate.sv $(1) $(ROOT_DIR)/tb/cells/sg13g2_slgcp_1.v \
+	    $(LP_UNIT_BENCH) > $(2)/build.log 2>&1 || \
+	    { tail -20 $(2)/build.log; echo "unit: the build failed, see $(2)/build.log"; exit 1; }
+	@echo "unit: running, log in $(2)/run.log"
+	@$(2)/obj/unit > $(2)/run.log 2>&1; echo $$? > $(2)/status
+	@grep -E '^(ERROR|UNIT)' $(2)/run.log | head -12
+endef
+
+.PHONY: lp-unit lp-unit-mutant
+lp-unit: $(LP_STAMPS)/src.done
+	@rm -rf $(LP_UNIT_DIR)/respin && mkdir -p $(LP_UNIT_DIR)/respin
+	$(call lp_unit_run,$(LP_SRC)/rtl/thread_step.sv,$(LP_UNIT_DIR)/respin)
+	@log=$(LP_UNIT_DIR)/respin/run.log; \
+	if [ "$$(cat $(LP_UNIT_DIR)/respin/status)" = 0 ] && grep -qx 'UNIT PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	    echo "unit: the respin's trigger outputs load and hold as the interface specification says"; \
+	else echo "unit: FAIL on the respin's thread step"; exit 1; fi
+
+lp-unit-mutant: $(LP_STAMPS)/src.done
+	@rm -rf $(LP_UNIT_DIR)/mutant && mkdir -p $(LP_UNIT_DIR)/mutant
+	@sed '0,/\.enable(reset || fire)/s//.enable(reset || (low == 28 ? !fire : fire))/' \
+	    $(LP_SRC)/rtl/thread_step.sv > $(LP_UNIT_DIR)/mutant/thread_step.sv
+	@if cmp -s $(LP_SRC)/rtl/thread_step.sv $(LP_UNIT_DIR)/mutant/thread_step.sv; then \
+	    echo "unit: the mutant's change found no place in the thread step"; exit 1; fi
+	$(call lp_unit_run,$(LP_UNIT_DIR)/mutant/thread_step.sv,$(LP_UNIT_DIR)/mutant)
+	@log=$(LP_UNIT_DIR)/mutant/run.log; \
+	if [ "$$(cat $(LP_UNIT_DIR)/mutant/status)" = 0 ] && grep -qx 'UNIT PASS' $$log; then \
+	    echo "unit: the bench passed the mutant thread step"; exit 1; \
+	elif ! grep -q '^UNIT FAIL' $$log; then \
+	    echo "unit: the bench reached no verdict on the mutant thread step"; exit 1; \
+	elif grep -m 1 '^ERROR' $$log | grep -q '^ERROR timestamp: .*differing bits 0x0000[0-9a-f]0000000'; then \
+	    echo "unit: the bench failed on the mutant at timestamp bits 28 to 31, as it must"; \
+	else echo "unit: the bench failed on the mutant, but first on another check"; exit 1; fi
