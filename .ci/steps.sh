@@ -82,6 +82,8 @@ POWER_SMALL="small=tests/cases/power_small.tsv=tests/cases/power_small.v"
 step "respin: patched copies of the RTL" make lp-src
 step "respin: lock, design and bench at the grade's clocks" signoff_step build/ci/function_lp.log \
     signoff/scawtite_trg_150_lp.toml --only lock,design,bench --out build/signoff/ci_function_lp
+step "respin: trigger outputs in the thread step's simulation" make lp-unit
+step "respin: the same simulation fails on the timestamp gate's mutant" make lp-unit-mutant
 step "respin: flow through global placement" make lp-place lp-placed-netlist
 step "respin: every clock gate's scan enable on scan_en" make gate-scan-enable GATE_NETLIST=$LP_PLACED
 step "respin: scan enable check fails on a gate left tied" make gate-scan-enable-bad GATE_NETLIST=$LP_PLACED \
