@@ -587,10 +587,20 @@ of 20 in control logic. Three survive:
   the previous cycle's value of these four bits. They differ from the
   trigger's own only when a trigger falls on the cycle in which bit 28 of the
   sample position changes, which first happens after 2^26 words, about 0.45 s
-  of sample time at 150 MHz; no run of the bench comes near that. No better
-  test has been written: a run idled to a position just below 2^28 would
-  take the bench's idle loop about 67 million cycles, which was not tried.
-  The mutant stays a listed miss.
+  of sample time at 150 MHz; no run of the bench comes near that, and the
+  bench's idle loop would take about ten minutes a run to get there (it ran
+  525,000 cycles in 5.4 s). The better test is a unit simulation of the
+  thread step (``respin/unit/trigger_stamp_tb.sv``), which drives its cycle
+  count past every power of two and compares the pulse, thread and
+  timestamp with a model in every cycle, pulse or not. ``make lp-unit``
+  passes on the respin (3,940 cycles, 1,094 pulses, every timestamp bit
+  changed between two pulses), and ``make lp-unit-mutant``, on a copy with
+  this mutant, fails first at the pulse after word 2^26::
+
+      ERROR timestamp: cycle 67108870, trig_timestamp 0x000000000002, expected 0x000010000002 (pulse 1, differing bits 0x000010000000)
+
+  Sign-off's mutant check reads the block's bench alone, so the mutant still
+  survives there.
 
 The own checks (``make lp-checks``, and ``make lp-checks-bad`` on their bad
 inputs) gave::
@@ -652,7 +662,9 @@ lp-20 meets the power goal, 114.37 mW against 120, with every sign-off limit
 and every own check, so the respin is signed off (signoff-lp-1). Open or
 weak:
 
-- Mutant 93 survives, and no test catches it (above).
+- Mutant 93 survives sign-off's bench; only the unit simulation of the
+  thread step (``make lp-unit-mutant``) catches it, and sign-off does not
+  count that run.
 - The mean clock arrival keeps 21 ps of its 50 at the worst figure. The
   targets were set from lp-19's sign-off, and a change that moves the
   placement moves the tree again, so any later change to the respin's flow

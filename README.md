@@ -93,7 +93,7 @@ and [runs/eco_150.rst](runs/eco_150.rst) the revision's.
 | Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 | 257 |
 | Skipped trigger positions | 0 | 0 | 0 | 0 | 0 | 0 |
 | Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench | 99.6%, 97.0% on the respin's RTL |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) | 29 of 30, 18 of 20 on the respin's RTL; survivors 19, 109 (the grade's 105) and 93 (new, a listed miss in [runs/lp_150.rst](runs/lp_150.rst)) |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) | 29 of 30, 18 of 20 on the respin's RTL; survivors 19, 109 (the grade's 105) and 93 (new; caught by `make lp-unit-mutant`, see [runs/lp_150.rst](runs/lp_150.rst)) |
 | Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) | 7.667 ns, the grade's bench with one more run | 7.667 ns, the revision's bench |
 | DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise | clean, likewise |
 | Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) | stop at `0xFFFF`, as the revision |
@@ -132,8 +132,9 @@ across a hierarchy does not apply.
 
 What is open: in the low-power respin, mutant 93 (a clock gate of the
 trigger timestamp's bits 28 to 31 enabled on the inverse of `fire`) survives
-with no test that catches it, since those bits first change after 2^26
-sample words; its mean clock arrival keeps 21 ps of its 50, and any change
+sign-off's bench, since those bits first change after 2^26 sample words; a
+unit simulation of the thread step catches it (`make lp-unit-mutant`), which
+sign-off does not count; its mean clock arrival keeps 21 ps of its 50, and any change
 that moves its placement must judge the arrival again on sign-off's
 parasitics; against the revision's RTL its match count and stamp index are
 checked only through the bench at the ports. The ECO repairs the functional mode only, and the 115 MHz
@@ -312,7 +313,8 @@ netlist; the grade has the same RTL, so mutants and coverage run once. For the
 revision it applies the patches, runs the lock, design and bench checks with
 the saturation run, and the stale count's unit simulation with its failing
 twin on the released window manager. For the low-power respin it applies
-its patches, runs its lock, design and bench checks, its flow through global
+its patches, runs its lock, design and bench checks, the trigger outputs'
+unit simulation with its failing twin on mutant 93, its flow through global
 placement with the check that every clock gate's scan enable is on
 `scan_en`, and the power table on a small case. Each of
 the project's own checks that CI can reach also runs once on a bad input,
@@ -334,6 +336,7 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make checks`, `make eco-checks`, `make grade-checks`, `make revision-checks` | the project's own checks of each level; `checks-bad`, `eco-checks-bad`, `grade-checks-bad` and `revision-checks-bad` run them on bad inputs |
 | `make equiv-revision`, `make revision-record`, `make revision-unit` | the revision's netlist proved against the patched RTL, its sign-off difference from the released RTL, and the stale count's unit simulation |
 | `make lp-route` (any flow target with `lp-`), `make lp-step1-route` to `lp-step3-route` | the low-power respin in `build/scawtite_trg_150_lp`, and the first attempt's steps |
+| `make lp-unit`, `make lp-unit-mutant` | the respin's trigger outputs in a simulation of the thread step, and its failure on mutant 93 |
 | `make signoff-lp`, `make lp-checks`, `make lp-checks-bad`, `make lp-record` | the respin's whole sign-off and own checks, the checks on bad inputs, and its sign-off against the revision's RTL |
 | `make power-table`, `make lp-clock-arrival` | sign-off's power by unit and kind, and the respin's mean clock arrival against the grade's |
 | `make lp-cts-trial CTS_TRIAL_NAME=... CTS_TRIAL_ARGS=...` | the respin's clock trees built with other settings on its placed layout: each clock's mean arrival, clock cells and clock power in the flow's estimate |
