@@ -624,6 +624,58 @@ grade's 16 clusters with every input tied. ``make handoff-grade150lp`` wrote
 and checked the respin's views (61 files, each corner's timing model in a
 session of its own).
 
+Enable registers left ungated
+-----------------------------
+
+In lp-20, 497 register bits keep a load enable and have no clock gate
+(synthesis's register list of the respin, with each group's power at the
+workload from signoff-lp-1's power table); together they draw 2.6 mW.
+Synthesis reports 722 gates for 2,876 bits, and no gate for 9 bits in small
+sets and for 76 bits with a late or untimed enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 44
+
+   * - Registers
+     - Bits
+     - mW
+     - Reason
+   * - ``window_manager.current``, ``current_first``
+     - 122
+     - 0.63
+     - late enable: excepted, since the enable is synthesis's latest path at
+       7.667 ns
+   * - ``window_manager.waiting``
+     - 76
+     - 0.39
+     - late or untimed enable: synthesis's 76 bits of that kind are, by their
+       number, this register, the one register of 76 bits left besides
+       ``current``; it loads from the FIFO across the crossing
+   * - ``history[*].bank.read_address``
+     - 72
+     - 0.40
+     - loads on nearly every readout beat while a window streams, so a gate
+       would rarely close (design review finding L1); synthesis gave it no
+       gate and named no reason, which was not traced further
+   * - ``window_manager.stale_count``, ``stale_gray``, ``replaced_count``,
+       ``replaced_gray``, ``word_index``
+     - 71
+     - 0.37
+     - synthesis gave them no gate and named no reason; the counts load only
+       on a drop and ``word_index`` on every beat; not traced further
+   * - ``state_table`` address, byte mask and data; ``axil_regs.s_axil_rdata``;
+       ``window_queue`` gap, judged, head and tail; ``window_fifo.write_settle``
+     - 116
+     - 0.64
+     - synchronous reset, which synthesis does not gate; each group draws
+       0.2 mW or less, so the RTL patch leaves them
+   * - one- to three-bit flags and states of ``window_manager``,
+       ``axil_regs`` and the FIFO pointers
+     - 40
+     - 0.18
+     - too few bits: fewer than four share an enable
+
 lp-record-1 and lp-record-2: the respin against the revision's RTL
 ------------------------------------------------------------------
 
