@@ -520,3 +520,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      -
      -
      - `lp_150 <lp_150.rst>`_
+   * - release-1.3-a
+     - ``46fb57c``, clean checkout outside the project's folder, ``build/`` empty
+     - ``make signoff``: all five levels rebuilt from the RTL, routed DEFs ``18aaf08c``, ``a10c2269``, ``078cd7be`` and ``c6f70462`` as before; **SIGNOFF PASS** on all five, but ``lock`` not applicable, since no locked limits lay beside that checkout, so the run does not count as the release; own checks pass (5, 5, 7, 7 and 10); 77 minutes
+     - as signoff-5, eco-3, signoff-150-3, signoff-rev-2 and signoff-lp-1
+     - 0
+     - likewise
+     - 0
+     - 0
+     -
+     - `lp_150 <lp_150.rst>`_
