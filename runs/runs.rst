@@ -530,3 +530,13 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0
      -
      - `lp_150 <lp_150.rst>`_
+   * - release-1.3
+     - ``e6d0918``, clean checkout, ``build/`` empty
+     - ``make signoff``: all five levels rebuilt from the RTL, routed DEFs ``18aaf08c``, ``a10c2269``, ``078cd7be`` and ``c6f70462`` as release-1.2 and lp-20; **SIGNOFF PASS** on ``scawtite_trg`` (30 pass, ``lock`` and ``record`` among them), ``scawtite_trg_eco`` (31), ``scawtite_trg_150`` (31), ``scawtite_trg_150_eco`` (31) and ``scawtite_trg_150_lp`` (31); own checks pass (5, 5, 7, 7 and 10, with the revision's unit simulation, record and mask comparison and the respin's record); two waves, 80 minutes; ``make handoff`` of all five levels in 72 s
+     - +1.594 frozen, +1.451 ECO, +0.074 150 MHz, +0.074 revision, +0.184 respin
+     - 0
+     - +0.027 frozen, +0.032 ECO, +0.037 150 MHz, +0.037 revision, +0.094 respin
+     - 0
+     - 0 (DRC deck, LVS clean)
+     - 43,170, 52,443, 47,833, 47,833 and 47,915
+     - `lp_150 <lp_150.rst>`_

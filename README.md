@@ -43,7 +43,8 @@ checkout (run release-1.1). The metal-only revision `scawtite_trg_150_eco`
 passed in run signoff-rev-2 (**SIGNOFF PASS**, 30 checks, commit `d07d761`,
 layout of rev-1), with its own checks passing (7 of 7, and 6 of 6 on their
 bad inputs). All four passed in the release run of 1.2 from a clean checkout
-(run release-1.2, see "Release").
+(run release-1.2), and all five in that of 1.3 (run release-1.3, see
+"Release").
 
 The low-power respin `scawtite_trg_150_lp` passed in run signoff-lp-1
 (**SIGNOFF PASS**, 30 checks, commit `9de6007`, layout of lp-20, routed DEF
@@ -161,7 +162,59 @@ no released run meets ([runs/eco_150.rst](runs/eco_150.rst), Weaknesses).
 
 ## Release
 
-**Release 1.2 is at commit `b79eac6`.** At that commit `make signoff`, run
+**Release 1.3 is at commit `e6d0918`.** At that commit `make signoff`, run
+from a clean checkout with `build/` empty (run release-1.3), rebuilt all five
+levels from the RTL and gave **SIGNOFF PASS** on `scawtite_trg` (30 checks
+pass, `lock` and `record` among them), on `scawtite_trg_eco` (31 pass), on
+`scawtite_trg_150` (31 pass), on `scawtite_trg_150_eco` (31 pass) and on
+`scawtite_trg_150_lp` (31 pass). The routed DEFs of the 115 MHz grade, the
+150 MHz grade and the revision were byte for byte those of release 1.2
+(sha256 `18aaf08c`, `a10c2269` and `078cd7be`), and the respin's that of
+lp-20 and signoff-lp-1 (`c6f70462`), so the figures of the table above
+stand. The own checks passed on every level (frozen 5 of 5, ECO 5 of 5 with
+`make equiv-eco`, 150 MHz grade 7 of 7 with `make equiv-150`, revision 7 of 7
+with `make equiv-revision`, `make revision-unit`, `make revision-record` and
+`make mask-changes`, respin 10 of 10 with `make lp-record`, which found only
+the ring's registers and those behind them different from the revision's
+RTL). Five whole sign-offs side by side do not fit the machine's 47 GB (the
+four released levels alone took 40 GB), so `make signoff` runs them in two
+waves: the four released levels side by side, then the respin. It took 80
+minutes on 15 cores, and `make handoff` then wrote and checked the views of
+all five levels in 72 s. An earlier run of the same kind at `46fb57c`
+(release-1.3-a) passed as well, with the `lock` check not applicable because
+that checkout lay where the locked limits were not beside it; it is not
+counted. Later commits change documents only.
+
+Changes since 1.2:
+
+- A fifth level, `scawtite_trg_150_lp`: a low-power respin of the 150 MHz
+  grade with the revision's function, 114.4 mW at the workload against
+  131.3 mW, with the grade's die, ports, pins, pin order, clocks, port timing
+  and mean clock arrival (within 50 ps at every corner). Every mask is new.
+  The specification's section "Low-power respin of the 150 MHz grade" gives
+  the plan, the grade's power by unit and kind, and the levers.
+- Its RTL is the revision's patched copies with two patches of its own in
+  `respin/`: clock gates of four registers on the window FIFO, the status
+  counts and stamps and the trigger outputs, each enable with its reset; and
+  the event line as a ring, with the match vector rotated after the
+  condition selects. `rtl/`, `model/` and `tb/` stay as released.
+- The flow's `LOW_POWER=1`: synthesis clock gating in banks of four, every
+  gate's scan enable on `scan_en`, a clock tree of buffers and inverters with
+  small leaves, built early and padded at its roots to the grade's mean
+  arrival, root buffers on fanout trees, the thread bank's gates spread, and
+  routed slack recovery. The released levels' layouts are unchanged.
+- Its own checks (`make lp-checks`, with bad inputs): the power table by unit
+  and kind, the scan enable of every gate, the mean clock arrival against the
+  grade's, and the grade's checks on its layout; its record against the
+  revision's RTL (`make lp-record`); the trigger outputs' unit simulation
+  (`make lp-unit`, and `lp-unit-mutant`); clock tree trials (`make
+  lp-cts-trial`); the steps of the first attempt (`make lp-step1-route` to
+  `lp-step3-route`).
+- Its hand-off views (`build/handoff/grade150lp`), integration notes with its
+  power, mean clock arrivals and clock gates, CI steps, and design review
+  rows L1 to L4.
+
+**Release 1.2 was at commit `b79eac6`.** At that commit `make signoff`, run
 from a clean checkout with `build/` empty (run release-1.2), rebuilt all four
 levels from the RTL and gave **SIGNOFF PASS** on `scawtite_trg` (30 checks
 pass, `record` among them), on `scawtite_trg_eco` (31 pass), on
@@ -329,7 +382,7 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make route-150` (any flow target with `-150`) | the 150 MHz grade, in `build/scawtite_trg_150` |
 | `make eco` | the kit update's ECO on the frozen routed database, to GDS |
 | `make revision` | the metal-only revision of the 150 MHz grade, from the grade's routed database (`make revision-src`, `revision-synth` for the patched copies and their synthesis) |
-| `make signoff` | every level from RTL to GDS, the four released levels' whole sign-offs side by side, then the respin's, and the own checks of each (the four took 88 minutes in release-1.2) |
+| `make signoff` | every level from RTL to GDS, the four released levels' whole sign-offs side by side, then the respin's, and the own checks of each (80 minutes in release-1.3) |
 | `make signoff-frozen`, `make signoff-eco`, `make signoff-150`, `make signoff-revision` | one level's sign-off and own checks |
 | `make handoff` | GDS, abstract, timing models, netlist, SPEF, SDC, reports and pin order of every level, in `build/handoff` |
 | `make equiv`, `make equiv-eco` | equivalence of the placed and of the ECO netlist with the RTL |
