@@ -183,7 +183,8 @@ minutes on 15 cores, and `make handoff` then wrote and checked the views of
 all five levels in 72 s. An earlier run of the same kind at `46fb57c`
 (release-1.3-a) passed as well, with the `lock` check not applicable because
 that checkout lay where the locked limits were not beside it; it is not
-counted. Later commits change documents only.
+counted. Later commits change documents only. CI in a clean clone with an
+empty HOME passed at `cb1aa4c` (33 passed, 0 failed, 11 minutes).
 
 Changes since 1.2:
 
