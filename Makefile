@@ -10,6 +10,7 @@ include eco/saturate/tests.mk
 include respin/respin.mk
 include respin/power_table.mk
 -include tools/equiv.mk
+include tools/probes.mk
 include checks/checks.mk
 include checks/gate_scan_enable.mk
 include checks/clock_arrival.mk
