@@ -1118,7 +1118,11 @@ Clock gates
   synthesis's latest path at 7.667 ns, and so do the skid register's, which
   load on every beat of a streaming window. Synthesis leaves the FIFO's
   storage ungated, because the constraints name it in the crossing's
-  exception, and registers with a synchronous reset. An RTL patch therefore
+  exception, and every register whose enable reads its domain's reset, which
+  includes every register with a synchronous reset: the reset leaves the
+  reset synchronizer through its test bypass, from the reset port and
+  ``scan_mode``, and the functional constraints time neither (the port is an
+  asynchronous input, ``scan_mode`` is held low). An RTL patch therefore
   gates the FIFO's four entries, each count and cycle stamp of ``status`` and
   the trigger thread and timestamp, also four registers to a gate. The
   enable of each of these gates includes the registers' synchronous reset,

@@ -649,32 +649,55 @@ sets and for 76 bits with a late or untimed enable.
    * - ``window_manager.waiting``
      - 76
      - 0.39
-     - late or untimed enable: synthesis's 76 bits of that kind are, by their
-       number, this register, the one register of 76 bits left besides
-       ``current``; it loads from the FIFO across the crossing
+     - late or untimed enable: it loads from the FIFO across the crossing;
+       gating-probe-design, asking for gates on this register alone, counts
+       its 76 bits so
    * - ``history[*].bank.read_address``
      - 72
      - 0.40
-     - loads on nearly every readout beat while a window streams, so a gate
-       would rarely close (design review finding L1); synthesis gave it no
-       gate and named no reason, which was not traced further
+     - the enable reads the readout domain's reset (below); it also loads on
+       nearly every readout beat while a window streams, so a gate would
+       rarely close (design review finding L1)
    * - ``window_manager.stale_count``, ``stale_gray``, ``replaced_count``,
        ``replaced_gray``, ``word_index``
      - 71
      - 0.37
-     - synthesis gave them no gate and named no reason; the counts load only
-       on a drop and ``word_index`` on every beat; not traced further
+     - the enable reads the readout domain's reset (below): the counts clear
+       on it, and ``word_index`` loads on ``start``, which reads the FIFO's
+       hold, which holds the reset; the counts load only on a drop,
+       ``word_index`` on every beat
    * - ``state_table`` address, byte mask and data; ``axil_regs.s_axil_rdata``;
        ``window_queue`` gap, judged, head and tail; ``window_fifo.write_settle``
      - 116
      - 0.64
-     - synchronous reset, which synthesis does not gate; each group draws
-       0.2 mW or less, so the RTL patch leaves them
+     - synchronous reset: the enable reads the domain's reset (below); each
+       group draws 0.2 mW or less, so the RTL patch leaves them
    * - one- to three-bit flags and states of ``window_manager``,
        ``axil_regs`` and the FIFO pointers
      - 40
      - 0.18
      - too few bits: fewer than four share an enable
+
+Why synthesis takes no enable that reads a domain's reset (gating-probe,
+at 04daa52): each domain's reset leaves its reset synchronizer through the
+test bypass multiplexer, which reads the reset port and ``scan_mode``. The
+functional constraints time neither: the reset port is bounded by a maximum
+delay alone, as an asynchronous input, and ``scan_mode`` is held low by case
+analysis. Synthesis gates no enable with such an untimed path in it. On a
+small case (``tests/cases/gating_reset_bypass.sv``, an 8-bit register that
+clears on a reset from such a synchronizer and loads on an enable) ``make
+gating-probe`` gave 2 gates for the 8 bits only with both the reset port and
+``scan_mode`` timed by an input delay, and no gate with the port bounded as in
+the design or with ``scan_mode`` held, in all three other combinations. ``make
+gating-probe-design`` asked synthesis of the respin for gates on one register
+group at a time: the register file's write data (the control) got 8 gates for
+32 bits, ``window_manager.waiting`` none, its 76 bits counted late or untimed,
+and the history read addresses, the window counts with their Gray copies,
+``window_manager.word_index`` and the state table's write registers no gate,
+with no enable taken. A gate for these groups would have to come from the RTL
+patch, as for the FIFO entries and the status counts; together they draw
+1.41 mW, of which a gate would save only part, and the respin meets its goal
+without them, so the patch leaves them.
 
 lp-record-1 and lp-record-2: the respin against the revision's RTL
 ------------------------------------------------------------------

@@ -183,8 +183,12 @@ minutes on 15 cores, and `make handoff` then wrote and checked the views of
 all five levels in 72 s. An earlier run of the same kind at `46fb57c`
 (release-1.3-a) passed as well, with the `lock` check not applicable because
 that checkout lay where the locked limits were not beside it; it is not
-counted. Later commits change documents only. CI in a clean clone with an
-empty HOME passed at `cb1aa4c` (33 passed, 0 failed, 11 minutes).
+counted. Later commits change documents and add two probes of synthesis
+(`make gating-probe`, `make gating-probe-design`, at `04daa52`), which trace
+the enable registers that the respin leaves ungated to the reset synchronizer's
+test bypass ([runs/lp_150.rst](runs/lp_150.rst), section "Enable registers left ungated"); no
+input of a level changed. CI in a clean clone with an empty HOME passed at
+`cb1aa4c` (33 passed, 0 failed, 11 minutes).
 
 Changes since 1.2:
 
@@ -393,6 +397,7 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make lp-unit`, `make lp-unit-mutant` | the respin's trigger outputs in a simulation of the thread step, and its failure on mutant 93 |
 | `make signoff-lp`, `make lp-checks`, `make lp-checks-bad`, `make lp-record` | the respin's whole sign-off and own checks, the checks on bad inputs, and its sign-off against the revision's RTL |
 | `make power-table`, `make lp-clock-arrival` | sign-off's power by unit and kind, and the respin's mean clock arrival against the grade's |
+| `make gating-probe`, `make gating-probe-design` | why synthesis leaves an enable that reads a domain's reset ungated: a small case with the reset port and test mode timed or not, and the respin's register groups one at a time (seconds; no flow input changes) |
 | `make lp-cts-trial CTS_TRIAL_NAME=... CTS_TRIAL_ARGS=...` | the respin's clock trees built with other settings on its placed layout: each clock's mean arrival, clock cells and clock power in the flow's estimate |
 | `make mask-changes`, `make spare-use-doc` | the revision's changed masks by layer, and its spare use tables in the integration notes |
 | `make bench-readout-limit`, `make bench-readout-over` | the workload at 6.666 / 7.732 ns, which passes, and at 7.733 ns, which must fail at its start |
