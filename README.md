@@ -188,7 +188,8 @@ counted. Later commits change documents and add two probes of synthesis
 the enable registers that the respin leaves ungated to the reset synchronizer's
 test bypass ([runs/lp_150.rst](runs/lp_150.rst), section "Enable registers left ungated"); no
 input of a level changed. CI in a clean clone with an empty HOME passed at
-`cb1aa4c` (33 passed, 0 failed, 11 minutes).
+`cb1aa4c` (33 passed, 0 failed, 11 minutes) and again at `00cf15e`, with the
+probes (33 passed, 0 failed, 12 minutes).
 
 Changes since 1.2:
 
