@@ -9,6 +9,7 @@ include eco/saturate/saturate.mk
 include eco/saturate/tests.mk
 include respin/respin.mk
 include respin/power_table.mk
+include deep/deep.mk
 -include tools/equiv.mk
 include tools/probes.mk
 include checks/checks.mk

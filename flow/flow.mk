@@ -14,7 +14,13 @@ BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg_150
 else
 BUILD_DIR ?= $(ROOT_DIR)/build/scawtite_trg
 endif
-include $(ROOT_DIR)/flow/config.mk
+
+# Settings
+# A derivative with its own floorplan names its settings file, which
+# includes flow/config.mk and overrides it (FLOW_CONFIG=flow/deep/config.mk).
+FLOW_CONFIG ?= $(ROOT_DIR)/flow/config.mk
+FLOW_CONFIG_FILES = $(sort $(ROOT_DIR)/flow/config.mk $(FLOW_CONFIG))
+include $(FLOW_CONFIG)
 
 RTL_FILELIST ?= $(ROOT_DIR)/rtl/files.f
 RTL_FILES ?= $(addprefix $(ROOT_DIR)/,$(shell sed -e 's@//.*@@' -e '/^[+-]/d' $(RTL_FILELIST) 2>/dev/null))
@@ -34,13 +40,14 @@ KIT_UPDATE_RCX = $(BUILD_DIR)/kit_update/rcx_patterns.rules
 ROUTED_RCX = $(BUILD_DIR)/rcx/max_rc.rules
 MIN_RC_RULES = $(BUILD_DIR)/rcx/min_rc.rules
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(ROOT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD_DIR) FLOW_THREADS=$(FLOW_THREADS) \
     GRADE=$(GRADE) KIT_UPDATE=$(KIT_UPDATE) $(if $(filter 1,$(KIT_UPDATE)),RCX_RULES=$(KIT_UPDATE_RCX)) \
     ROUTED_RCX_RULES=$(ROUTED_RCX)
 
 # Settings of each stage
 # config.mk up to its clock tree section holds the floorplan and placement.
-EARLY_SETTINGS = $(shell sed '/^\# Clock trees/,/^\# Kit update/d' $(ROOT_DIR)/flow/config.mk | sha256sum | cut -c1-16)
+EARLY_SETTINGS = $(shell for file in $(FLOW_CONFIG_FILES); do sed '/^\# Clock trees/,/^\# Kit update/d' $$file; done \
+    | sha256sum | cut -c1-16)
 stage_settings = $(foreach name,$(1),$(name)=$($(name)))
 DETAIL_PLACE_SETTINGS = $(call stage_settings,CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN) \
     $(if $(GATE_PADDING),GATE_PADDING=$(GATE_PADDING))
@@ -99,7 +106,8 @@ $(SYNTH_DIR)/scawtite_trg.v: $(STAMPS)/synth.sha
 # them restarts the flow at its own stage.
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/scawtite_trg.v $(SDC_FILE) \
     $(ROOT_DIR)/tools/tools.mk $(addprefix $(ROOT_DIR)/flow/scripts/, \
-    outline.tcl plan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl scan_swap.tcl tracks.tcl fastroute.tcl setrc.tcl)
+    outline.tcl plan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl scan_swap.tcl tracks.tcl fastroute.tcl setrc.tcl) \
+    $(FLOORPLAN_OWN_SCRIPTS)
 floorplan: $(STAMPS)/floorplan.done
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/scawtite_trg.v
@@ -118,7 +126,8 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/scawtite_trg.v
 
 # Placement, through global placement
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(addprefix $(ROOT_DIR)/flow/scripts/,global_place_start.tcl groups.tcl fanout_trees.tcl \
-    inverter_trees.tcl global_place_done.tcl scan_stitch.tcl spares.tcl $(if $(filter 1,$(GATE_SCAN_ENABLE)),gate_scan_enable.tcl))
+    inverter_trees.tcl global_place_done.tcl scan_stitch.tcl spares.tcl $(if $(filter 1,$(GATE_SCAN_ENABLE)),gate_scan_enable.tcl)) \
+    $(PLACE_OWN_SCRIPTS)
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.sha
