@@ -36,3 +36,7 @@ $(DEEP_STAMPS)/src.done: $(DEEP_STAMPS)/src.sha
 # Any flow target with deep- in front builds the derivative, as make deep-route.
 deep-%: $(DEEP_STAMPS)/src.done
 	@$(DEEP_FLOW) BUILD_DIR=$(DEEP_DIR) RTL_FILES="$(DEEP_RTL)" $*
+
+include $(ROOT_DIR)/deep/floorplan.mk
+include $(ROOT_DIR)/deep/bench.mk
+include $(ROOT_DIR)/deep/checks.mk
