@@ -173,6 +173,19 @@ after its last word are flagged, even with ``m_axis_tready`` held high
 (about 106 cycles at ``Tr = 1.5 * Ts``). A beat that is not flagged is still
 correct. Beyond ``1.4 * Ts`` the block is not specified.
 
+The deep-history derivative (``scawtite_trg_deep``, section Deep-history
+derivative) has twice the history per channel of these levels and needs
+instead::
+
+    Tr <= 1.8 * Ts
+
+At its 6.666 ns sample period that is a readout period of 11.998 ns or less,
+83.4 MHz or more, and its nominal 10.0 ns gives ``Tr / Ts`` = 1.500. Within
+this requirement a window that starts within its stale limit and streams with
+``m_axis_tready`` high never gets a flagged beat, and a window that waited
+behind one streaming window is never discarded for age. The derivative is
+not specified above ``1.8 * Ts``.
+
 ``clk_readout`` must not stop while ``rst_readout_n`` is high. To stop it,
 hold ``rst_readout_n`` low for at least three ``clk_readout`` cycles first,
 and keep it low until the clock runs again.
@@ -486,7 +499,8 @@ effect and ends with OKAY. Byte strobes apply to every writable register.
      - ``INFO``
      - RO
      - ``THREADS``
-     - 7:0: ``THREADS``
+     - 7:0: ``THREADS``; 15:8: history address width (0 on levels with
+       512 words)
    * - ``0x010``
      - ``TRIG_COUNT``
      - RO
@@ -610,6 +624,45 @@ same clocks and port timing, and a mean clock arrival at its registers within
 it unchanged. At the ports and registers it behaves exactly as the revision,
 with drop counts that stop at ``0xFFFF``. Its clock gates are invisible at the
 ports, and every register still clears on its reset.
+
+Deep-history derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The deep-history derivative (``scawtite_trg_deep``) has the respin's ports,
+port names and pin order by edge, its function, and ``THREADS`` = 12, with
+these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Earlier levels
+     - Deep-history derivative
+   * - History per channel
+     - 512 words, 2,048 samples
+     - 1,024 words, 4,096 samples
+   * - History address of the word on the pins in cycle ``n``
+     - ``n mod 512``
+     - ``n mod 1024``
+   * - Readout clock requirement (section Readout clock)
+     - ``Tr <= 1.16 * Ts``
+     - ``Tr <= 1.8 * Ts``
+   * - Stale limit, measured at the start of a window from its last word
+     - 190 sample cycles (180 to 200 may go either way)
+     - 520 sample cycles (510 to 530 may go either way)
+   * - Guard of the word flag
+     - 24 sample cycles
+     - 27 sample cycles
+   * - ``INFO[15:8]``
+     - 0
+     - 10, the history address width
+   * - Readout clock
+     - 7.667 ns at 150 MHz
+     - 10.0 ns at 150 MHz
+
+Software tells the parts apart by ``INFO[15:8]``: 0 means 512 words per
+channel, and any other value ``w`` means ``2**w`` words. Its die, pin places
+and mean clock arrival are its own (see *Scawtite-TRG integration notes*).
 
 A count read while it increments returns the value from before or after the
 increment, never a mixture. Counts kept in the readout domain

@@ -1163,6 +1163,217 @@ selects from one copy, as each pair of words did, and every copy holds the
 same selects. The row selects drive their gates through buffer trees, which
 start at a buffer beside their driver.
 
+Deep-history derivative
+-----------------------
+
+With its 512-word history banks the 150 MHz grade needs a readout clock of at
+most 1.16 sample periods (7.732 ns), because a window that waits behind a
+streaming one has only about 190 sample cycles before its tail is
+overwritten. The chip's acquisition memory runs at 100 MHz. The deep-history
+derivative (``scawtite_trg_deep``) doubles the history to 1,024 words per
+channel (4,096 samples), so that the 150 MHz sample clock works with a
+100 MHz readout clock and no window that waits behind one streaming window is
+discarded for age. Its function is the low-power respin's, with the deeper
+history.
+
+.. list-table:: What the derivative keeps and what it changes
+   :header-rows: 1
+
+   * - Kept from the respin
+     - Changed
+   * - ``clk_sample`` 6.666 ns and ``clk_lite`` 13.332 ns, port budgets and
+       port environment, counted from the derivative's own mean clock arrival
+     - ``clk_readout`` 10.0 ns, with 0.3 ns of setup uncertainty
+   * - ``THREADS`` = 12, the revision's drop counts, the respin's clock gates
+       and event ring
+     - eight ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` history banks
+   * - ports, port names and the pin order by edge
+     - outline, floorplan, pin places and power grid
+   * - the updated kit, the respin's synthesis and clock tree settings, the
+       spare plan
+     - the guard, the stale limit and the readout clock requirement
+   * -
+     - ``INFO`` reports the history depth
+
+The clock tree is not padded to another level's mean arrival, since the
+derivative takes its own place on a chip.
+
+Memories and the history read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size (um)
+     - B port clock-to-output, slow (ns)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (grade)
+     - 685.49 x 219.77
+     - 6.56 to 6.86
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (derivative)
+     - 685.49 x 385.37
+     - 7.41 to 7.71
+
+The deep bank has the same pins, all on Metal2 along its south edge, and
+blocks Metal1 to Metal4. Its read is 0.85 ns slower. With 5% OCV the
+clock-to-output is 8.10 ns, so the history read into its capture register
+keeps::
+
+    10.0 - 0.3 - 8.10 - 0.1 (setup) - 0.4 (wire and buffer) - 0.13 (gated capture clock) = 0.97 ns
+
+The wire and the early arrival of the gated capture clock are the grade's
+measured figures. The capture register must therefore stay on a short wire at
+the bank's pins. At the grade's 7.667 ns the same read would miss by about
+1.3 ns, which is why the derivative's readout clock runs at 100 MHz.
+
+Ages, guard and stale limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ages are counted in sample cycles as the window manager measures them: at its
+start check, from the window's last word to the synchronized write position.
+That position lags the writer by up to one 8-cycle block and the
+synchronizer, so a measured age is never above the true one. Let ``r`` be
+``Tr / Ts`` as in section "Memories and windows".
+
+A window waits longest when it completes just after an older window has
+started to stream. The terms of its age at the start check follow from the
+RTL pipeline.
+
+.. list-table:: Longest age at the start check, behind one streaming window
+   :header-rows: 1
+
+   * - Stage
+     - Sample cycles
+     - Readout cycles
+   * - ``window_queue`` judges the window after its last word
+       (``THREADS + 7``)
+     - 19
+     -
+   * - the queue passes descriptors in trigger order, so one can wait behind
+       an older window that ends later (``THREADS - 2``)
+     - 10
+     -
+   * - FIFO write
+     - 1
+     -
+   * - write pointer synchronizer and the waiting register
+     -
+     - 2
+   * - wait beside the streaming window, until its last word is read
+     -
+     - 256
+   * - Total
+     - 30
+     - 258
+
+The longest age is about ``30 + 258 * r``, which is 417 cycles at
+``r`` = 1.5.
+
+A window that starts at measured age ``M`` has its last word checked 255
+readout cycles later. In that time the synchronized position moves by up to
+``255 * r + 8`` (the block rounding counts at both ends), and word 127 is
+flagged once its distance reaches ``127 + 1024 - G`` for a guard ``G``. The
+window therefore streams with no flagged beat if::
+
+    M <= 991 - 255 * r - (G - 24)
+
+The guard covers the block (8 cycles), the synchronizer and the read latency
+(three readout cycles each, ``6 * r``) and a phase margin of 8 cycles. It is
+derived at the largest ratio that the requirement allows, 1.8, which gives
+``8 + 10.8 + 8 = 26.8``, so ``OVERWRITE_GUARD`` = 27 and a clean start needs
+``M <= 988 - 255 * r``.
+
+``STALE_LIMIT`` must lie between the two ages at every ratio up to the
+requirement's: above the longest wait, so that no window behind one streaming
+window is discarded, and below the latest clean start, so that every window
+that is started streams clean. ``STALE_LIMIT`` = 512 does so.
+
+.. list-table:: Margins of the stale limit of 512
+   :header-rows: 1
+
+   * - ``r``
+     - Longest wait ``30 + 258 r``
+     - Latest clean start ``988 - 255 r``
+     - Margin below
+     - Margin above
+   * - 1.0
+     - 288
+     - 733
+     - 224
+     - 221
+   * - 1.5 (derivative)
+     - 417
+     - 605
+     - 95
+     - 93
+   * - 1.8 (requirement)
+     - 494
+     - 529
+     - 18
+     - 17
+
+The two ages meet at ``r`` = 1.87, so no stale limit serves a slower readout
+clock. The interface specification makes ``Tr <= 1.8 * Ts`` the derivative's
+readout clock requirement, 11.998 ns at 150 MHz. Its 100 MHz readout clock
+gives ``r`` = 1.500. Against the true write position the limit is exact only
+to the block and the synchronizer (``9 + 3 * r`` cycles at most), which is why
+the interface specification gives it as 510 to 530 cycles.
+
+After a sample reset the read side of the descriptor FIFO discards entries
+until about ``2 * Ts + 11 * Tr`` after the reset is released. The first new
+descriptor belongs to a window whose last word is word 0 or later, so it
+leaves the queue 22 sample cycles after the release at the earliest, and the
+read side sees it two readout cycles after that. It is kept while
+``20 * Ts > 9 * Tr``, that is for ``r`` up to about 2.2, which covers the
+requirement.
+
+Outline
+~~~~~~~
+
+The rule of the block holds: a 2:1 rectangle at 52% starting utilization,
+with every flip-flop counted as a scan flip-flop. The macros take::
+
+    8 * 685.49 * 385.37 + 784.48 * 118.78 = 2,113,338 + 93,181 = 2.2065 mm2
+
+The derivative's first synthesis, on the updated kit with the respin's
+settings, has 33,306 cells and 802,291 um2 of cells with the flip-flops at
+their scan twins' area, against the plan's estimate of 0.81 mm2. The core is
+therefore::
+
+    (0.8023 + 2.2065) / 0.52 = 5.786 mm2,  about 3,402 x 1,701 um
+
+Snapped to whole rows and sites it is 3,409.44 x 1,697.22 um, at 52.00%, in a
+die of 3,439.80 x 1,719.90 um. The outline is fixed at the derivative's RTL
+freeze.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the grade's pattern on the larger die: Metal1 rails, Metal5
+straps east to west midway between rails, TopMetal1 straps north to south at
+75.6 um, and dense Metal5 straps across every SRAM to its Metal4 supply pins.
+The chip's TopMetal2 straps are taken to feed the block where they cross the
+TopMetal1 straps every 150 um, as for the grade. A deep bank's write takes
+58.9 pJ against 42.3 pJ, so the history draws more, and the block's share of
+the 3% drop stays 2%.
+
+Tests and checks
+~~~~~~~~~~~~~~~~
+
+The derivative's testbench and model are the respin's (the revision's
+patched copies) with patches of their own for the depth: the readout clock
+requirement of 1.8, the bound on a clean window's start, stale ages taken at
+the window manager's start check, every test timed on the stale limit, every
+constant that rests on the depth (the sample reset sweep's rise word and
+period, so that the swept word lies at address 0 of a 1,024-word bank, which
+the testbench checks, and the model's history words in its early-flag check),
+and ``INFO``. Every run is at the derivative's clocks, with one run at the
+requirement's limit and one above it that fails at its start. The sustained
+workload prints ``FIGURE stale_windows``, the windows discarded for age in
+the run, read from ``DROP_STALE``, which must be 0 with ``m_axis_tready``
+held high. The grade's own checks apply on the derivative's layout, with the
+floorplan check on the derivative's own rules.
+
 Sign-off targets
 ----------------
 
