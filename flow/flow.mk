@@ -307,7 +307,7 @@ flow-versions:
 
 # Placed timing at the slow corner
 place-timing: $(STAMPS)/place.done
-	cd $(ROOT_DIR) && TIMING_SLOW_LIBS="$(SLOW_LIB_FILES)" TIMING_DB=$(ORFS_RESULTS)/3_3_place_gp.odb \
+	cd $(ROOT_DIR) && TIMING_SLOW_LIBS="$(SLOW_LIB_FILES)" TIMING_DB=$(ORFS_RESULTS)/3_3_place_gp.odb TECH_LEF=$(TECH_LEF) \
 	    TIMING_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/report_timing.tcl
 
