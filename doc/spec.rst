@@ -1346,6 +1346,95 @@ Snapped to whole rows and sites it is 3,409.44 x 1,697.22 um, at 52.00%, in a
 die of 3,439.80 x 1,719.90 um. The outline is fixed at the derivative's RTL
 freeze.
 
+Floorplan
+~~~~~~~~~
+
+Two columns of four deep banks would need ``4 * 385.37 + 2 * 120 + 40 =
+1,822 um`` of height, against a core of 1,697 um. The banks therefore stand as
+four columns of one facing pair each, in the east part of the core and in the
+middle of its height. The lower bank of a pair is flipped (FS) with its pins
+up, the upper one unflipped (N) with its pins down, and both face one pin
+channel that holds their write and capture registers. Column ``j`` holds
+channels ``2j`` (lower) and ``2j + 1`` (upper), from the west.
+
+The banks block Metal1 to Metal4, and Metal5 runs from east to west, so the
+north-south wires of a pair pass through the gap west of its column. Its write
+data and address come north beside the lower bank, and its read data go north
+beside the upper bank. Each half of a gap carries about 80 nets (64 data bits,
+the address and the enables of two banks). A 60 um gap has 125 tracks on each
+of Metal2 and Metal4, of which global routing takes 35% and 85% (the flow's
+layer derating), about 150 in all. Four columns and four gaps take
+``4 * (685.49 + 60) = 2,982 um`` of the core's 3,409 um, which leaves a spine of
+427 um in the west. A pair is ``2 * 385.37 + 120 = 891 um`` tall, so bands of
+about 400 um stay above and below the banks.
+
+.. list-table:: Floorplan of the derivative (um, from the core's lower left corner at 15.36, 11.34)
+   :header-rows: 1
+
+   * - Part
+     - Place
+     - Derived from
+   * - columns
+     - x = 502.08, 1,247.52, 1,992.96, 2,738.40
+     - the east column at the core's east edge, then the bank width and a
+       60 um gap each
+   * - pairs
+     - lower banks at y = 412.02, upper banks at y = 918.54
+     - one pair centred in the core's height, snapped to rows
+   * - pin channel
+     - 121.15 tall
+     - about 150 nets of two banks on Metal3 and Metal5, which need about
+       65 um, and 120 um rounded up to whole rows
+   * - west spine
+     - x = 15.36 to 442.08
+     - the core's width less the four columns and their gaps
+   * - south band
+     - y = 11.34 to 412.02
+     - the core's height less the pair, halved
+   * - north band
+     - y = 1,303.91 to 1,708.56
+     - likewise
+   * - state table
+     - the south-west corner, flipped (FS) with its pins up
+     - its read leaves its capture registers about 0.5 ns of wire, so they
+       sit in a strip over its pins
+   * - sample pins
+     - south edge, x = 830 to 2,035
+     - over the event logic, east of the state table
+   * - trigger pins
+     - north edge, x = 35 to 422
+     - over the spine
+   * - stream pins
+     - north edge, x = 522 to 3,404
+     - over the banks
+   * - other pins
+     - west edge, y = 160 to 1,689
+     - above the state table
+
+The sample domain stays compact in the south-west, because every condition
+select needs the events of all eight channels and the pattern matches need
+every channel. Spreading the sample pins along the whole south edge would put
+channel 7's events about 2.5 mm from the pattern logic at 6.666 ns. The event
+logic, the event line, the condition selects, match reduction and the channel
+and pattern settings that they read take the south band from the spine to
+x = 2,040 um. The thread pipeline takes the spine above the state table, with
+the register file. The window queue and ``status`` take the west end of the
+north band, beside the top of the spine, where the trigger route and the
+descriptor FIFO pass. Each is a placement region during global placement,
+because left free the thread pipeline followed the trigger pins up the spine
+and the window queue followed the FIFO into the north band, about 1.3 mm from
+the condition selects. Each bank's registers are held over its own pins,
+because the deep bank's read leaves its capture register about 1.4 ns of
+wire and the mouth of the channel lies up to 735 um from a pin. The regions
+are released before legalization.
+
+The history write data (256 bits and the shared address) then run east
+through the south band to the lower gaps, register to register in one sample
+cycle, up to about 3 mm to the eastmost pair. The north band holds the
+readout domain: the window manager, its skid and stream registers. The
+pins keep the grade's order by edge, so the chip keeps its bump plan, and
+only their places along each edge are the derivative's own.
+
 Power grid
 ~~~~~~~~~~
 
