@@ -41,47 +41,50 @@ include $(ROOT_DIR)/deep/floorplan.mk
 include $(ROOT_DIR)/deep/bench.mk
 include $(ROOT_DIR)/deep/checks.mk
 
-# Grade's pins for sign-off
-# Sign-off's frozen check holds the derivative's ports and pin order to the
-# grade's. The grade's routed DEF names its 512-word banks, which the
-# derivative's views do not have, so the check starts from its pins alone.
-DEEP_FROZEN_START = $(DEEP_DIR)/grade_pins.def
+# Ports and pin order against the grade
+# The chip keeps the grade's bump plan, so the derivative keeps the grade's
+# ports and their order by edge. Sign-off's frozen check cannot read the
+# grade's routed DEF with the derivative's views, whose components name
+# 512-word banks, so this check stands in: names, directions, edge and index
+# along it of each signal pin in both routed DEFs.
 GRADE_ROUTED_DEF = $(ROOT_DIR)/build/scawtite_trg_150/scawtite_trg.routed.def
-.PHONY: deep-frozen-start deep-frozen-start-bad deep-grade-routed
-deep-frozen-start: deep-grade-routed
-	@mkdir -p $(dir $(DEEP_FROZEN_START))
-	@cd $(ROOT_DIR) && python3 signoff/frozen_pins.py $(patsubst $(ROOT_DIR)/%,%,$(GRADE_ROUTED_DEF)) $(DEEP_FROZEN_START)
+DEEP_ROUTED_DEF = $(DEEP_DIR)/scawtite_trg.routed.def
+.PHONY: deep-grade-routed deep-frozen-ports deep-frozen-ports-bad
 
 # The grade's routed DEF, built by its own flow (a no-op when it stands)
 deep-grade-routed:
 	@$(MAKE) --no-print-directory GRADE=150 route routed-def
 
-# Write the pins of a DEF cut off inside its PINS section
-deep-frozen-start-bad: deep-grade-routed
+deep-frozen-ports: deep-grade-routed
+	@python3 $(ROOT_DIR)/checks/frozen_ports.py $(GRADE_ROUTED_DEF) $(DEEP_ROUTED_DEF)
+
+# The derivative's DEF with two south pins trading places
+deep-frozen-ports-bad: deep-grade-routed
 	@mkdir -p $(DEEP_DIR)/frozen_bad
-	@sed '/^END PINS/,$$d' $(GRADE_ROUTED_DEF) > $(DEEP_DIR)/frozen_bad/cut.def
-	@if python3 $(ROOT_DIR)/signoff/frozen_pins.py $(DEEP_DIR)/frozen_bad/cut.def $(DEEP_DIR)/frozen_bad/pins.def \
-	    > $(DEEP_DIR)/frozen_bad/pins.log 2>&1; then \
-	    echo "deep: the pins of a DEF cut off in its PINS section were written"; exit 1; \
-	elif grep -q '^frozen_pins: .* has no complete PINS section$$' $(DEEP_DIR)/frozen_bad/pins.log; then \
-	    cat $(DEEP_DIR)/frozen_bad/pins.log; echo "deep: the pins were refused on the cut DEF, as they must"; \
-	else cat $(DEEP_DIR)/frozen_bad/pins.log; echo "deep: no verdict on the cut DEF"; exit 1; fi
+	@python3 $(ROOT_DIR)/tests/cases/def_pin_swap.py $(DEEP_ROUTED_DEF) $(DEEP_DIR)/frozen_bad/swapped.def
+	@if python3 $(ROOT_DIR)/checks/frozen_ports.py $(GRADE_ROUTED_DEF) $(DEEP_DIR)/frozen_bad/swapped.def \
+	    > $(DEEP_DIR)/frozen_bad/frozen_ports.log 2>&1; then \
+	    cat $(DEEP_DIR)/frozen_bad/frozen_ports.log; echo "deep: the port check passed two swapped pins"; exit 1; \
+	fi; cat $(DEEP_DIR)/frozen_bad/frozen_ports.log
+	@grep -q '^check frozen_ports: FAIL (2 of' $(DEEP_DIR)/frozen_bad/frozen_ports.log \
+	    && echo "deep: the port check failed on two swapped pins, as it must" \
+	    || { echo "deep: the port check did not judge the swapped pins"; exit 1; }
 
 # Power sources of the derivative
 # The crossings of the chip's TopMetal2 straps with the derivative's own
 # TopMetal1 straps, from its routed DEF. The file is generated and committed,
 # since sign-off's configuration includes it.
 .PHONY: deep-power-sources deep-built deep-signoff
-deep-power-sources: $(DEEP_DIR)/scawtite_trg.routed.def
-	python3 signoff/power_sources.py $(patsubst $(ROOT_DIR)/%,%,$<) signoff/power_sources_deep.toml
+deep-power-sources: deep-routed-def
+	python3 signoff/power_sources.py $(patsubst $(ROOT_DIR)/%,%,$(DEEP_ROUTED_DEF)) signoff/power_sources_deep.toml
 
 # Everything the derivative's sign-off reads
-deep-built: deep-route deep-gds deep-routed-def deep-picture deep-synth deep-kit-update-rules deep-frozen-start
+deep-built: deep-route deep-gds deep-routed-def deep-picture deep-synth deep-kit-update-rules deep-grade-routed
 
 # Whole sign-off of the derivative and its own checks
-# The grade's routed layout gives the frozen ports and pin order.
+# The grade's routed layout is the start of the frozen ports and pin order.
 deep-signoff: deep-built
 	@mkdir -p $(SIGNOFF_LOGS)
 	@verdict=0; signoff run signoff/$(DEEP_LEVEL).toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
-	$(MAKE) --no-print-directory deep-checks || verdict=1; \
+	$(MAKE) --no-print-directory deep-checks deep-frozen-ports || verdict=1; \
 	exit $$verdict

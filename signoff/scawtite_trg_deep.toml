@@ -28,11 +28,12 @@ name = "fast_1p32V_m40C"
 rcx = "build/scawtite_trg_deep/kit_update/rcx_patterns_fast.rules"
 
 # The derivative has its own outline and pin places, but the chip keeps the
-# grade's bump plan: its ports and their order by edge are the grade's. The
-# start is the pins of the grade's routed layout (make deep-frozen-start),
-# since its components name the 512-word banks.
+# grade's bump plan: its ports and their order by edge are the grade's.
+# The check cannot read the grade's routed DEF with the derivative's views
+# (its components name the 512-word banks), so it stays open and make
+# deep-frozen-ports stands in.
 [frozen]
-start = "build/scawtite_trg_deep/grade_pins.def"
+start = "build/scawtite_trg_150/scawtite_trg.routed.def"
 keep = ["ports", "pin_order"]
 reason = "the deep-history derivative takes the 150 MHz grade's ports and pin order, so that the chip keeps its bump plan and the order of its wires"
 
