@@ -306,8 +306,10 @@ flow-versions:
 	@$(TOOL_VERSIONS)
 
 # Placed timing at the slow corner
+# PLACE_TIMING_STAGE names another database of placement, such as 3_place
+PLACE_TIMING_STAGE ?= 3_3_place_gp
 place-timing: $(STAMPS)/place.done
-	cd $(ROOT_DIR) && TIMING_SLOW_LIBS="$(SLOW_LIB_FILES)" TIMING_DB=$(ORFS_RESULTS)/3_3_place_gp.odb TECH_LEF=$(TECH_LEF) \
+	cd $(ROOT_DIR) && TIMING_SLOW_LIBS="$(SLOW_LIB_FILES)" TIMING_DB=$(ORFS_RESULTS)/$(PLACE_TIMING_STAGE).odb TECH_LEF=$(TECH_LEF) \
 	    TIMING_SDC=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) $(ROOT_DIR)/flow/scripts/report_timing.tcl
 
