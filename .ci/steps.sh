@@ -92,6 +92,21 @@ step "power table of a small case" make power-table POWER_TABLE_RUNS="$POWER_SMA
 step "power table fails on bad inputs" make power-table-bad POWER_TABLE_RUNS="$POWER_SMALL" \
     POWER_TABLE_BAD_DIR=build/ci/power_table_bad
 
+# Deep-history derivative
+# Its RTL, model and bench are the respin's copies with the derivative's own
+# patches, and it has its own outline and floorplan.
+step "deep: patched copies of the RTL, model and bench" make deep-src
+step "deep: lock, design and bench at its clocks" signoff_step build/ci/function_deep.log \
+    signoff/scawtite_trg_deep.toml --only lock,design,bench --out build/signoff/ci_function_deep
+step "deep: bench at the readout clock requirement's limit" make deep-bench-readout-limit
+step "deep: bench fails at its start above the requirement" make deep-bench-readout-over
+step "deep: flow through global placement" make deep-place deep-placed-def deep-placed-netlist
+step "deep: floorplan and scan rules" make deep-floorplan-check
+step "deep: floorplan check fails on a bad case" make deep-floorplan-check-bad
+step "deep: early sign-off on the placed layout" signoff_step build/ci/early_deep.log \
+    signoff/scawtite_trg_deep.toml --early build/scawtite_trg_deep/scawtite_trg.placed.def --out build/signoff/ci_early_deep
+step "deep: equivalence of the placed netlist" make deep-equiv
+
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
 done
