@@ -233,10 +233,11 @@ $(ROUTED_DEF): $(STAMPS)/final.done
 # OpenROAD draws it from the routed DEF, without a display.
 VIEW_EXE ?= openroad
 PICTURE = $(BUILD_DIR)/scawtite_trg.png
+PICTURE_WIDTH ?= 800
 picture: $(PICTURE)
 
 $(PICTURE): $(ROUTED_DEF) $(ROOT_DIR)/flow/scripts/picture.tcl
-	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 \
+	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	    $(VIEW_EXE) -no_init -no_splash -exit $(ROOT_DIR)/flow/scripts/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
