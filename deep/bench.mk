@@ -146,3 +146,34 @@ deep-reset-flag-mutant: $(DEEP_BENCH_DESIGN)
 	elif ! echo "$$first" | grep -q 'of a reset epoch streamed unflagged'; then \
 	    echo "deep-reset-flag-mutant: FAIL, the sample reset run failed first on another check"; exit 1; \
 	else echo "deep-reset-flag-mutant: PASS, the sample reset run failed on the mutant with an unflagged beat after the reset"; fi
+
+# Sweep at the released rise word
+# A copy of the bench with the sweep's rise back at word 512, which a
+# 1,024-word bank keeps at address 512. The sample reset run must fail on the
+# check that the swept word lies at address 0.
+DEEP_SWEEP_BAD_DIR = $(DEEP_DIR)/sweep_address_bad
+DEEP_SWEEP_BAD_TB = $(DEEP_SWEEP_BAD_DIR)/tb/scawtite_trg_tb.sv
+DEEP_SWEEP_BAD_LOG = $(DEEP_SWEEP_BAD_DIR)/logs/run.test=reset_sample.log
+.PHONY: deep-sweep-address-bad
+deep-sweep-address-bad: $(DEEP_BENCH_DESIGN)
+	@rm -rf $(DEEP_SWEEP_BAD_DIR) && mkdir -p $(DEEP_SWEEP_BAD_DIR)
+	@cp -r $(DEEP_SRC)/tb $(DEEP_SWEEP_BAD_DIR)/tb
+	@count=$$(grep -cF 'localparam int RISE_WORD = HISTORY_WORDS;' $(DEEP_SWEEP_BAD_TB)); \
+	if [ "$$count" != 1 ]; then \
+	    echo "deep-sweep-address-bad: FAIL, the rise word appears $$count times in the bench, not once"; exit 1; fi
+	@sed -i 's/localparam int RISE_WORD = HISTORY_WORDS;/localparam int RISE_WORD = 512;/' $(DEEP_SWEEP_BAD_TB)
+	@sed 's@"$(DEEP_SRC)/tb/@"$(DEEP_SWEEP_BAD_DIR)/tb/@' $(DEEP_BENCH_DESIGN) > $(DEEP_SWEEP_BAD_DIR)/design.json
+	@grep -q '"$(DEEP_SWEEP_BAD_DIR)/tb/scawtite_trg_tb.sv"' $(DEEP_SWEEP_BAD_DIR)/design.json \
+	    || { echo "deep-sweep-address-bad: FAIL, the description does not name the edited bench"; exit 1; }
+	@echo "deep-sweep-address-bad: the sample reset run with the rise at word 512, at 6.666 and 10.0 ns"
+	@BENCH_ROOT=$(ROOT_DIR) BENCH_DESIGN=$(DEEP_SWEEP_BAD_DIR)/design.json BENCH_OUT=$(DEEP_SWEEP_BAD_DIR) \
+	    BENCH_LOGS=$(DEEP_SWEEP_BAD_DIR)/logs JOBS=$(DEEP_BENCH_JOBS) SAMPLE_PERIOD_NS=6.666 READOUT_PERIOD_NS=10.0 \
+	    bash $(DEEP_SWEEP_BAD_DIR)/tb/run.sh +test=reset_sample > $(DEEP_SWEEP_BAD_DIR)/runner.log 2>&1 || true
+	@if [ ! -f $(DEEP_SWEEP_BAD_LOG) ]; then \
+	    tail -20 $(DEEP_SWEEP_BAD_DIR)/runner.log; echo "deep-sweep-address-bad: FAIL, no run log, so no verdict"; exit 1; fi
+	@log=$(DEEP_SWEEP_BAD_LOG); grep -m 3 '^ERROR' $$log; grep -E '^BENCH' $$log; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "deep-sweep-address-bad: FAIL, the sample reset run passed with the rise at word 512"; exit 1; \
+	elif ! grep -q '^ERROR.*the swept word 512 lies at address 512 of a 1024-word bank, not at address 0' $$log; then \
+	    echo "deep-sweep-address-bad: FAIL, the run did not fail on the swept word's address"; exit 1; \
+	else echo "deep-sweep-address-bad: PASS, the sample reset run failed on the swept word's address"; fi
