@@ -15,7 +15,11 @@ section "Metal-only revision of the 150 MHz grade"). Rows L1 to L4 come from
 reading the plan of the low-power respin against the design, the grade's
 sign-off figures and its per-instance power at the workload
 (*Scawtite-TRG specification*, section "Low-power respin of the 150 MHz
-grade"). No requirement was eased.
+grade"). Rows D1 to D5 come from reading the plan of the deep-history
+derivative against the released RTL, the locked bench and model, the
+floorplan scripts and check, and the kit's views of the 512- and 1,024-word
+two-port SRAMs (*Scawtite-TRG specification*, section "Deep-history
+derivative"). No requirement was eased.
 
 Tests are runs of the top-level testbench, named by their ``+test=`` argument.
 
@@ -340,6 +344,83 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        drive 121.7 mW, by unit and kind beside the grade and lp-20 (run
        records of the low-power respin, Steps); in the first build
        (lp-steps-1) the tree lever cost power, with strong branch buffers
+
+   * - D1
+     - The stale limit and the readout clock requirement, derived from the
+       window alone, leave out the pipeline: the queue judges a window
+       ``THREADS + 7`` cycles after its last word and holds it up to
+       ``THREADS - 2`` more behind an older one, so the longest age at the
+       start check is about ``30 + 258 r`` and a clean start needs ``M <=
+       991 - 255 r``. From the window alone the requirement came out near
+       1.94, where no stale limit serves both ages; the bench took the age at
+       the tag beat, 15 to 20 cycles late.
+     - serious
+     - The ages come from the RTL pipeline (specification, section
+       Deep-history derivative), the guard is 27 at the requirement's largest
+       ratio, the stale limit 512 lies between the two ages with its margins
+       at r = 1.0, 1.5 and 1.8, the requirement is ``Tr <= 1.8 Ts``, and the
+       bench takes the age at the window manager's start check.
+     - ``make deep-bench``, ``deep-bench-readout-limit``,
+       ``deep-bench-readout-over``, sign-off ``bench`` and ``goals``
+     - shown: all 12 runs pass at 6.666 and 10.0 ns with ``FIGURE
+       stale_windows 0`` (bench-deep-1; sign-off's goal in signoff-deep-2),
+       the workload passes at 11.998 ns with 0 and the run at 12.0 ns fails
+       at its start; the grade's released workload at its own clocks
+       discards 6 (``make deep-stale-before``). The bench's start check at
+       ``2 Ts + 3 Tr`` keeps only 1.67 ns, and the model's ages were
+       calibrated at r = 1.5 alone
+   * - D2
+     - The sample reset sweep rises at word 512, address 0 of a 512-word
+       bank but address 512 of a 1,024-word one, which the new epoch does
+       not overwrite in time, so a late reset flag no longer fails the
+       compare; the model's early-flag check keeps 512 history words.
+     - serious
+     - Every constant of the bench and model that rests on the depth is
+       patched (rise word and period, the model's history words), and the
+       bench checks that the swept word lies at address 0.
+     - ``+test=reset_sample`` at the derivative's clocks, ``make
+       deep-sweep-address-bad``, ``make deep-reset-flag-mutant``
+     - shown: the run passes on the derivative; with the rise back at word
+       512 it fails on the swept word's address (16 errors); with the
+       capture flag's reset term taken out it fails on unflagged beats
+       after the reset (8 errors). Three of the four late-flag variants
+       tried change no port, so no run sees them
+   * - D3
+     - The grade's floorplan check encodes two columns of four banks and its
+       plan geometry stops on the derivative's outline.
+     - serious
+     - The derivative has its own plan file and check rules: four facing
+       pairs with their orientations, channel, gaps, band contents and pin
+       spans.
+     - ``make deep-floorplan-check``, ``deep-floorplan-check-bad`` (in CI)
+     - shown: 58,862 items pass on deep-1's placement; the bad case fails 3
+   * - D4
+     - The history read's slack was overstated at 1.4 ns: the wire and
+       buffer to the capture register and the gated capture clock's early
+       arrival leave about 1.0 ns.
+     - minor
+     - The specification states about 1.0 ns, and each bank's registers are
+       held over its pins during global placement.
+     - sign-off ``slack`` on ``clk_readout`` at the slow corner
+     - shown: ``slack`` passes in signoff-deep-2 (setup +0.063 ns at the
+       slow corner over all clocks); the history read kept +1.51 ns at
+       deep-1's global placement
+   * - D5
+     - Spreading the sample pins under the columns would run channel 7's
+       events about 2.5 mm to the pattern logic at 6.666 ns, and the channel
+       settings cross from the spine to event generation; ``INFO``'s depth
+       field would fail the bench's register model.
+     - minor
+     - The sample domain stays compact in the south-west under its pins with
+       its settings, the write data run east register to register, and the
+       register model is patched for ``INFO``.
+     - placed timing of deep-1 at the slow corner, ``+test=axil``
+     - shown: at deep-1's placement the settings keep +0.85 / +1.92 ns and
+       the trigger outputs -0.24 / -0.16 ns (global / detailed placement),
+       met after the tree; ``+test=axil`` passes with ``INFO`` reporting a
+       history address width of 10. Placed timing was 15% of the sample
+       period short, on other paths (runs of the deep-history derivative,
+       Placement)
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a
