@@ -540,3 +540,63 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 43,170, 52,443, 47,833, 47,833 and 47,915
      - `lp_150 <lp_150.rst>`_
+   * - deep-synth-1
+     - ``cb82cbb``
+     - synthesis of the deep-history derivative; outline derived: die 3,439.80 x 1,719.90 um, core 3,408.96 x 1,697.22 um, 52.00%
+     - -0.06 in the estimate (``clk_sample``)
+     -
+     -
+     -
+     -
+     - 33,306, 802,291 um2 with flops at scan area
+     - `deep <deep.rst>`_
+   * - bench-deep-1
+     - ``e544ca3``
+     - the derivative's 12 runs at 6.666 and 10.0 ns pass, ``stale_windows`` 0; at 11.998 ns pass; at 12.0 ns fail at the start; the grade's released workload at its clocks: ``DROP_STALE`` 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - `deep <deep.rst>`_
+   * - deep-place-nr
+     - ``e792179`` with the placement regions left out
+     - global placement of the derivative without regions
+     - -3.78, +0.85, -1.65
+     - -332.8
+     -
+     -
+     -
+     -
+     - `deep <deep.rst>`_
+   * - deep-1
+     - ``1c8b190``
+     - the derivative to GDS, routed DEF ``245f0b39``; placed -2.25 / -1.01 ns (``clk_sample``, global / detailed placement); own checks 8 of 9, densest bin 89.3%
+     - +0.36 at global route, +0.29 at finish
+     - 0
+     - shift +0.101 after its repair
+     - 8,053
+     - 0
+     - 49,766
+     - `deep <deep.rst>`_
+   * - signoff-deep-1
+     - ``e2589b5``, layout of deep-1
+     - whole sign-off of ``scawtite_trg_deep``: **SIGNOFF FAIL**, 29 passed, ``frozen`` stopped (start of the grade's pins alone), ``record`` had no row
+     - +0.063
+     - 0
+     - +0.097
+     -
+     - 0 (DRC deck, LVS clean)
+     - 49,905 placed
+     - `deep <deep.rst>`_
+   * - signoff-deep-2
+     - ``e792179``, layout of deep-1
+     - whole sign-off with ``--record``: **SIGNOFF OPEN**, not signed off; 29 passed, ``frozen`` open (``tool:`` row); 136.45 mW, IR drop 0.69%, mutants 29 of 30 and 18 of 20, coverage 99.6% and 97.6%
+     - +0.063
+     - 0
+     - +0.097
+     -
+     - 0 (DRC deck, LVS clean)
+     - 49,905 placed
+     - `deep <deep.rst>`_
