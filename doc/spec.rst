@@ -1342,8 +1342,9 @@ therefore::
 
     (0.8023 + 2.2065) / 0.52 = 5.786 mm2,  about 3,402 x 1,701 um
 
-Snapped to whole rows and sites it is 3,409.44 x 1,697.22 um, at 52.00%, in a
-die of 3,439.80 x 1,719.90 um. The outline is fixed at the derivative's RTL
+Snapped to whole rows and sites it is 3,408.96 x 1,697.22 um, at 52.00%, in a
+die of 3,439.80 x 1,719.90 um (sign-off reads a die area of 5,916,112.02
+um2). The outline is fixed at the derivative's RTL
 freeze.
 
 Floorplan
