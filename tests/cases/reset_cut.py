@@ -37,11 +37,11 @@ def main():
                 loads.setdefault(net, []).append(name)
         instances[name] = (cell, pins)
 
-    # Find the flop behind the port's buffers
+    # Find the flop behind the port's buffers and inverters
     net = PORT
     while net in drivers and "SCD" not in instances[drivers[net]][1]:
         cell, pins = instances[drivers[net]]
-        if set(pins) != {"A", "X"}:
+        if set(pins) not in ({"A", "X"}, {"A", "Y"}):
             sys.exit(f"reset_cut: {PORT} is driven through {cell} {drivers[net]}")
         net = pins["A"][0]
     if net not in drivers:
