@@ -230,6 +230,13 @@ Own checks on deep-1 (``make deep-checks`` inside ``make deep-signoff`` at ``e25
    * - ports and pin order against the grade (``make deep-frozen-ports``)
      - pass, 572 ports
 
+``make deep-checks-bad`` saw each of the six checks with a bad input fail on
+it (banned cell, floorplan, clock gate tied low, swapped chain links, flop
+without reset, floating spare input), at ``e8818f0``, where the reset
+check's bad case follows the inverter pair in front of ``s_axil_rvalid``
+(before it, the bad case stopped there without a verdict). ``make deep-frozen-ports-bad`` fails on two swapped
+south pins.
+
 Sign-off
 --------
 

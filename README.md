@@ -16,7 +16,11 @@ pins, and `scawtite_trg_150_eco`, a metal-only revision of that grade in which
 the three drop counts stop at `0xFFFF`, made from its spare cells. The fifth,
 `scawtite_trg_150_lp`, is a low-power respin of the grade with the revision's
 function: every mask new, 114.4 mW at the workload against the grade's
-131.3 mW, and the grade's die, pins, clocks and mean clock arrival.
+131.3 mW, and the grade's die, pins, clocks and mean clock arrival. A
+sixth level is on its first pass and not signed off: `scawtite_trg_deep`, a
+deep-history derivative of the respin with eight 1,024-word history banks,
+so that the 150 MHz sample clock works with a 100 MHz readout clock, in an
+outline of its own with the grade's ports and pin order.
 
 ![ECO layout: the spine of logic in the west with the state table in it, the passage east of the table, and the eight history banks in two columns of facing pairs](doc/layout.png)
 
@@ -27,7 +31,11 @@ its routed DEF by the picture script at 560 pixels), and so has its revision
 ([doc/layout_150_eco.png](doc/layout_150_eco.png), run rev-1, drawn by `make
 revision` at 560 pixels), whose cells are the grade's. The respin keeps the
 floorplan too ([doc/layout_150_lp.png](doc/layout_150_lp.png), run lp-20,
-drawn from its routed DEF by the picture script at 560 pixels).
+drawn from its routed DEF by the picture script at 560 pixels). The
+deep-history derivative has a floorplan of its own, four columns of facing
+bank pairs in the east ([doc/layout_deep.png](doc/layout_deep.png), run
+deep-1, drawn by `make deep-picture PICTURE=$PWD/doc/layout_deep.png
+PICTURE_WIDTH=560`).
 
 ## Status
 
@@ -59,6 +67,31 @@ tree with inverters and small leaves, built early and padded at its roots
 alone, then held the arrival. [runs/lp_150.rst](runs/lp_150.rst) records every
 run and the power by unit and kind.
 
+The deep-history derivative `scawtite_trg_deep` is **not signed off**. Its
+first full pass (run deep-1, commit `1c8b190`, routed DEF sha256 `245f0b39`)
+routed to GDS with 0 router violations, and its whole sign-off
+(signoff-deep-2, commit `e792179`) ended **SIGNOFF OPEN**: 29 checks pass,
+among them `slack` (setup +0.063 ns, hold +0.097 ns), `bench` with no window
+discarded for age at 6.666 / 10.0 ns, `goals`, `drc`, `lvs`, `ir` (0.69%),
+`mutants` and `coverage`; `frozen` is open in `signoff/pending` with a
+reason starting 'tool:', because the check cannot read the grade's routed
+DEF with the derivative's views (it names the grade's 512-word banks), and
+`make deep-frozen-ports` stands in for it (572 ports, their directions and
+order by edge equal the grade's). Of its own checks (`make deep-checks`),
+7 of 8 pass; the densest 50 um bin holds 89.3% against 70% (pending
+`deep-density`), and global route overflows by 8,053 tracks (pending
+`deep-overflow`). Placed timing missed the plan's 5% of each period on
+`clk_sample` (-1.01 ns after detailed placement, 15%) and `clk_readout`
+(-0.73 ns, 7%), on paths through the placement's fanout trees; timing repair
+after the clock tree met them. [runs/deep.rst](runs/deep.rst) records every
+run.
+
+**RTL freeze of the deep-history derivative** is at commit `cb82cbb`
+(`deep/rtl_depth.patch` on the respin's patched copies): die 3439.80 x
+1719.90 um, sign-off's `die_area_um2` 5,916,112.02, core 3408.96 x
+1697.22 um, 52.00% starting utilization from 802,291 um2 of cells (every
+flip-flop at its scan twin's area) and 2,206,519 um2 of macros.
+
 **RTL freeze** is at commit `da08089`, and the outline has not moved since:
 die 2857.68 x 1428.84 um, core 2828.64 x 1406.16 um, 52.00% starting
 utilization. The **frozen database** from which the ECO starts is the routed
@@ -71,36 +104,36 @@ changes are patches in `eco/saturate/` that the build applies to copies, so
 lists every run, [runs/grade_150.rst](runs/grade_150.rst) records the grade's
 and [runs/eco_150.rst](runs/eco_150.rst) the revision's.
 
-| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) | Low-power respin (signoff-lp-1) |
-|---|---|---|---|---|---|---|
-| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns | met, +0.184 ns |
-| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | | | |
-| Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met | met; stale count enable +0.240 ns on the flow's extraction (rev-1) | met |
-| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns | met, +0.094 ns |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps | met, port-register skew 119 ps |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns | met, worst data slew 0.333 ns |
-| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | | | |
-| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps | 112 ps |
-| Signal layers | Metal1 to Metal5 | met | met | met | met | met |
-| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | 0.13% (1.50 mV) |
-| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) | 3.05% (`make lp-checks`) |
-| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) | 64.7% (`make lp-checks`) |
-| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) | none (`make lp-checks`) |
-| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) | the grade's outline, ports, pins and pin order (sign-off `frozen`, `make lp-pin-order`); the grade's SRAM places |
-| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) | sign-off `rtl`, `equiv` against the respin's RTL; against the revision's RTL only the ring's registers and those behind them differ (`make lp-record`) |
-| Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) | the grade's | the grade's die |
-| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used | 33,270 synthesized from the respin's RTL, 47,915 routed |
-| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 | 257 |
-| Skipped trigger positions | 0 | 0 | 0 | 0 | 0 | 0 |
-| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench | 99.6%, 97.0% on the respin's RTL |
-| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) | 29 of 30, 18 of 20 on the respin's RTL; survivors 19, 109 (the grade's 105) and 93 (new; caught by `make lp-unit-mutant`, see [runs/lp_150.rst](runs/lp_150.rst)) |
-| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) | 7.667 ns, the grade's bench with one more run | 7.667 ns, the revision's bench |
-| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise | clean, likewise |
-| Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) | stop at `0xFFFF`, as the revision |
-| Base layers | the grade's for the revision | | | | Metal1 to Metal5 and Via1 to Via4 changed, every base layer, TopVia1 and TopMetal1 unchanged (`make mask-changes`) | every mask new |
-| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW | 114.4 mW (goal 120 mW) |
-| Mean clock arrival | the 150 MHz grade's within 50 ps, each clock and corner, for the respin | | | the reference (signoff-150-3) | the grade's | met, 28.9 ps at the worst figure (`clk_sample` slow, early; `make lp-clock-arrival`) |
+| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) | Low-power respin (signoff-lp-1) | Deep-history derivative (deep-1, signoff-deep-2; not signed off) |
+|---|---|---|---|---|---|---|---|
+| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns | met, +0.184 ns | met, +0.063 ns at 6.666 ns (placed: -1.01 ns, 15% of the period short, deep-1) |
+| Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | | | | |
+| Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met | met; stale count enable +0.240 ns on the flow's extraction (rev-1) | met | 13.332 ns and 10.0 ns, met (sign-off `slack`) |
+| Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns | met, +0.094 ns | met, +0.097 ns |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps | met, port-register skew 119 ps | met from its own mean arrival, port skew 189 ps |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns | met, worst data slew 0.333 ns | met (sign-off `electrical`) |
+| Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | | | | |
+| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps | 112 ps | 119 ps |
+| Signal layers | Metal1 to Metal5 | met | met | met | met | met | met |
+| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | 0.13% (1.50 mV) | 0.69% (8.25 mV) |
+| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) | 3.05% (`make lp-checks`) | 3.37% (`make deep-checks`) |
+| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) | 64.7% (`make lp-checks`) | **89.3%, missed** (`make deep-checks`; pending) |
+| Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) | none (`make lp-checks`) | none (`make deep-checks`) |
+| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) | the grade's outline, ports, pins and pin order (sign-off `frozen`, `make lp-pin-order`); the grade's SRAM places | the grade's ports and pin order by edge (`make deep-frozen-ports`; sign-off `frozen` open, `tool:` row); its own outline and macro places |
+| Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) | sign-off `rtl`, `equiv` against the respin's RTL; against the revision's RTL only the ring's registers and those behind them differ (`make lp-record`) | sign-off `rtl`, `equiv` against its patched RTL; `make deep-equiv` on the placed netlist |
+| Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) | the grade's | the grade's die | 52.00%, 2:1, die 3439.80 x 1719.90 um (deep-synth-1) |
+| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used | 33,270 synthesized from the respin's RTL, 47,915 routed | 33,297 synthesized, 49,905 placed (sign-off counts) |
+| Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 | 257 | 257 |
+| Skipped trigger positions | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Coverage, lines and branches | 90% | 99.6%, 96.9% (release-1.0.1) | same bench | 99.6%, 96.9% | 99.6%, 96.9% on the patched bench | 99.6%, 97.0% on the respin's RTL | 99.6%, 97.6% |
+| Mutants, all and control | 85% and 70% | 29 of 30, 19 of 20 (release-1.0.1); survivors 19 and 105 listed in [runs/mutants.rst](runs/mutants.rst) | same bench | 29 of 30, 19 of 20, same survivors | 29 of 30, 19 of 20 on the patched RTL, survivors 19 and 106 (the grade's 105, renumbered) | 29 of 30, 18 of 20 on the respin's RTL; survivors 19, 109 (the grade's 105) and 93 (new; caught by `make lp-unit-mutant`, see [runs/lp_150.rst](runs/lp_150.rst)) | 29 of 30, 18 of 20; survivors 19, 93, 109, as on the respin |
+| Readout clock | period at most 1.16 sample periods | bench passes at 1.150 (nominal and every clock x 115/150) and at 1.160; fails at its start above 1.16 (run at 1.500) ([runs/bench_clocks.rst](runs/bench_clocks.rst)) | same bench | 7.667 ns; bench passes at 7.732 ns and fails at its start at 7.733 ns (`make bench-readout-limit`, `bench-readout-over`) | 7.667 ns, the grade's bench with one more run | 7.667 ns, the revision's bench | 10.0 ns, at most 1.8 sample periods; bench passes at 11.998 ns and fails at its start at 12.0 ns (`make deep-bench-readout-limit`, `-over`) |
+| DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise | clean, likewise | clean, likewise |
+| Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) | stop at `0xFFFF`, as the revision | stop at `0xFFFF`, as the revision |
+| Base layers | the grade's for the revision | | | | Metal1 to Metal5 and Via1 to Via4 changed, every base layer, TopVia1 and TopMetal1 unchanged (`make mask-changes`) | every mask new | every mask new |
+| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW | 114.4 mW (goal 120 mW) | 136.4 mW (no goal) |
+| Mean clock arrival | the 150 MHz grade's within 50 ps, each clock and corner, for the respin | | | the reference (signoff-150-3) | the grade's | met, 28.9 ps at the worst figure (`clk_sample` slow, early; `make lp-clock-arrival`) | its own, not padded to the grade's |
 
 The figures come from the runs named in the header, recorded in
 [runs/signoff.csv](runs/signoff.csv). The own checks of the frozen level are
@@ -130,6 +163,16 @@ revision-unit` saturates the stale count in a simulation of the window manager
 alone, and `make revision-record` holds the revision's difference from the
 released RTL to the five changed buses. The block is flat, so flat timing
 across a hierarchy does not apply.
+
+What is open in the deep-history derivative: everything that keeps it from
+sign-off (the densest bin, the global route overflow, `frozen` with its
+'tool:' row), placed timing short of the plan's 5%, mutant 93, which its
+bench leaves alive as the respin's does, and the bench weaknesses listed in
+[runs/deep.rst](runs/deep.rst): three of four late reset flag variants change
+no port, the sweep at address 0 shows data errors only where a flag is lost,
+the start check keeps 1.67 ns, the model's ages were calibrated at one ratio
+only, and some failure branches of `deep-stale-before` and
+`deep-bench-readout-limit` were not seen failing.
 
 What is open: in the low-power respin, mutant 93 (a clock gate of the
 trigger timestamp's bits 28 to 31 enabled on the inverse of `fire`) survives
@@ -348,7 +391,7 @@ on 15 cores.
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, and the hand-off views |
 | [doc/pin_order.txt](doc/pin_order.txt) | pin order of every level, written by `make pin-order` |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs, with records of the runs that decided something |
-| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst), [runs/grade_150.rst](runs/grade_150.rst), [runs/eco_150.rst](runs/eco_150.rst), [runs/lp_150.rst](runs/lp_150.rst) | closure of the frozen design, the kit update's ECO, the 150 MHz grade, its metal-only revision and its low-power respin |
+| [runs/closure.rst](runs/closure.rst), [runs/eco.rst](runs/eco.rst), [runs/grade_150.rst](runs/grade_150.rst), [runs/eco_150.rst](runs/eco_150.rst), [runs/lp_150.rst](runs/lp_150.rst), [runs/deep.rst](runs/deep.rst) | closure of the frozen design, the kit update's ECO, the 150 MHz grade, its metal-only revision, its low-power respin and the deep-history derivative's first pass |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, and their versions |
 
 ## Building and testing
@@ -375,7 +418,12 @@ twin on the released window manager. For the low-power respin it applies
 its patches, runs its lock, design and bench checks, the trigger outputs'
 unit simulation with its failing twin on mutant 93, its flow through global
 placement with the check that every clock gate's scan enable is on
-`scan_en`, and the power table on a small case. Each of
+`scan_en`, and the power table on a small case. For the deep-history
+derivative it applies its patches, runs its lock, design and bench checks
+at 6.666 / 10.0 ns, the workload at the readout clock requirement's limit
+(11.998 ns) and its refusal at 12.0 ns, its flow through global placement
+with the early sign-off, the equivalence of its placed netlist and its
+floorplan check with the bad case. Each of
 the project's own checks that CI can reach also runs once on a bad input,
 where it must fail. It ends with a line such as `19 passed, 0 failed`.
 
@@ -404,6 +452,12 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make bench-readout-limit`, `make bench-readout-over` | the workload at 6.666 / 7.732 ns, which passes, and at 7.733 ns, which must fail at its start |
 | `make spare-table-150` | the 150 MHz grade's spare cells, as the integration notes list them |
 | `make stage-report STAGE=...`, `make cell-growth` | timing and cells of one stage, cell growth by kind |
+| `make deep-route` (any flow target with `deep-`), `make deep-signoff` | the deep-history derivative in `build/scawtite_trg_deep`, and its whole sign-off with its own checks |
+| `make deep-bench`, `make deep-bench-readout-limit`, `make deep-bench-readout-over`, `make deep-stale-before` | the derivative's 12 runs at its clocks, the workload at 11.998 ns and its refusal at 12.0 ns, and the grade's stale count before |
+| `make deep-checks`, `make deep-checks-bad`, `make deep-frozen-ports`, `make deep-frozen-ports-bad` | the derivative's own checks on its routed layout, on bad inputs, and its ports and pin order against the grade |
+| `make deep-floorplan-check`, `make deep-floorplan-check-bad`, `make deep-place-timing PLACE_TIMING_STAGE=...` | its floorplan rules on the placed layout, on a bad case, and placed timing at the slow corner |
+| `make deep-reset-flag-mutant`, `make deep-sweep-address-bad` | the sample reset run on a late reset flag and on the sweep's released rise word, each of which must fail |
+| `make deep-power-sources` | regenerates `signoff/power_sources_deep.toml` from the derivative's routed DEF |
 
 To run the bench under sign-off at other clocks, change the clocks in
 `designs/scawtite_trg.json` and add `+readout_period_ns=` to every run's
