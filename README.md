@@ -234,6 +234,16 @@ input of a level changed. CI in a clean clone with an empty HOME passed at
 `cb1aa4c` (33 passed, 0 failed, 11 minutes) and again at `00cf15e`, with the
 probes (33 passed, 0 failed, 12 minutes).
 
+Commits after `7186139` add the deep-history derivative in files of its own
+(`deep/`, `flow/deep/`, `designs/scawtite_trg_deep.json`, its sign-off
+configuration, checks and records), and change `flow/flow.mk` and
+`tests/cases/reset_cut.py` outside any level's stage inputs. `rtl/`, `model/`
+and `tb/` are as at `e6d0918`. In a clean clone at `4be1c31` with `build/`
+empty, `make routed-def routed-def-150 lp-routed-def revision eco` rebuilt
+the routed DEFs of release 1.3 byte for byte (`18aaf08c`, `a10c2269`,
+`078cd7be`, `c6f70462`; the ECO's `6_final.def` is `9a2fc43f`, as at
+`1c8b190`); no sign-off of the released levels was run again.
+
 Changes since 1.2:
 
 - A fifth level, `scawtite_trg_150_lp`: a low-power respin of the 150 MHz
