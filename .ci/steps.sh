@@ -96,6 +96,7 @@ step "power table fails on bad inputs" make power-table-bad POWER_TABLE_RUNS="$P
 # Its RTL, model and bench are the respin's copies with the derivative's own
 # patches, and it has its own outline and floorplan.
 step "deep: patched copies of the RTL, model and bench" make deep-src
+step "deep: extraction rules of the updated kit" make deep-kit-update-rules
 step "deep: lock, design and bench at its clocks" signoff_step build/ci/function_deep.log \
     signoff/scawtite_trg_deep.toml --only lock,design,bench --out build/signoff/ci_function_deep
 step "deep: bench at the readout clock requirement's limit" make deep-bench-readout-limit
