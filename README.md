@@ -243,6 +243,8 @@ empty, `make routed-def routed-def-150 lp-routed-def revision eco` rebuilt
 the routed DEFs of release 1.3 byte for byte (`18aaf08c`, `a10c2269`,
 `078cd7be`, `c6f70462`; the ECO's `6_final.def` is `9a2fc43f`, as at
 `1c8b190`); no sign-off of the released levels was run again.
+CI in a clean clone with an empty HOME passed at `73b7b42`, with the
+derivative's steps (43 passed, 0 failed, 15 minutes).
 
 Changes since 1.2:
 
