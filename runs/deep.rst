@@ -308,7 +308,7 @@ through global placement with an early sign-off (``constrained``,
 ``exceptions``, ``sdc`` pass), the equivalence of its placed netlist
 (equivalent, 8,911 stored bits in the RTL and 9,651 in the netlist, 11 s)
 and its floorplan check with the bad case (3 items fail). In a clean clone at
-``e8818f0``'s successor ``932fbe8`` two of them stopped, since the clone had
+``932fbe8`` two of them stopped, since the clone had
 no extraction rules of the updated kit, which the derivative's corners name;
 with ``make deep-kit-update-rules`` added as a step, CI passed at
 ``73b7b42`` (43 passed, 0 failed, 916 s, empty HOME).
