@@ -152,7 +152,7 @@ $(PLACED_DEF): $(STAMPS)/place.done
 detail-place: $(STAMPS)/detail_place.done
 
 $(STAMPS)/detail_place.sha: FORCE $(STAMPS)/place.sha
-	$(call stamp_inputs,$(STAMPS)/place.sha $(PRE_DETAIL_PLACE_TCL),$(DETAIL_PLACE_SETTINGS))
+	$(call stamp_inputs,$(STAMPS)/place.sha $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL),$(DETAIL_PLACE_SETTINGS))
 
 $(STAMPS)/detail_place.done: $(STAMPS)/detail_place.sha $(STAMPS)/place.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

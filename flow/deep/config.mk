@@ -31,6 +31,9 @@ export FLOORPLAN_UTILIZATION_MAX =
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(DEEP_FLOW_DIR)/global_place_start.tcl
 PLACE_OWN_SCRIPTS = $(addprefix $(DEEP_FLOW_DIR)/,global_place_start.tcl groups.tcl)
+# Setup is repaired after detailed placement (place_repair.tcl), so that the
+# placement is judged with its long wires buffered, as after the clock tree
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock trees
 # The derivative takes its own place on a chip, so its trees are not padded

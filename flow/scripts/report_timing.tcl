@@ -22,6 +22,12 @@ foreach clock {clk_sample clk_lite clk_readout} {
             incr ends
         }
     }
-    puts [format "timing: %-12s WNS %8.3f ns  TNS %10.3f ns  %d failing ends" $clock $worst $total $ends]
+    # The worst slack of the clock's group, met or not
+    set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
+    if {![llength $paths]} {
+        error "timing: no path in the group of $clock"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "timing: %-12s worst %8.3f ns  WNS %8.3f ns  TNS %10.3f ns  %d failing ends" $clock $slack $worst $total $ends]
 }
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
