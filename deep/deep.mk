@@ -41,34 +41,14 @@ include $(ROOT_DIR)/deep/floorplan.mk
 include $(ROOT_DIR)/deep/bench.mk
 include $(ROOT_DIR)/deep/checks.mk
 
-# Ports and pin order against the grade
-# The chip keeps the grade's bump plan, so the derivative keeps the grade's
-# ports and their order by edge. Sign-off's frozen check cannot read the
-# grade's routed DEF with the derivative's views, whose components name
-# 512-word banks, so this check stands in: names, directions, edge and index
-# along it of each signal pin in both routed DEFs.
-GRADE_ROUTED_DEF = $(ROOT_DIR)/build/scawtite_trg_150/scawtite_trg.routed.def
-DEEP_ROUTED_DEF = $(DEEP_DIR)/scawtite_trg.routed.def
-.PHONY: deep-grade-routed deep-frozen-ports deep-frozen-ports-bad
-
-# The grade's routed DEF, built by its own flow (a no-op when it stands)
+# The grade's routed DEF, the start of sign-off's frozen check, which holds
+# the derivative to the grade's ports and pin order (built by the grade's own
+# flow, a no-op when it stands)
+.PHONY: deep-grade-routed
 deep-grade-routed:
 	@$(MAKE) --no-print-directory GRADE=150 route routed-def
 
-deep-frozen-ports: deep-grade-routed
-	@python3 $(ROOT_DIR)/checks/frozen_ports.py $(GRADE_ROUTED_DEF) $(DEEP_ROUTED_DEF)
-
-# The derivative's DEF with two south pins trading places
-deep-frozen-ports-bad: deep-grade-routed
-	@mkdir -p $(DEEP_DIR)/frozen_bad
-	@python3 $(ROOT_DIR)/tests/cases/def_pin_swap.py $(DEEP_ROUTED_DEF) $(DEEP_DIR)/frozen_bad/swapped.def
-	@if python3 $(ROOT_DIR)/checks/frozen_ports.py $(GRADE_ROUTED_DEF) $(DEEP_DIR)/frozen_bad/swapped.def \
-	    > $(DEEP_DIR)/frozen_bad/frozen_ports.log 2>&1; then \
-	    cat $(DEEP_DIR)/frozen_bad/frozen_ports.log; echo "deep: the port check passed two swapped pins"; exit 1; \
-	fi; cat $(DEEP_DIR)/frozen_bad/frozen_ports.log
-	@grep -q '^check frozen_ports: FAIL (2 of' $(DEEP_DIR)/frozen_bad/frozen_ports.log \
-	    && echo "deep: the port check failed on two swapped pins, as it must" \
-	    || { echo "deep: the port check did not judge the swapped pins"; exit 1; }
+DEEP_ROUTED_DEF = $(DEEP_DIR)/scawtite_trg.routed.def
 
 # Power sources of the derivative
 # The crossings of the chip's TopMetal2 straps with the derivative's own
@@ -86,5 +66,5 @@ deep-built: deep-route deep-gds deep-routed-def deep-picture deep-synth deep-kit
 deep-signoff: deep-built
 	@mkdir -p $(SIGNOFF_LOGS)
 	@verdict=0; signoff run signoff/$(DEEP_LEVEL).toml -j $(SIGNOFF_JOBS) || verdict=$$?; \
-	$(MAKE) --no-print-directory deep-checks deep-frozen-ports || verdict=1; \
+	$(MAKE) --no-print-directory deep-checks || verdict=1; \
 	exit $$verdict

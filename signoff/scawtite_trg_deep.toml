@@ -29,9 +29,8 @@ rcx = "build/scawtite_trg_deep/kit_update/rcx_patterns_fast.rules"
 
 # The derivative has its own outline and pin places, but the chip keeps the
 # grade's bump plan: its ports and their order by edge are the grade's.
-# The check cannot read the grade's routed DEF with the derivative's views
-# (its components name the 512-word banks), so it stays open and make
-# deep-frozen-ports stands in.
+# The check reads the grade's routed DEF with the views of the macros named
+# below, so the grade's 512-word bank is named among them.
 [frozen]
 start = "build/scawtite_trg_150/scawtite_trg.routed.def"
 keep = ["ports", "pin_order"]
@@ -53,6 +52,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# The 150 MHz grade's history bank. The derivative does not place it; it is
+# named so that the frozen check can read its start, the grade's routed DEF,
+# whose components name it. Sign-off notes it as not placed and compares no
+# views of it.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # Scan chains are stitched by the flow after the first global placement
 [[inserted]]
