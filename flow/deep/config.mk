@@ -31,6 +31,12 @@ export FLOORPLAN_UTILIZATION_MAX =
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(DEEP_FLOW_DIR)/global_place_start.tcl
 PLACE_OWN_SCRIPTS = $(addprefix $(DEEP_FLOW_DIR)/,global_place_start.tcl groups.tcl)
+# The cells spread again once the regions are released (global_place_done.tcl)
+export GPL_RESPREAD = 1
+# Tree nets longer than 1 mm stay free for repair's repeaters
+# (global_place_done.tcl), since the upper levels of a tree span up to 2.9 mm
+# of the derivative's die
+export TREE_KEEP_SPAN = 1000
 # Setup is repaired after detailed placement (place_repair.tcl), so that the
 # placement is judged with its long wires buffered, as after the clock tree
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
@@ -39,5 +45,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 # The derivative takes its own place on a chip, so its trees are not padded
 # to another level's mean arrival, and its port budgets count from its own.
 export CLOCK_ARRIVAL_TARGETS =
+# Every clock gate is spread as it is legalized, not only the thread bank's
+# (detail_place_start.tcl)
+export GATE_PADDING_ALL = 1
+# Clock buffers keep four sites free on either side as they are legalized
+# (cts_repair.tcl), so that the gated clocks' root buffers spread
+export CLOCK_CELL_PADDING = 4
 
 # Kit update

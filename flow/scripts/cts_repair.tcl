@@ -343,6 +343,18 @@ if {[info exists ::env(HOLD_CELL_PADDING)] && $::env(HOLD_CELL_PADDING) ne ""} {
         set_placement_padding -instances $hold_cells -left $::env(HOLD_CELL_PADDING) -right $::env(HOLD_CELL_PADDING)
     }
 }
+# Spread the clock buffers
+# With CLOCK_CELL_PADDING set, each clock tree buffer keeps that many sites
+# free on either side while it is legalized. The derivative's tree puts the
+# root buffers of the pattern registers' gated clocks beside their gates, and
+# with them a 50 um bin held 70.7%.
+if {[info exists ::env(CLOCK_CELL_PADDING)] && $::env(CLOCK_CELL_PADDING) ne ""} {
+    set clock_cells [get_cells -quiet clkbuf_*]
+    if {[llength $clock_cells]} {
+        set_placement_padding -instances $clock_cells -left $::env(CLOCK_CELL_PADDING) -right $::env(CLOCK_CELL_PADDING)
+    }
+    puts "cts: [llength $clock_cells] clock buffers padded by $::env(CLOCK_CELL_PADDING) sites"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
