@@ -133,7 +133,8 @@ place: $(STAMPS)/place.done
 
 $(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.sha
 	$(call stamp_inputs,$(PLACE_INPUTS),TREE_MIN_LOADS=$(TREE_MIN_LOADS) TREE_THROUGH_INVERTERS=$(TREE_THROUGH_INVERTERS) TREE_KEEP_NETS=$(TREE_KEEP_NETS) SPARE_CELLS=$(SPARE_CELLS) \
-	    $(if $(filter 1,$(GATE_SCAN_ENABLE)),GATE_SCAN_ENABLE=1) $(if $(filter 1,$(TREE_ROOT_BUFFER)),TREE_ROOT_BUFFER=1) $(if $(TREE_KEEP_SPAN),TREE_KEEP_SPAN=$(TREE_KEEP_SPAN)) $(if $(filter 1,$(GPL_RESPREAD)),GPL_RESPREAD=1))
+	    $(if $(filter 1,$(GATE_SCAN_ENABLE)),GATE_SCAN_ENABLE=1) $(if $(filter 1,$(TREE_ROOT_BUFFER)),TREE_ROOT_BUFFER=1) $(if $(TREE_KEEP_SPAN),TREE_KEEP_SPAN=$(TREE_KEEP_SPAN)) $(if $(filter 1,$(GPL_RESPREAD)),GPL_RESPREAD=1) \
+	    $(if $(filter-out 0,$(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)),CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=$(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)))
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 	cd $(ROOT_DIR) && $(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

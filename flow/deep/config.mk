@@ -30,9 +30,14 @@ export FLOORPLAN_UTILIZATION_MAX =
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(DEEP_FLOW_DIR)/global_place_start.tcl
-PLACE_OWN_SCRIPTS = $(addprefix $(DEEP_FLOW_DIR)/,global_place_start.tcl groups.tcl)
-# The cells spread again once the regions are released (global_place_done.tcl)
+PLACE_OWN_SCRIPTS = $(addprefix $(DEEP_FLOW_DIR)/,global_place_start.tcl groups.tcl respread.tcl)
+# The cells spread again, timing driven, in looser regions that keep to the
+# plan's bands (respread.tcl), before the regions are released
+# (global_place_done.tcl). Each cell keeps a site free on either side in
+# global placement, for the cells that repair adds later.
 export GPL_RESPREAD = 1
+export RESPREAD_TCL = $(DEEP_FLOW_DIR)/respread.tcl
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Tree nets longer than 1 mm stay free for repair's repeaters
 # (global_place_done.tcl), since the upper levels of a tree span up to 2.9 mm
 # of the derivative's die

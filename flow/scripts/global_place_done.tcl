@@ -1,4 +1,21 @@
 # After global placement
+
+# Spread the cells again
+# With GPL_RESPREAD=1 global placement goes on from these places, timing
+# driven, with the regions' boxes that RESPREAD_TCL may loosen first, so that
+# the cells that the regions packed against their walls spread to the
+# placement density: on the derivative's first passes the densest 50 um
+# bins, at the walls of the event and queue regions, held 86 to 89% after
+# routing.
+if {[info exists ::env(GPL_RESPREAD)] && $::env(GPL_RESPREAD) eq "1"} {
+    if {[info exists ::env(RESPREAD_TCL)] && $::env(RESPREAD_TCL) ne ""} {
+        source $::env(RESPREAD_TCL)
+    }
+    global_placement -incremental -timing_driven -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+# Release the regions
 # The channel regions have put their cells in place. They go before any later
 # legalization, because the legalizer keeps every other cell out of a region, and
 # clock, repair and hold buffers for the channels' registers were pushed out of
@@ -17,17 +34,6 @@ foreach region [$block getRegions] {
     }
 }
 puts "groups: $released channel groups released after global placement"
-
-# Spread the cells again without the regions
-# With GPL_RESPREAD=1 global placement goes on from these places with no
-# region, so that the cells that the regions packed against their walls
-# spread to the placement density: on the derivative's first passes the
-# densest 50 um bins, at the walls of the event and queue regions, held 86 to
-# 89% after routing.
-if {$released && [info exists ::env(GPL_RESPREAD)] && $::env(GPL_RESPREAD) eq "1"} {
-    global_placement -incremental -timing_driven -density [place_density_with_lb_addon] \
-        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
 
 # Rebuild the fanout trees from the loads' places
 set ::tree_rebuild 1

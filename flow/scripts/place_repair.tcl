@@ -11,10 +11,20 @@
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-puts [format "place: worst setup slack %.3f ns before repair" [sta::worst_slack_cmd max]]
+puts "place: before repair"
+report_worst_slack -max -digits 3
 repair_timing -setup -repair_tns 100 -verbose
+# The cones of logic that the repair rebuilds keep two sites free on either
+# side as they are legalized: without it they filled a 50 um bin of the match
+# reduction to 72.5%
+set rebuilt [get_cells -quiet remap*]
+if {[llength $rebuilt]} {
+    set_placement_padding -instances $rebuilt -left 2 -right 2
+}
+puts "place: [llength $rebuilt] cells of rebuilt logic padded by 2 sites"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-puts [format "place: worst setup slack %.3f ns after repair" [sta::worst_slack_cmd max]]
+puts "place: after repair"
+report_worst_slack -max -digits 3
