@@ -600,3 +600,83 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 49,905 placed
      - `deep <deep.rst>`_
+   * - deep-place-repair
+     - ``e49df5a``
+     - the derivative with setup repaired after detailed placement; routed DEF ``e55a88ef``; placed +0.146 / +0.749 / +0.550 ns; densest bin 85.7%
+     - +0.37 at global route, +0.21 at finish
+     - 0
+     -
+     - 6,471
+     - 0
+     -
+     - `deep <deep.rst>`_
+   * - signoff-deep-3
+     - ``a6af676``, layout of deep-place-repair
+     - whole sign-off: **SIGNOFF FAIL**, 30 passed (``frozen`` among them), ``electrical`` failed (slew 1.706 ns on a fanout tree's net); 135.62 mW
+     - +0.097
+     - 0
+     - +0.097
+     -
+     - 0 (DRC deck, LVS clean)
+     -
+     - `deep <deep.rst>`_
+   * - deep-respread
+     - ``86946c8``
+     - the derivative spread again without regions; routed DEF ``412025da``; placed +0.349 / +1.465 / +1.175 ns; densest bin 65.0%; floorplan check failed 1,228 items, not taken
+     - +0.51 at global route, +0.23 at finish
+     - 0
+     -
+     - 5,469
+     - 0
+     -
+     - `deep <deep.rst>`_
+   * - signoff-deep-4
+     - ``86946c8``, layout of deep-respread
+     - whole sign-off with ``--record``: **SIGNOFF PASS**, 30 passed; not taken (floorplan check fails), figures not committed; 134.02 mW
+     - +0.094
+     - 0
+     - +0.095
+     -
+     - 0 (DRC deck, LVS clean)
+     -
+     - `deep <deep.rst>`_
+   * - deep-loose
+     - ``4b47ed6``
+     - the derivative spread again in looser regions; routed DEF ``8be0f1b0``; placed +0.247 / +1.379 / +1.329 ns; densest bin 69.5%
+     - +0.29 at global route, +0.33 at finish
+     - 0
+     -
+     - 4,780
+     - 0
+     -
+     - `deep <deep.rst>`_
+   * - signoff-deep-5
+     - ``4b47ed6``, layout of deep-loose
+     - whole sign-off with ``--record``: **SIGNOFF FAIL**, 29 passed, ``electrical`` failed (slew 1.713 ns behind ``scan_mode``); figures not committed; 136.04 mW
+     - +0.141
+     - 0
+     - +0.096
+     -
+     - 0 (DRC deck, LVS clean)
+     -
+     - `deep <deep.rst>`_
+   * - deep-2
+     - ``6cc6d2a``
+     - the derivative with its test nets repaired and repeaters on wires over 700 um; routed DEF ``9710af3f``; placed +0.227 / +1.572 / +1.321 ns; own checks 8 of 8, densest bin 69.999%
+     - +0.42 at global route, +0.40 at finish
+     - 0
+     -
+     - 5,026
+     - 0
+     - 50,747 placed
+     - `deep <deep.rst>`_
+   * - signoff-deep-6
+     - ``6cc6d2a``, layout of deep-2
+     - whole sign-off with ``--record``: **SIGNOFF PASS**, 30 passed; 135.79 mW, IR drop 0.53%, mutants 29 of 30 and 18 of 20, coverage 99.6% and 97.6%; not released
+     - +0.300
+     - 0
+     - +0.097
+     -
+     - 0 (DRC deck, LVS clean)
+     - 50,747 placed, 968,998 um2
+     - `deep <deep.rst>`_
