@@ -363,7 +363,8 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - ``make deep-bench``, ``deep-bench-readout-limit``,
        ``deep-bench-readout-over``, sign-off ``bench`` and ``goals``
      - shown: all 12 runs pass at 6.666 and 10.0 ns with ``FIGURE
-       stale_windows 0`` (bench-deep-1; sign-off's goal in signoff-deep-2),
+       stale_windows 0`` (bench-deep-1; sign-off's goal in signoff-deep-2
+       and signoff-deep-6),
        the workload passes at 11.998 ns with 0 and the run at 12.0 ns fails
        at its start; the grade's released workload at its own clocks
        discards 6 (``make deep-stale-before``). The bench's start check at
@@ -393,7 +394,9 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        pairs with their orientations, channel, gaps, band contents and pin
        spans.
      - ``make deep-floorplan-check``, ``deep-floorplan-check-bad`` (in CI)
-     - shown: 58,862 items pass on deep-1's placement; the bad case fails 3
+     - shown: 58,862 items pass on deep-1's and on deep-2's placement; the
+       bad case fails 3. A second spread without regions (deep-respread)
+       failed 1,228 of them and was not taken
    * - D4
      - The history read's slack was overstated at 1.4 ns: the wire and
        buffer to the capture register and the gated capture clock's early
@@ -403,8 +406,9 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        held over its pins during global placement.
      - sign-off ``slack`` on ``clk_readout`` at the slow corner
      - shown: ``slack`` passes in signoff-deep-2 (setup +0.063 ns at the
-       slow corner over all clocks); the history read kept +1.51 ns at
-       deep-1's global placement
+       slow corner over all clocks) and signoff-deep-6 (+0.300 ns); the
+       history read kept +1.51 ns at deep-1's global placement and +1.49 ns
+       at deep-2's
    * - D5
      - Spreading the sample pins under the columns would run channel 7's
        events about 2.5 mm to the pattern logic at 6.666 ns, and the channel
@@ -417,10 +421,12 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - placed timing of deep-1 at the slow corner, ``+test=axil``
      - shown: at deep-1's placement the settings keep +0.85 / +1.92 ns and
        the trigger outputs -0.24 / -0.16 ns (global / detailed placement),
-       met after the tree; ``+test=axil`` passes with ``INFO`` reporting a
-       history address width of 10. Placed timing was 15% of the sample
-       period short, on other paths (runs of the deep-history derivative,
-       Placement)
+       met after the tree; at deep-2's +1.76 / +2.29 ns and +0.43 /
+       +0.73 ns; ``+test=axil`` passes with ``INFO`` reporting a history
+       address width of 10. Placed timing of deep-1 was 15% of the sample
+       period short, on other paths; deep-2, repaired at detailed placement,
+       keeps +0.227 ns on ``clk_sample`` (runs of the deep-history
+       derivative, Placement and Second pass)
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a

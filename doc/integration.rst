@@ -1162,24 +1162,27 @@ are the respin's own, eight of 1,086 to 1,087 flip-flops.
 Deep-history derivative
 -----------------------
 
-The derivative ``scawtite_trg_deep`` is not signed off and has no hand-off
-views yet: its first layout (run deep-1) misses the 70% bin density and
-overflows global routing, and its whole sign-off (signoff-deep-2) leaves
-``frozen`` open. What it will hand off is fixed at its RTL freeze:
+The derivative ``scawtite_trg_deep`` passed its whole sign-off on its second
+layout (run deep-2, signoff-deep-6) but is not released and has no hand-off
+views yet; its global route still overflows, which closure removes before a
+release. What it will hand off is fixed at its RTL freeze:
 
 - A die of 3,439.80 x 1,719.90 um (5,916,112.02 um2), larger than the
   grade's, with its own macro places: four columns of facing bank pairs in
   the east.
 - The grade's ports and their order along each edge, at the derivative's own
-  places along the edges (``make deep-frozen-ports`` holds ports and order
+  places along the edges (sign-off's ``frozen`` check holds ports and order
   to the grade's routed layout).
 - The grade's sample and lite clocks and a readout clock of at most 1.8
   sample periods (the interface specification, section Readout clock);
   100 MHz at the 150 MHz sample clock.
-- Its own mean clock arrival, not padded to the grade's: at signoff-deep-2
-  1.793, 1.822 and 1.889 ns at the slow corner for ``clk_sample``,
-  ``clk_lite`` and ``clk_readout``. Port budgets count from it.
+- Its own mean clock arrival, not padded to the grade's: at signoff-deep-6
+  1.950, 1.993 and 1.945 ns at the slow corner for ``clk_sample``,
+  ``clk_lite`` and ``clk_readout`` (1.793, 1.822 and 1.889 ns on the first
+  layout, so the figure moves with the layout until release). Port budgets
+  count from it.
 - ``INFO[15:8]`` reads 10, the history address width, where the released
   levels read 0.
-- 136.4 mW at the workload (signoff-deep-2), 85.8 mW of it in the macros,
-  with 0.69% of static drop per rail from the chip's TopMetal2 straps.
+- 135.8 mW at the workload (signoff-deep-6), 85.8 mW of it in the macros,
+  with at most 0.53% of static drop per rail from the chip's TopMetal2
+  straps.

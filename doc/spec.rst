@@ -1426,8 +1426,19 @@ because left free the thread pipeline followed the trigger pins up the spine
 and the window queue followed the FIFO into the north band, about 1.3 mm from
 the condition selects. Each bank's registers are held over its own pins,
 because the deep bank's read leaves its capture register about 1.4 ns of
-wire and the mouth of the channel lies up to 735 um from a pin. The regions
-are released before legalization.
+wire and the mouth of the channel lies up to 735 um from a pin. Global
+placement packs a region's cells against its walls, so placement goes on once
+more, timing driven, with the event region let east along the south band to
+the fourth column, the queue region east along the north band to the second
+column, the thread region up the spine and the first segment of the table's
+capture strip over two; every region keeps to its band. The regions are then
+released before legalization. Setup is repaired after detailed placement, on
+the placement's estimates, and the plan is judged on that placement: within
+5% of each period at the slow corner. Before that repair the nets of
+``scan_en`` and ``scan_mode``, which the functional constraints hold low and
+the repairs would otherwise size for area alone, are repaired for slew with
+their case analysis lifted, and every free wire over 700 um gets a repeater,
+so that the routed slew stays under 1.5 ns.
 
 The history write data (256 bits and the shared address) then run east
 through the south band to the lower gaps, register to register in one sample
