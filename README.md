@@ -17,7 +17,8 @@ the three drop counts stop at `0xFFFF`, made from its spare cells. The fifth,
 `scawtite_trg_150_lp`, is a low-power respin of the grade with the revision's
 function: every mask new, 114.4 mW at the workload against the grade's
 131.3 mW, and the grade's die, pins, clocks and mean clock arrival. A
-sixth level is on its first pass and not signed off: `scawtite_trg_deep`, a
+sixth level is signed off on its second pass but not released:
+`scawtite_trg_deep`, a
 deep-history derivative of the respin with eight 1,024-word history banks,
 so that the 150 MHz sample clock works with a 100 MHz readout clock, in an
 outline of its own with the grade's ports and pin order.
@@ -34,12 +35,12 @@ floorplan too ([doc/layout_150_lp.png](doc/layout_150_lp.png), run lp-20,
 drawn from its routed DEF by the picture script at 560 pixels). The
 deep-history derivative has a floorplan of its own, four columns of facing
 bank pairs in the east ([doc/layout_deep.png](doc/layout_deep.png), run
-deep-1, drawn by `make deep-picture PICTURE=$PWD/doc/layout_deep.png
+deep-2, drawn by `make deep-picture PICTURE=$PWD/doc/layout_deep.png
 PICTURE_WIDTH=560`).
 
 ## Status
 
-All five levels are signed off. The two 115 MHz levels passed in the release
+All five released levels are signed off. The two 115 MHz levels passed in the release
 run of 1.0.1 from a clean checkout (run release-1.0.1, see "Release"):
 **SIGNOFF PASS** on `scawtite_trg` (layout of route-19, first signed off in
 run signoff-5 at commit `d9edb9c`) and on `scawtite_trg_eco` (run eco-3,
@@ -67,24 +68,21 @@ tree with inverters and small leaves, built early and padded at its roots
 alone, then held the arrival. [runs/lp_150.rst](runs/lp_150.rst) records every
 run and the power by unit and kind.
 
-The deep-history derivative `scawtite_trg_deep` is **not signed off**. Its
-first full pass (run deep-1, commit `1c8b190`, routed DEF sha256 `245f0b39`)
-routed to GDS with 0 router violations, and its whole sign-off
-(signoff-deep-2, commit `e792179`) ended **SIGNOFF OPEN**: 29 checks pass,
-among them `slack` (setup +0.063 ns, hold +0.097 ns), `bench` with no window
-discarded for age at 6.666 / 10.0 ns, `goals`, `drc`, `lvs`, `ir` (0.69%),
-`mutants` and `coverage`; `frozen` is open in `signoff/pending` with a
-reason starting 'tool:', because the check cannot read the grade's routed
-DEF with the derivative's views (it names the grade's 512-word banks), and
-`make deep-frozen-ports` stands in for it (572 ports, their directions and
-order by edge equal the grade's). Of its own checks (`make deep-checks`),
-7 of 8 pass; the densest 50 um bin holds 89.3% against 70% (pending
-`deep-density`), and global route overflows by 8,053 tracks (pending
-`deep-overflow`). Placed timing missed the plan's 5% of each period on
-`clk_sample` (-1.01 ns after detailed placement, 15%) and `clk_readout`
-(-0.73 ns, 7%), on paths through the placement's fanout trees; timing repair
-after the clock tree met them. [runs/deep.rst](runs/deep.rst) records every
-run.
+The deep-history derivative `scawtite_trg_deep` passed its whole sign-off
+in run signoff-deep-6 (**SIGNOFF PASS**, 30 checks, commit `6cc6d2a`, layout
+of deep-2, routed DEF sha256 `9710af3f`), with its own checks passing (8 of
+8, and 6 of 6 on their bad inputs): setup +0.300 ns, hold +0.097 ns, no
+window discarded for age at 6.666 / 10.0 ns, 135.8 mW, 0.53% of static drop.
+It is not released: it has no hand-off views and no release run yet, its
+global route still overflows by 5,026 tracks (pending `deep-overflow`;
+detailed routing ends clean), and its densest 50 um bin holds 69.999%,
+under the 70% limit by 0.001 point. Placed timing after the repair at
+detailed placement is within the plan's 5% of each period (+0.227, +1.572
+and +1.321 ns on `clk_sample`, `clk_lite` and `clk_readout`). Sign-off's
+`frozen` check holds its ports and pin order to the grade's routed DEF, with
+the grade's 512-word bank named among its macros so that the check can read
+that layout. Its first pass (deep-1, signoff-deep-2) ended **SIGNOFF OPEN**.
+[runs/deep.rst](runs/deep.rst) records every run.
 
 **RTL freeze of the deep-history derivative** is at commit `cb82cbb`
 (`deep/rtl_depth.patch` on the respin's patched copies): die 3439.80 x
@@ -104,25 +102,25 @@ changes are patches in `eco/saturate/` that the build applies to copies, so
 lists every run, [runs/grade_150.rst](runs/grade_150.rst) records the grade's
 and [runs/eco_150.rst](runs/eco_150.rst) the revision's.
 
-| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) | Low-power respin (signoff-lp-1) | Deep-history derivative (deep-1, signoff-deep-2; not signed off) |
+| Target | Specification (115 MHz; 150 MHz where it differs) | Frozen (signoff-5) | ECO (eco-3) | 150 MHz grade (signoff-150-3) | Revision (signoff-rev-2) | Low-power respin (signoff-lp-1) | Deep-history derivative (deep-2, signoff-deep-6; not released) |
 |---|---|---|---|---|---|---|---|
-| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns | met, +0.184 ns | met, +0.063 ns at 6.666 ns (placed: -1.01 ns, 15% of the period short, deep-1) |
+| Sample clock setup, slow corner, 5% OCV, 3% uncertainty | 8.695 ns; 6.666 ns | met, worst slack of all clocks and modes +1.594 ns | met, +1.451 ns | met, +0.074 ns | met, +0.074 ns | met, +0.184 ns | met, +0.300 ns at 6.666 ns (placed, after the repair at detailed placement: +0.227 ns, deep-2) |
 | Setup kept for the ECO | 3% of each period (0.261 ns) | +1.594 ns | | | | | |
 | Lite and readout clocks | 17.391 ns, 10.0 ns; 13.332 ns, 7.667 ns | met | met | met | met; stale count enable +0.240 ns on the flow's extraction (rev-1) | met | 13.332 ns and 10.0 ns, met (sign-off `slack`) |
 | Hold, every corner and mode, 50 ps uncertainty | 0 | met, +0.027 ns | met, +0.032 ns | met, +0.037 ns | met, +0.037 ns | met, +0.094 ns | met, +0.097 ns |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps | met, port-register skew 119 ps | met from its own mean arrival, port skew 189 ps |
-| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns | met, worst data slew 0.333 ns | met (sign-off `electrical`) |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns) | from the mean clock arrival | met, port-register skew 91 ps | met, 85 ps | met, 84 ps | met, 84 ps | met, port-register skew 119 ps | met from its own mean arrival, port skew 101 ps |
+| Slew, capacitance, fanout | Liberty and 1.5 ns | met, worst slew 1.313 ns | met, 1.315 ns | met, 1.296 ns | met, 1.297 ns | met, worst data slew 0.333 ns | met, worst data slew 1.356 ns |
 | Data slew kept for the ECO | about 1.35 ns | 1.313 ns | | | | | |
-| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps | 112 ps | 119 ps |
+| Clock-pin slew at typical | 150 ps | 95 ps | 98 ps | 101 ps | 101 ps | 112 ps | 113 ps |
 | Signal layers | Metal1 to Metal5 | met | met | met | met | met | met |
-| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | 0.13% (1.50 mV) | 0.69% (8.25 mV) |
-| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) | 3.05% (`make lp-checks`) | 3.37% (`make deep-checks`) |
-| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) | 64.7% (`make lp-checks`) | **89.3%, missed** (`make deep-checks`; pending) |
+| Static IR drop per rail | 3% (block share 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | 0.13% (1.50 mV) | 0.53% (6.41 mV) |
+| Hold cells | under 10% of cell area (frozen under 5%, 9% weighted) | 1.87%, 3.99% weighted (`make hold-cells`) | 3.62% (`make eco-checks`) | 2.80% (`make grade-checks`) | 2.80% (`make revision-checks`) | 3.05% (`make lp-checks`) | 4.06% (`make deep-checks`) |
+| Local density | every 50 um bin under 70% | 61.7% (`make density`) | | 64.7% (`make grade-checks`) | 64.7% (`make revision-checks`) | 64.7% (`make lp-checks`) | 69.999% (`make deep-checks`), under the limit by 0.001 point |
 | Banned cells of the kit update | none | | none of 7,462 left (`make eco-checks`) | none (`make grade-checks`) | none (`make revision-checks`) | none (`make lp-checks`) | none (`make deep-checks`) |
-| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) | the grade's outline, ports, pins and pin order (sign-off `frozen`, `make lp-pin-order`); the grade's SRAM places | the grade's ports and pin order by edge (`make deep-frozen-ports`; sign-off `frozen` open, `tool:` row); its own outline and macro places |
+| SRAM places, outline, pins, pin order | unchanged by the ECO; the 115 MHz grade's for the 150 MHz grade | | unchanged (sign-off `frozen`, `make sram-places`) | outline, ports, pins and pin order of route-19 (sign-off `frozen`, `make grade-checks`) | the grade's cells and places, pins, pin order and outline; 0 cells added, removed, resized or moved, 38 nets rerouted (sign-off `frozen`) | the grade's outline, ports, pins and pin order (sign-off `frozen`, `make lp-pin-order`); the grade's SRAM places | the grade's ports and pin order by edge (sign-off `frozen`); its own outline and macro places |
 | Equivalence with the RTL | proved | sign-off `rtl`, `equiv` | also `make equiv-eco` | sign-off `rtl`, `equiv`; `make equiv-150` on the placed netlist | sign-off `rtl`, `equiv` against the patched RTL; `make equiv-revision`; against the released RTL exactly the five changed buses differ (`make revision-record`) | sign-off `rtl`, `equiv` against the respin's RTL; against the revision's RTL only the ring's registers and those behind them differ (`make lp-record`) | sign-off `rtl`, `equiv` against its patched RTL; `make deep-equiv` on the placed netlist |
 | Outline, starting utilization | 52%, 2:1; the 115 MHz grade's die | 52.00%, die 2857.68 x 1428.84 um | same die | same die, 52.82% (at most 54%) | the grade's | the grade's die | 52.00%, 2:1, die 3439.80 x 1719.90 um (deep-synth-1) |
-| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used | 33,270 synthesized from the respin's RTL, 47,915 routed | 33,297 synthesized, 49,905 placed (sign-off counts) |
+| Size | about 32,000 cells planned; 64,000 at most | 30,891 synthesized, 43,170 routed | 52,443 routed | 34,182 synthesized, 47,833 routed with 224 spare cells | 34,448 synthesized from the patched RTL, 47,833 routed, 9 spare gates used | 33,270 synthesized from the respin's RTL, 47,915 routed | 33,297 synthesized, 50,747 placed (sign-off counts) |
 | Trigger latency | at most 10 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Readout cycles per window | at most 257 | 257 | 257 | 257 | 257 | 257 | 257 |
 | Skipped trigger positions | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
@@ -132,7 +130,7 @@ and [runs/eco_150.rst](runs/eco_150.rst) the revision's.
 | DRC, LVS | no marker | clean (the kit's extra DRC rules left out, as at a release over 10,000 cells) | clean, likewise | clean, likewise | clean, likewise | clean, likewise | clean, likewise |
 | Drop counts | wrap at 2^16; stop at `0xFFFF` in the revision | wrap | wrap | wrap | stop at `0xFFFF`, held and cleared by their resets (`+test=saturate`, `make revision-unit`) | stop at `0xFFFF`, as the revision | stop at `0xFFFF`, as the revision |
 | Base layers | the grade's for the revision | | | | Metal1 to Metal5 and Via1 to Via4 changed, every base layer, TopVia1 and TopMetal1 unchanged (`make mask-changes`) | every mask new | every mask new |
-| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW | 114.4 mW (goal 120 mW) | 136.4 mW (no goal) |
+| Power at the workload | | 99.1 mW | 100.6 mW | 131.3 mW | 131.3 mW | 114.4 mW (goal 120 mW) | 135.8 mW (no goal) |
 | Mean clock arrival | the 150 MHz grade's within 50 ps, each clock and corner, for the respin | | | the reference (signoff-150-3) | the grade's | met, 28.9 ps at the worst figure (`clk_sample` slow, early; `make lp-clock-arrival`) | its own, not padded to the grade's |
 
 The figures come from the runs named in the header, recorded in
@@ -164,10 +162,10 @@ alone, and `make revision-record` holds the revision's difference from the
 released RTL to the five changed buses. The block is flat, so flat timing
 across a hierarchy does not apply.
 
-What is open in the deep-history derivative: everything that keeps it from
-sign-off (the densest bin, the global route overflow, `frozen` with its
-'tool:' row), placed timing short of the plan's 5%, mutant 93, which its
-bench leaves alive as the respin's does, and the bench weaknesses listed in
+What is open in the deep-history derivative: the global route overflow
+(5,026 tracks, pending `deep-overflow`), the densest bin's margin of 0.001
+point, its hand-off views and release run, mutant 93, which its bench leaves
+alive as the respin's does, and the bench weaknesses listed in
 [runs/deep.rst](runs/deep.rst): three of four late reset flag variants change
 no port, the sweep at address 0 shows data errors only where a flag is lost,
 the start check keeps 1.67 ns, the model's ages were calibrated at one ratio
@@ -237,12 +235,17 @@ probes (33 passed, 0 failed, 12 minutes).
 Commits after `7186139` add the deep-history derivative in files of its own
 (`deep/`, `flow/deep/`, `designs/scawtite_trg_deep.json`, its sign-off
 configuration, checks and records), and change `flow/flow.mk` and
-`tests/cases/reset_cut.py` outside any level's stage inputs. `rtl/`, `model/`
-and `tb/` are as at `e6d0918`. In a clean clone at `4be1c31` with `build/`
-empty, `make routed-def routed-def-150 lp-routed-def revision eco` rebuilt
-the routed DEFs of release 1.3 byte for byte (`18aaf08c`, `a10c2269`,
-`078cd7be`, `c6f70462`; the ECO's `6_final.def` is `9a2fc43f`, as at
-`1c8b190`); no sign-off of the released levels was run again.
+`tests/cases/reset_cut.py` outside any level's stage inputs, and the flow
+scripts that the derivative's second pass changed (`flow/flow.mk`,
+`global_place_done.tcl`, `cts_repair.tcl`, `detail_place_start.tcl`), with
+every new setting off for the released
+levels. `rtl/`, `model/` and `tb/` are as at `e6d0918`. In a clean clone at
+`4b47ed6` with `build/` empty, `make routed-def routed-def-150 lp-routed-def
+revision eco` rebuilt the routed DEFs of release 1.3 byte for byte
+(`18aaf08c`, `a10c2269`, `078cd7be`, `c6f70462`; the ECO's `6_final.def` is
+`9a2fc43f`), as it did at `86946c8` and `4be1c31`; the commits after
+`4b47ed6` change only the derivative's own placement hook and records. No
+sign-off of the released levels was run again.
 CI in a clean clone with an empty HOME passed at `73b7b42`, with the
 derivative's steps (43 passed, 0 failed, 15 minutes).
 
@@ -466,8 +469,8 @@ where it must fail. It ends with a line such as `19 passed, 0 failed`.
 | `make stage-report STAGE=...`, `make cell-growth` | timing and cells of one stage, cell growth by kind |
 | `make deep-route` (any flow target with `deep-`), `make deep-signoff` | the deep-history derivative in `build/scawtite_trg_deep`, and its whole sign-off with its own checks |
 | `make deep-bench`, `make deep-bench-readout-limit`, `make deep-bench-readout-over`, `make deep-stale-before` | the derivative's 12 runs at its clocks, the workload at 11.998 ns and its refusal at 12.0 ns, and the grade's stale count before |
-| `make deep-checks`, `make deep-checks-bad`, `make deep-frozen-ports`, `make deep-frozen-ports-bad` | the derivative's own checks on its routed layout, on bad inputs, and its ports and pin order against the grade |
-| `make deep-floorplan-check`, `make deep-floorplan-check-bad`, `make deep-place-timing PLACE_TIMING_STAGE=...` | its floorplan rules on the placed layout, on a bad case, and placed timing at the slow corner |
+| `make deep-checks`, `make deep-checks-bad` | the derivative's own checks on its routed layout, and on bad inputs |
+| `make deep-floorplan-check`, `make deep-floorplan-check-bad`, `make deep-place-timing PLACE_TIMING_STAGE=...` | its floorplan rules on the placed layout, on a bad case, and placed timing at the slow corner (each clock's worst slack; `3_place` after the repair at detailed placement) |
 | `make deep-reset-flag-mutant`, `make deep-sweep-address-bad` | the sample reset run on a late reset flag and on the sweep's released rise word, each of which must fail |
 | `make deep-power-sources` | regenerates `signoff/power_sources_deep.toml` from the derivative's routed DEF |
 
