@@ -623,3 +623,7 @@ Open after the second pass
   grade's survivors 19 and 105.
 - The bench weaknesses listed under "Stale windows".
 - The derivative has no hand-off views and no release run yet.
+
+CI in a clean clone with an empty HOME passed at ``db6744b``: 43 passed, 0
+failed, 24 minutes (the derivative's flow through global placement, now
+with its second spread, 97 s).

@@ -247,7 +247,9 @@ revision eco` rebuilt the routed DEFs of release 1.3 byte for byte
 `4b47ed6` change only the derivative's own placement hook and records. No
 sign-off of the released levels was run again.
 CI in a clean clone with an empty HOME passed at `73b7b42`, with the
-derivative's steps (43 passed, 0 failed, 15 minutes).
+derivative's steps (43 passed, 0 failed, 15 minutes), and again at `db6744b`
+(43 passed, 0 failed, 24 minutes, of which the derivative's flow through
+global placement took 97 s and the longest step, the first bench, 197 s).
 
 Changes since 1.2:
 
