@@ -502,7 +502,9 @@ from ``window_manager.position[0]`` to ``current_distance[45]`` (+1.321).
 deep-2
 ~~~~~~
 
-At ``6cc6d2a``: routed DEF sha256 ``9710af3f``, 0 router violations, 0
+At ``6cc6d2a``: routed DEF sha256 ``9710af3f`` (``make deep-route
+deep-routed-def`` in a clean clone at ``24ad265`` with ``build/`` empty gave
+the same file in 3 minutes), 0 router violations, 0
 antenna violations, global route +0.42 ns with 5,026 tracks of overflow
 (3,095 on Metal2, 1,034 on Metal3, 565 on Metal4, 332 on Metal5; 212 edges
 short of tracks), finish +0.40 ns. Own checks (``make deep-checks``): 8 of 8
