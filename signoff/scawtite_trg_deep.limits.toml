@@ -80,3 +80,11 @@ max = 10
 [[goal]]
 figure = "bench_stale_windows"
 max = 0
+
+# The derivative's own outline, fixed at its RTL freeze: a 2:1 die of
+# 3439.80 x 1719.90 um at 52% starting utilization with every flop counted
+# as a scan flop
+[[goal]]
+figure = "die_area_um2"
+min = 5915900
+max = 5916300
