@@ -402,7 +402,7 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - `eco_150 <eco_150.rst>`_
    * - release-1.2
      - ``b79eac6``, clean checkout, ``build/`` empty
-     - ``make signoff``: all four levels rebuilt from the RTL, routed DEFs equal to release-1.1's and rev-1's; **SIGNOFF PASS** on ``scawtite_trg`` (30 pass), ``scawtite_trg_eco`` (31), ``scawtite_trg_150`` (31) and ``scawtite_trg_150_eco`` (31), own checks pass (5, 5, 7 and 7, with the revision's unit simulation, record and mask comparison); ``make handoff`` of all four levels; 88 minutes and 2
+     - ``make signoff``: all four levels rebuilt from the RTL, routed DEFs equal to release-1.1's and rev-1's; **SIGNOFF PASS** on ``scawtite_trg`` (30 pass), ``scawtite_trg_eco`` (31), ``scawtite_trg_150`` (31) and ``scawtite_trg_150_eco`` (31), own checks pass (5, 5, 7 and 7, with the revision's unit simulation, record and mask comparison); 88 minutes; ``make handoff`` of all four levels in 2 minutes
      - +1.594 frozen, +1.451 ECO, +0.074 150 MHz, +0.074 revision
      - 0
      - +0.027 frozen, +0.032 ECO, +0.037 150 MHz, +0.037 revision
@@ -680,3 +680,48 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 50,747 placed, 968,998 um2
      - `deep <deep.rst>`_
+
+CI runs
+-------
+
+Each CI run below is ``make ci`` in a clean clone of the commit named, with
+an empty HOME in every run but the one at ``932fbe8``, whose record does not
+say.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+     - Note
+   * - ``8f6d162``
+     - 20 passed, 0 failed
+     - 14 minutes
+     - release 1.1
+   * - ``b79eac6``
+     - 24 passed, 0 failed
+     - 21 minutes
+     - release 1.2
+   * - ``cb1aa4c``
+     - 33 passed, 0 failed
+     - 11 minutes
+     - after release 1.3
+   * - ``00cf15e``
+     - 33 passed, 0 failed
+     - 12 minutes
+     - with the probes of synthesis
+   * - ``932fbe8``
+     - two of the derivative's steps stopped
+     -
+     - the clone had no extraction rules of the updated kit, which the
+       derivative's corners name (`deep <deep.rst>`_)
+   * - ``73b7b42``
+     - 43 passed, 0 failed
+     - 15 minutes (916 s)
+     - with the derivative's steps and its extraction rules
+   * - ``db6744b``
+     - 43 passed, 0 failed
+     - 24 minutes
+     - the derivative's flow through global placement, with its second
+       spread, took 97 s, and the longest step, the first bench, 197 s
