@@ -104,6 +104,8 @@ set bank_height [micron [[[lindex $banks 0] getMaster] getHeight]]
 # Columns east, pairs centred
 # Each column stands one gap east of the last and the east column against the
 # core's east edge, and every pair shares one height, centred in the core.
+# The gaps west of columns 0 to 3 are those of the specification's floorplan.
+set gap_widths {55.0 68.0 80.0 62.0}
 set previous ""
 set index 0
 set first_low [lindex $columns 0 1]
@@ -114,7 +116,8 @@ foreach column $columns {
         {column $index spans [format "%.2f to %.2f" $pair_low $pair_high] um, column 0 [format "%.2f to %.2f" $first_low $first_high] um}
     if {$previous ne ""} {
         set gap [expr {$x - $previous - $bank_width}]
-        expect {abs($gap - 60.0) <= 10.0} {gap of [format %.1f $gap] um west of column $index, 60 um expected}
+        set width [lindex $gap_widths $index]
+        expect {abs($gap - $width) <= 1.0} {gap of [format %.1f $gap] um west of column $index, $width um expected}
     }
     set previous $x
     incr index
@@ -123,7 +126,7 @@ lassign [lindex $columns 0] column_west pair_low pair_high
 lassign [lindex $columns end] column_east
 set east_gap [expr {$core_urx - $column_east - $bank_width}]
 expect {$east_gap >= 0 && $east_gap < 2.0} {the east column stands [format %.2f $east_gap] um from the core's east edge}
-set spine [expr {$column_west - 60.0 - $core_llx}]
+set spine [expr {$column_west - [lindex $gap_widths 0] - $core_llx}]
 expect {$spine >= $::deep_min_spine} {the columns leave a spine of [format %.1f $spine] um}
 set south_band [expr {$pair_low - $core_lly}]
 set north_band [expr {$core_ury - $pair_high}]
@@ -197,7 +200,7 @@ foreach one $macro_boxes {
 set index 0
 foreach column $columns {
     lassign $column x
-    set west [expr {round(($x - 60.0 + 1.0) * $dbu)}]
+    set west [expr {round(($x - [lindex $gap_widths $index] + 1.0) * $dbu)}]
     set east [expr {round(($x - 1.0) * $dbu)}]
     set covered 0
     foreach blockage $soft {
@@ -244,7 +247,7 @@ puts "check: $intruders cells overlap macros before legalization"
 # their Gray copies, which the register file reads, stand towards it and are
 # left out of the readout rule.
 set scan_masters [dict values $::plan_scan_twins]
-set spine_east [expr {$column_west - 60.0}]
+set spine_east [expr {$column_west - [lindex $gap_widths 0]}]
 set sample_pattern {^(sample_input|event_gen|event_line|cond_select|match_reduce|thread_issue|thread_step|thread_bank|state_table)\.}
 set sample_cells 0
 set sample_west Inf

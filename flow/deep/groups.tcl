@@ -217,15 +217,102 @@ for {set head 0} {$head < [llength $queue]} {incr head} {
     }
 }
 
+# Keep the register file's read-back select with the registers it reads
+# The select narrows the 448 bits of channel and pattern settings to the 32
+# of s_axil_rdata. Given the part of s_axil_rdata, it drew every one of those
+# bits from the event logic across the south band into the spine. A cell of
+# its cone whose data come from event cells only, besides the read address,
+# goes with the event logic.
+set cone {}
+set stack {}
+foreach inst [$block getInsts] {
+    if {[string match {axil_regs.s_axil_rdata*} [$inst getName]]} {
+        lappend stack $inst
+    }
+}
+while {[llength $stack] > 0} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            if {[info exists in_cone($source)] || [[$source getMaster] isBlock]} continue
+            if {[cell_part [$source getName]] ne "" || [[$source getMaster] isSequential]} continue
+            set in_cone($source) 1
+            lappend cone $source
+            lappend stack $source
+        }
+    }
+}
+
+# Find the parts whose data reach each cell of the cone
+proc data_parts {inst} {
+    upvar 1 parts parts reach reach
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            if {[info exists reach($source)]} {
+                set found [concat $found $reach($source)]
+            } elseif {[string match {axil_regs.read_address*} [$source getName]]} {
+                continue
+            } elseif {[info exists parts($source)]} {
+                lappend found $parts($source)
+            }
+        }
+    }
+    lsort -unique $found
+}
+foreach inst $cone {
+    set reach($inst) {}
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $cone {
+        set found [data_parts $inst]
+        if {$found ne $reach($inst)} {
+            set reach($inst) $found
+            set changed 1
+        }
+    }
+}
+set readback 0
+foreach inst $cone {
+    if {$reach($inst) eq "event" && $parts($inst) ne "event"} {
+        set parts($inst) event
+        incr readback
+    }
+}
+puts "groups: [llength $cone] cells select the register file's read data, $readback of them read event cells only"
+
 # Put each table register in the segment of its SRAM pin
 # The table's read takes 5.4 ns at the slow corner and leaves its capture
 # registers about 0.5 ns of wire, so each stays over its own pin. The rest of
-# the table's logic goes with the thread pipeline.
+# the table's logic goes with the thread pipeline. The five copies of the
+# condition fields all read the 14 pins at the table's west end. Held over
+# those pins, their 70 registers packed the first two segments against their
+# east wall, so each copy takes a segment of its own from the pins' one on.
+set condition_width 14
 set table_boxes [dict get $plan table_boxes]
 foreach inst [$block getInsts] {
     if {![info exists parts($inst)] || $parts($inst) ne "table"} continue
     set pin_x [macro_pin_x $inst]
-    set parts($inst) [expr {$pin_x eq "" ? "thread" : "table_[segment_of $table_boxes $pin_x]"}]
+    if {$pin_x eq ""} {
+        set parts($inst) thread
+        continue
+    }
+    set segment [segment_of $table_boxes $pin_x]
+    if {[regexp {^state_table\.condition_copies\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+        set segment [expr {min($segment + ($bit / $condition_width) % $::deep_copy_segments, [llength $table_boxes] - 1)}]
+    }
+    set parts($inst) table_$segment
 }
 
 # Hold the sample domain in the south-west corner

@@ -11,7 +11,9 @@ set ::deep_bank_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set ::deep_table_master $::plan_table_master
 set ::deep_columns 4
 set ::deep_pin_channel 120.0
-set ::deep_column_gap 60.0
+# Gaps west of columns 0 to 3, from the nets that cross each half gap in
+# layout deep-2 with a tenth of the tracks to spare
+set ::deep_column_gaps {55.0 68.0 80.0 62.0}
 set ::deep_mouth 50.0
 set ::deep_channel_segments 7
 set ::deep_pin_inset 20.0
@@ -26,6 +28,7 @@ set ::deep_min_spine 400.0
 # the regions are filled to 47% to 58%.
 set ::deep_table_strip 80.0
 set ::deep_table_segments 6
+set ::deep_copy_segments 5
 set ::deep_thread_north 1400.0
 set ::deep_queue_east 1000.0
 set ::deep_event_east 2040.0
@@ -57,13 +60,17 @@ proc deep_plan_geometry {} {
     set table_height [plan_micron [$table getHeight]]
 
     # Stand the columns against the east edge, a gap west of each
-    set pitch [expr {$bank_width + $::deep_column_gap}]
-    set columns {}
-    for {set index 0} {$index < $::deep_columns} {incr index} {
-        set x [expr {$urx - $bank_width - ($::deep_columns - 1 - $index) * $pitch}]
-        lappend columns [plan_snap $x $llx $site_width]
+    if {[llength $::deep_column_gaps] != $::deep_columns} {
+        error "plan: [llength $::deep_column_gaps] gap widths for $::deep_columns columns"
     }
-    set spine_east [expr {[lindex $columns 0] - $::deep_column_gap}]
+    set columns {}
+    set x [expr {$urx - $bank_width}]
+    for {set index [expr {$::deep_columns - 1}]} {$index >= 0} {incr index -1} {
+        set x [plan_snap $x $llx $site_width]
+        set columns [linsert $columns 0 $x]
+        set x [expr {$x - [lindex $::deep_column_gaps $index] - $bank_width}]
+    }
+    set spine_east [plan_snap [expr {[lindex $columns 0] - [lindex $::deep_column_gaps 0]}] $llx $site_width]
     if {$spine_east - $llx < $::deep_min_spine} {
         error "plan: the columns leave a spine of [expr {$spine_east - $llx}] um"
     }

@@ -5,10 +5,8 @@
 # reaches east along the south band to the fourth column, the queue region
 # east along the north band to the second column and the thread region north
 # up the spine to the pin strip, so that the cells spread away from the walls
-# and still keep to the bands of the plan. The first segment of the table's
-# capture strip, which holds the condition copies and was over half full,
-# takes the second segment's room as well. The bank regions and the other
-# table segments keep their boxes.
+# and still keep to the bands of the plan. The bank regions and the table
+# segments keep their boxes.
 
 source [file join [file dirname [info script]] plan.tcl]
 set plan [deep_plan_geometry]
@@ -44,9 +42,6 @@ lassign [dict get $plan event_boxes] west_box east_box
 lassign $east_box x0 y0 x1 y1
 set event_east [lindex [lindex $gaps 3] 1]
 loosen_region event [list $west_box [list $x0 $y0 [expr {max($x1, $event_east)}] $y1]]
-lassign [lindex [dict get $plan table_boxes] 0] x0 y0
-lassign [lindex [dict get $plan table_boxes] 1] - - x1 y1
-loosen_region table_0 [list [list $x0 $y0 $x1 $y1]]
 lassign [lindex [dict get $plan thread_boxes] 0] x0 y0 x1 y1
 set port_strip [expr {$::deep_port_rows * [dict get $plan row_height]}]
 set thread_north [expr {[lindex [dict get $plan core] 3] - $port_strip}]
