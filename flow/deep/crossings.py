@@ -178,6 +178,11 @@ def main():
     guides = read_guides(args.guide)
     print("crossings: reading", args.congestion)
     cells = read_congestion(args.congestion)
+    widths = collections.Counter(x1 - x0 for boxes in guides.values() for _, x0, _, x1, _ in boxes)
+    if not widths:
+        fail("no guides in " + args.guide)
+    gcell = widths.most_common(1)[0][0] / 1000.0
+    print("crossings: gcells of %.2f um" % gcell)
     adjustment = {}
     for item in args.adjustment:
         layer, value = item.split("=")
@@ -381,6 +386,23 @@ def main():
             total += (high - low) / pitches[layer] * (1.0 - adjustment.get(layer, 0.0))
         return total
 
+    # Count the global router's capacity across a cut
+    # Each gcell edge holds a whole number of tracks a layer after the
+    # adjustment, and a gcell that a macro covers in part keeps that part.
+    def capacity(cut):
+        label, axis, position, low, high = cut
+        layers = VERTICAL if axis == "y" else HORIZONTAL
+        per_gcell = sum(int(gcell / pitches[layer] * (1.0 - adjustment.get(layer, 0.0)) + 1e-9)
+                        for layer in layers)
+        total = 0.0
+        start = int(low // gcell)
+        for index in range(start, int(high // gcell) + 1):
+            x0 = max(low, index * gcell)
+            x1 = min(high, (index + 1) * gcell)
+            if x1 > x0:
+                total += per_gcell * (x1 - x0) / gcell
+        return total
+
     def overflow(cut):
         label, axis, position, low, high = cut
         direction = "Vertical" if axis == "y" else "Horizontal"
@@ -401,17 +423,17 @@ def main():
     print("crossings: banks at x =", ", ".join("%.2f" % x for x in columns),
           "y = %.2f and %.2f, %.2f x %.2f um" % (lower, upper, bank_width, bank_height))
     print("crossings: adjustments", ", ".join("%s %.2f" % item for item in sorted(adjustment.items())))
-    header = ["cut", "tracks", "routed", "guides", "overflow"] + kinds + ["repair buffers"]
+    header = ["cut", "tracks", "capacity", "routed", "guides", "overflow"] + kinds + ["repair buffers"]
     print("\t".join(header))
     details = []
     for cut in cuts:
         wires = crossing_wires(cut)
         demand = crossing_guides(cut)
-        sorted_wires = {name: carried(name) for name in wires}
+        sorted_wires = {name: carried(name) for name in demand}
         counts = collections.Counter(kind for kind, _ in sorted_wires.values())
-        row = [cut[0], "%.0f" % supply(cut), str(len(wires)), str(len(demand)), str(overflow(cut))]
+        row = [cut[0], "%.0f" % supply(cut), "%.0f" % capacity(cut), str(len(wires)), str(len(demand)), str(overflow(cut))]
         row += [str(counts.get(kind, 0)) for kind in kinds]
-        row.append(str(sum(1 for name in wires if repaired(name))))
+        row.append(str(sum(1 for name in demand if repaired(name))))
         print("\t".join(row))
         unknown = set(counts) - set(kinds)
         if unknown:
