@@ -31,7 +31,7 @@ help:
 	@echo "make place       flow through global placement"
 	@echo "make floorplan-check   floorplan and scan rules on the placed design"
 	@echo "make bench       every testbench run at the specification's clocks (bench-scaled: all clocks x 115/150)"
-	@echo "make signoff     every level to GDS, every whole sign-off and the own checks of each"
+	@echo "make signoff     all six levels to GDS, every whole sign-off and the own checks of each"
 	@echo "make route-150   the 150 MHz grade to its routed layout (any flow target with -150 builds the grade)"
 	@echo "make signoff-150 the whole sign-off of the 150 MHz grade and its own checks"
 	@echo "make signoff-frozen   the frozen level alone"
@@ -79,10 +79,11 @@ power-sources: $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def
 # The ECO starts from the frozen level's routed database, the 150 MHz grade
 # is held to the frozen level's routed outline and pins, the revision starts
 # from the grade's routed database, and the low-power respin is held to the
-# grade's. The sign-off runs are independent. Five whole runs side by side do
-# not fit the machine's memory, so the four released levels run side by side,
-# each with SIGNOFF_JOBS jobs, and the respin runs after them with twice as
-# many.
+# grade's. The derivative is built in an outline of its own and held to the
+# grade's ports and pin order. The sign-off runs are independent. Six whole
+# runs side by side do not fit the machine's memory, so the four released
+# levels run side by side, each with SIGNOFF_JOBS jobs, and the respin and
+# the derivative run side by side after them with twice as many each.
 FINAL_DIR = $(ROOT_DIR)/build/scawtite_trg/orfs/results/ihp-sg13g2/scawtite_trg/base
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(ROOT_DIR)/build/signoff_logs
@@ -92,25 +93,31 @@ GRADE_BUILT = route-150 gds-150 routed-def-150 picture-150 kit-update-rules-150
 SIGNOFF_LEVELS = scawtite_trg scawtite_trg_eco scawtite_trg_150 scawtite_trg_150_eco
 REVISION_BUILT = revision revision-synth
 LP_BUILT = lp-route lp-gds lp-routed-def lp-picture lp-synth
+DEEP_BUILT = deep-built
 
 .PHONY: signoff-frozen signoff-150 signoff-revision signoff-lp
-signoff: route gds routed-def picture eco $(GRADE_BUILT) $(REVISION_BUILT) $(LP_BUILT)
+signoff: route gds routed-def picture eco $(GRADE_BUILT) $(REVISION_BUILT) $(LP_BUILT) $(DEEP_BUILT)
 	python3 signoff/power_sources.py $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def signoff/power_sources.toml
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(SIGNOFF_LEVELS) side by side, then $(LP_LEVEL), logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(SIGNOFF_LEVELS) side by side, then $(LP_LEVEL) and $(DEEP_LEVEL), logs in $(SIGNOFF_LOGS)"
 	@verdict=0; pids=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || verdict=1; done; \
-	signoff run signoff/$(LP_LEVEL).toml -j $$(($(SIGNOFF_JOBS) * 2)) > $(SIGNOFF_LOGS)/$(LP_LEVEL).log 2>&1 || verdict=1; \
-	cat $(foreach level,$(SIGNOFF_LEVELS) $(LP_LEVEL),$(SIGNOFF_LOGS)/$(level).log); \
+	pids=""; \
+	for level in $(LP_LEVEL) $(DEEP_LEVEL); do \
+	    signoff run signoff/$$level.toml -j $$(($(SIGNOFF_JOBS) * 2)) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || verdict=1; done; \
+	cat $(foreach level,$(SIGNOFF_LEVELS) $(LP_LEVEL) $(DEEP_LEVEL),$(SIGNOFF_LOGS)/$(level).log); \
 	$(FROZEN_CHECKS) || verdict=1; \
 	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
 	$(MAKE) --no-print-directory grade-checks equiv-150 || verdict=1; \
 	$(MAKE) --no-print-directory revision-checks equiv-revision revision-unit revision-record mask-changes || verdict=1; \
 	$(MAKE) --no-print-directory lp-checks lp-record || verdict=1; \
-	grep -h '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS) $(LP_LEVEL),$(SIGNOFF_LOGS)/$(level).log); \
+	$(MAKE) --no-print-directory deep-checks || verdict=1; \
+	grep -h '^SIGNOFF' $(foreach level,$(SIGNOFF_LEVELS) $(LP_LEVEL) $(DEEP_LEVEL),$(SIGNOFF_LOGS)/$(level).log); \
 	exit $$verdict
 
 # Whole sign-off of the 150 MHz grade alone
