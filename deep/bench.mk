@@ -177,3 +177,133 @@ deep-sweep-address-bad: $(DEEP_BENCH_DESIGN)
 	elif ! grep -q '^ERROR.*the swept word 512 lies at address 512 of a 1024-word bank, not at address 0' $$log; then \
 	    echo "deep-sweep-address-bad: FAIL, the run did not fail on the swept word's address"; exit 1; \
 	else echo "deep-sweep-address-bad: PASS, the sample reset run failed on the swept word's address"; fi
+
+# Start ages against the window manager
+# The bench runs under a probe that reads the window manager's start check.
+# At 10.0 and 11.998 ns every start age that the workload times from a tag
+# beat must lie within the bench's two cycles of rounding of the start edge,
+# and the measured age must trail that edge by no more than the bench's lag.
+DEEP_AGE_DIR = $(DEEP_DIR)/start_ages
+DEEP_AGE_PROBE = $(DEEP_SRC)/tb/start_age_probe.sv
+DEEP_AGE_PERIODS = 10.0 11.998
+DEEP_AGE_BAD_DIR = $(DEEP_DIR)/start_ages_bad
+DEEP_AGE_BAD_TB = $(DEEP_AGE_BAD_DIR)/tb/scawtite_trg_tb.sv
+.PHONY: deep-start-ages deep-start-ages-bad
+
+# Write a description whose bench is the probe over a bench file
+# $(1) is the bench file, $(2) the description to write.
+define deep_age_design
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["bench"]["top"] = "start_age_probe"; \
+	    d["bench"]["files"] = [d["model"], sys.argv[2], sys.argv[3]]; \
+	    json.dump(d, open(sys.argv[4], "w"), indent=2)' \
+	    $(DEEP_BENCH_DESIGN) $(1) $(DEEP_AGE_PROBE) $(2)
+endef
+
+# Run the workload under the probe at each readout period
+# $(1) is the run folder, holding its description.
+define deep_age_runs
+	@for period in $(DEEP_AGE_PERIODS); do \
+	    echo "deep-start-ages: the workload under the probe at 6.666 and $$period ns"; \
+	    BENCH_ROOT=$(ROOT_DIR) BENCH_DESIGN=$(1)/design.json BENCH_OUT=$(1) BENCH_LOGS=$(1)/at_$$period \
+	        JOBS=$(DEEP_BENCH_JOBS) SAMPLE_PERIOD_NS=6.666 READOUT_PERIOD_NS=$$period \
+	        bash $(DEEP_SRC)/tb/run.sh +test=workload > $(1)/at_$$period.log 2>&1 || true; \
+	done
+endef
+
+deep-start-ages: $(DEEP_BENCH_DESIGN)
+	@rm -rf $(DEEP_AGE_DIR) && mkdir -p $(DEEP_AGE_DIR)
+	$(call deep_age_design,$(DEEP_SRC)/tb/scawtite_trg_tb.sv,$(DEEP_AGE_DIR)/design.json)
+	$(call deep_age_runs,$(DEEP_AGE_DIR))
+	@verdict=0; for period in $(DEEP_AGE_PERIODS); do \
+	    log=$(DEEP_AGE_DIR)/at_$$period/run.test=workload.log; \
+	    if [ ! -f $$log ]; then tail -20 $(DEEP_AGE_DIR)/at_$$period.log; \
+	        echo "deep-start-ages: FAIL at $$period ns, no run log, so no verdict"; verdict=1; continue; fi; \
+	    grep -E '^(AGES|ERROR|BENCH)' $$log; \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	        echo "deep-start-ages: FAIL at $$period ns, the workload failed under the probe"; verdict=1; \
+	    elif ! grep -q '^AGES windows [0-9]*, timed [0-9]*, ' $$log || ! grep -q '^AGES PASS' $$log; then \
+	        echo "deep-start-ages: FAIL at $$period ns, the probe did not pass the start ages"; verdict=1; \
+	    else echo "deep-start-ages: PASS at $$period ns"; fi; \
+	done; exit $$verdict
+
+# The same with a bench whose tag beat is taken to come two readout cycles
+# after the start edge instead of four and a half, so that its start ages
+# are about three cycles too old; the probe must fail on them at both periods.
+deep-start-ages-bad: $(DEEP_BENCH_DESIGN)
+	@rm -rf $(DEEP_AGE_BAD_DIR) && mkdir -p $(DEEP_AGE_BAD_DIR)
+	@cp -r $(DEEP_SRC)/tb $(DEEP_AGE_BAD_DIR)/tb
+	@patch --quiet --batch -d $(DEEP_AGE_BAD_DIR) -p1 < $(ROOT_DIR)/tests/cases/deep_tag_delay_short.patch \
+	    || { echo "deep-start-ages-bad: FAIL, the bad input does not apply to the bench"; exit 1; }
+	$(call deep_age_design,$(DEEP_AGE_BAD_TB),$(DEEP_AGE_BAD_DIR)/design.json)
+	$(call deep_age_runs,$(DEEP_AGE_BAD_DIR))
+	@verdict=0; for period in $(DEEP_AGE_PERIODS); do \
+	    log=$(DEEP_AGE_BAD_DIR)/at_$$period/run.test=workload.log; \
+	    if [ ! -f $$log ]; then tail -20 $(DEEP_AGE_BAD_DIR)/at_$$period.log; \
+	        echo "deep-start-ages-bad: FAIL at $$period ns, no run log, so no verdict"; verdict=1; continue; fi; \
+	    grep -m 3 -E '^ERROR.*start age' $$log; grep -E '^AGES' $$log; \
+	    if grep -q '^AGES PASS' $$log || ! grep -q '^AGES FAIL' $$log; then \
+	        echo "deep-start-ages-bad: FAIL at $$period ns, the probe passed the bench's wrong ages"; verdict=1; \
+	    elif ! grep -q '^ERROR.*start age: window at [0-9]*: the testbench takes' $$log; then \
+	        echo "deep-start-ages-bad: FAIL at $$period ns, the probe failed on another check"; verdict=1; \
+	    else echo "deep-start-ages-bad: PASS at $$period ns, the probe failed on the bench's wrong start ages"; fi; \
+	done; exit $$verdict
+
+# Faults in a copy of the RTL
+# One copy of the derivative's RTL carries the faults of
+# tests/cases/deep_rtl_faults.py, each switched on by +fault=NAME. The sample
+# reset run must pass with none on, and fail on each with its own message.
+DEEP_FAULT_DIR = $(DEEP_DIR)/rtl_faults
+DEEP_FAULT_RUN = BENCH_ROOT=$(ROOT_DIR) BENCH_DESIGN=$(DEEP_FAULT_DIR)/design.json BENCH_OUT=$(DEEP_FAULT_DIR) \
+    JOBS=$(DEEP_BENCH_JOBS) SAMPLE_PERIOD_NS=6.666 READOUT_PERIOD_NS=10.0 bash $(DEEP_SRC)/tb/run.sh
+.PHONY: deep-fault-copy deep-stamp-hold-bad deep-history-write-bad deep-late-flags-bad
+
+deep-fault-copy: $(DEEP_BENCH_DESIGN)
+	@rm -rf $(DEEP_FAULT_DIR) && mkdir -p $(DEEP_FAULT_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/deep_rtl_faults.py $(DEEP_SRC)/rtl $(DEEP_FAULT_DIR)/rtl
+	@sed 's@"$(DEEP_SRC)/rtl/@"$(DEEP_FAULT_DIR)/rtl/@' $(DEEP_BENCH_DESIGN) > $(DEEP_FAULT_DIR)/design.json
+	$(call deep_check_sources,$(DEEP_FAULT_DIR)/design.json,$(DEEP_FAULT_DIR)/rtl/,$(DEEP_SRC)/)
+	@echo "deep-fault-copy: the sample reset run on the copy with no fault on, at 6.666 and 10.0 ns"
+	@BENCH_LOGS=$(DEEP_FAULT_DIR)/none $(DEEP_FAULT_RUN) +test=reset_sample > $(DEEP_FAULT_DIR)/none.log 2>&1 || true
+	@log=$(DEEP_FAULT_DIR)/none/run.test=reset_sample.log; \
+	if [ ! -f $$log ]; then tail -20 $(DEEP_FAULT_DIR)/none.log; echo "deep-fault-copy: FAIL, no run log, so no verdict"; exit 1; fi; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	    grep -m 5 '^ERROR' $$log; echo "deep-fault-copy: FAIL, the copy fails with no fault on"; exit 1; \
+	else echo "deep-fault-copy: PASS with no fault on"; fi
+
+# Run the sample reset run with one fault on and require its first error
+# $(1) is the target, $(2) the fault, $(3) the first error's pattern.
+define deep_fault_run
+	@BENCH_LOGS=$(DEEP_FAULT_DIR)/$(2) $(DEEP_FAULT_RUN) '+test=reset_sample +fault=$(2)' \
+	    > $(DEEP_FAULT_DIR)/$(2).log 2>&1 || true
+	@log=$$(ls $(DEEP_FAULT_DIR)/$(2)/run.*.log 2>/dev/null | head -1); \
+	if [ -z "$$log" ]; then tail -20 $(DEEP_FAULT_DIR)/$(2).log; echo "$(1): FAIL, no run log with $(2) on, so no verdict"; exit 1; fi; \
+	first=$$(grep -m 1 '^ERROR' $$log); \
+	echo "$(1): $(2): $$(grep -c '^ERROR' $$log) errors shown, the first: $$first"; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "$(1): FAIL, the sample reset run passed with $(2) on"; exit 1; \
+	elif ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$(1): FAIL, the sample reset run reached no verdict with $(2) on"; exit 1; \
+	elif ! echo "$$first" | grep -qE '$(3)'; then \
+	    echo "$(1): FAIL, the sample reset run failed first on another check with $(2) on"; exit 1; \
+	else echo "$(1): PASS, the sample reset run failed with $(2) on, as it must"; fi
+endef
+
+# Timestamp bits 28 to 31 loaded in every cycle but a pulse's (mutant 93)
+deep-stamp-hold-bad: deep-fault-copy
+	$(call deep_fault_run,$@,stamp_gate,changed from .* without a pulse)
+
+# History write enabled while the sample domain is in reset (mutant 109)
+deep-history-write-bad: deep-fault-copy
+	$(call deep_fault_run,$@,write_in_reset,beat 128 \(word [0-9]+\): data [0-9a-f]{24}00000000)
+
+# The sample reset's terms in a word's flag after its read, each taken out.
+# The copy also has the term of the data stage's load taken out
+# (data_load_flag), which no run sees: the synchronized reset lasts at least
+# two readout edges, and the word is flagged by the hold term or at its
+# capture on the second.
+deep-late-flags-bad: deep-fault-copy
+	$(call deep_fault_run,$@,data_hold_flag,of a reset epoch streamed unflagged)
+	$(call deep_fault_run,$@,capture_load_flag,of a reset epoch streamed unflagged)
+	$(call deep_fault_run,$@,capture_hold_flag,of a reset epoch streamed unflagged)
+	$(call deep_fault_run,$@,skid_flag,of a reset epoch streamed unflagged)
