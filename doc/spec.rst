@@ -1359,15 +1359,67 @@ channel that holds their write and capture registers. Column ``j`` holds
 channels ``2j`` (lower) and ``2j + 1`` (upper), from the west.
 
 The banks block Metal1 to Metal4, and Metal5 runs from east to west, so the
-north-south wires of a pair pass through the gap west of its column. Its write
-data and address come north beside the lower bank, and its read data go north
-beside the upper bank. Each half of a gap carries about 80 nets (64 data bits,
-the address and the enables of two banks). A 60 um gap has 125 tracks on each
-of Metal2 and Metal4, of which global routing takes 35% and 85% (the flow's
-layer derating), about 150 in all. Four columns and four gaps take
-``4 * (685.49 + 60) = 2,982 um`` of the core's 3,409 um, which leaves a spine of
-427 um in the west. A pair is ``2 * 385.37 + 120 = 891 um`` tall, so bands of
-about 400 um stay above and below the banks.
+north-south wires of a pair pass through the gaps beside its column, on
+Metal2 and Metal4. Its write data and address come north beside the lower
+bank, and its read data go north beside the upper bank. The first plan gave
+every gap 60 um for about 80 nets a half gap (64 data bits, the address and
+the enables of two banks). A 60 um gap has 125 tracks on each of Metal2 and
+Metal4, of which global routing takes 35% and 85% (the flow's layer
+adjustments), about 150 in all, and 142 as the global router counts them in
+whole tracks a 7.2 um gcell edge.
+
+The count of layout deep-2 (``make deep-crossings``: the global route's nets
+across the middle of each half gap, sorted by what their registers carry)
+showed that the gaps do not share the traffic evenly:
+
+.. list-table:: Nets across each half gap in layout deep-2 (60 um gaps, capacity 142)
+   :header-rows: 1
+
+   * - Gap
+     - Lower half
+     - Upper half
+     - Main contents
+   * - 0, west of column 0
+     - 126
+     - 85
+     - the sample position's Gray copy and the register file's read-back on
+       their way north, pair 0's write data from the west
+   * - 1
+     - 155
+     - 144
+     - write data of pairs 0 and 1 (108), the Gray position (37), read data
+       of pairs 0 and 2
+   * - 2
+     - 104
+     - 182
+     - write data of pairs 1 and 2, read data of all pairs on their way to
+       the stream's lanes (89), the readout's own logic (40)
+   * - 3
+     - 139
+     - 66
+     - write data of pairs 2 and 3 (83), read data of pairs 1 and 3 (40)
+
+Each half gap over capacity overflows on every gcell row along the bank,
+so 40 nets too many in the upper half of gap 2 gave 2,326 of the layout's
+5,026 tracks of overflow. The stream takes channels ``c`` and ``c + 4`` in
+one beat, from columns two apart, so the read data of all four pairs meet
+in the middle of the core, and the east column has no gap east of it. The
+gaps are therefore as wide as their count asks, with a tenth of their
+tracks to spare (``nets / (2.5 * 0.9)`` um, 2.5 tracks a micron after the
+adjustments): 55, 68, 80 and 62 um west of columns 0 to 3. Four columns and
+these gaps take ``4 * 685.49 + 265 = 3,007 um`` of the core's 3,409 um,
+which leaves a spine of 401 um in the west, over the plan's least of 400 um.
+A pair is ``2 * 385.37 + 120 = 891 um`` tall, so bands of about 400 um stay
+above and below the banks.
+
+The south band has a junction of its own. East of the spine and over the
+state table, which blocks Metal1 to Metal4 along the first 130 um of the
+band, every net between the spine and the event logic crosses a strip 282
+um high. In deep-2, 846 nets crossed it at x = 500 um, 648 of them the
+register file's read-back of its channel and pattern settings, against 861
+tracks. The settings stand with the event logic that reads them, but the
+select that narrows their 448 bits to ``s_axil_rdata`` had been given the
+part of ``s_axil_rdata``, in the spine.
 
 .. list-table:: Floorplan of the derivative (um, from the core's lower left corner at 15.36, 11.34)
    :header-rows: 1
@@ -1376,9 +1428,9 @@ about 400 um stay above and below the banks.
      - Place
      - Derived from
    * - columns
-     - x = 502.08, 1,247.52, 1,992.96, 2,738.40
-     - the east column at the core's east edge, then the bank width and a
-       60 um gap each
+     - x = 471.36, 1,224.96, 1,990.56, 2,738.40
+     - the east column at the core's east edge, then the bank width and the
+       gaps of 55, 68, 80 and 62 um from the count
    * - pairs
      - lower banks at y = 412.02, upper banks at y = 918.54
      - one pair centred in the core's height, snapped to rows
@@ -1387,7 +1439,7 @@ about 400 um stay above and below the banks.
      - about 150 nets of two banks on Metal3 and Metal5, which need about
        65 um, and 120 um rounded up to whole rows
    * - west spine
-     - x = 15.36 to 442.08
+     - x = 15.36 to 416.16
      - the core's width less the four columns and their gaps
    * - south band
      - y = 11.34 to 412.02
@@ -1426,12 +1478,20 @@ because left free the thread pipeline followed the trigger pins up the spine
 and the window queue followed the FIFO into the north band, about 1.3 mm from
 the condition selects. Each bank's registers are held over its own pins,
 because the deep bank's read leaves its capture register about 1.4 ns of
-wire and the mouth of the channel lies up to 735 um from a pin. Global
-placement packs a region's cells against its walls, so placement goes on once
-more, timing driven, with the event region let east along the south band to
-the fourth column, the queue region east along the north band to the second
-column, the thread region up the spine and the first segment of the table's
-capture strip over two; every region keeps to its band. The regions are then
+wire and the mouth of the channel lies up to 735 um from a pin. Each table
+register stands in the capture strip over its pin, except the five copies of
+the condition fields. Those 70 registers all read the 14 pins at the table's
+west end and drive the condition selects further east, and held over their
+pins they packed one 50 um bin to 70%. Each copy therefore takes a segment of
+the strip of its own, from the pins' segment eastwards. A cell of the
+register file's read-back select that reads channel and pattern settings
+only, besides the read address, goes with the event logic, so that the
+select narrows those bits before they cross the junction. Global placement
+packs a region's cells against its walls, so placement goes on once more,
+timing driven, with the event region let east along the south band to the
+fourth column, the queue region east along the north band to the second
+column and the thread region up the spine. Every region keeps to its band,
+and the table's segments keep their boxes. The regions are then
 released before legalization. Setup is repaired after detailed placement, on
 the placement's estimates, and the plan is judged on that placement: within
 5% of each period at the slow corner. Before that repair the nets of
