@@ -5,7 +5,7 @@
 # another layout and run folder.
 
 HANDOFF_DIR ?= $(ROOT_DIR)/build/handoff
-HANDOFF_LEVELS ?= frozen eco grade150 grade150eco grade150lp
+HANDOFF_LEVELS ?= frozen eco grade150 grade150eco grade150lp deep
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = $(PNR_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SCRIPTS = $(ROOT_DIR)/flow/handoff
@@ -73,6 +73,35 @@ HANDOFF_GRADE150LP_CONFIG ?= $(ROOT_DIR)/signoff/scawtite_trg_150_lp.toml
 HANDOFF_GRADE150LP_CLOCKS ?= $(eval HANDOFF_GRADE150LP_CLOCKS := $(shell python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
     --settings-of $(HANDOFF_GRADE150LP_CONFIG) --mode func))$(HANDOFF_GRADE150LP_CLOCKS)
 
+# Deep-history derivative
+# A layout of its own at the grade's sample and lite clocks and a 100 MHz
+# readout clock, in an outline of its own with the grade's ports in the grade's
+# order. It reads the 1,024-word banks that its flow placed, and its pins are
+# held to the pin order that its flow wrote at the floorplan.
+HANDOFF_DEEP_BUILD ?= $(DEEP_DIR)
+HANDOFF_DEEP_DEF ?= $(HANDOFF_DEEP_BUILD)/scawtite_trg.routed.def
+HANDOFF_DEEP_NETLIST ?= $(HANDOFF_DEEP_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.v
+HANDOFF_DEEP_GDS ?= $(HANDOFF_DEEP_BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.gds
+HANDOFF_DEEP_CHAINS ?= $(HANDOFF_DEEP_BUILD)/scan_chains.txt
+HANDOFF_DEEP_PIN_ORDER ?= $(HANDOFF_DEEP_BUILD)/pin_order.txt
+HANDOFF_DEEP_SIGNOFF ?= $(ROOT_DIR)/build/signoff/$(DEEP_LEVEL)
+HANDOFF_DEEP_CONFIG ?= $(ROOT_DIR)/signoff/$(DEEP_LEVEL).toml
+HANDOFF_DEEP_CLOCKS ?= $(eval HANDOFF_DEEP_CLOCKS := $(shell python3 $(HANDOFF_SCRIPTS)/grade_sdc.py \
+    --settings-of $(HANDOFF_DEEP_CONFIG) --mode func))$(HANDOFF_DEEP_CLOCKS)
+
+# Take the derivative's macros from its flow settings
+HANDOFF_DEEP_MACROS := $(shell sed -n 's/^SRAM_MACROS = //p' $(ROOT_DIR)/flow/deep/config.mk)
+ifeq ($(words $(HANDOFF_DEEP_MACROS)),0)
+$(error handoff: no SRAM_MACROS in flow/deep/config.mk)
+endif
+HANDOFF_DEEP_LEFS = $(TECH_LEF) $(SC_LEF) $(foreach macro,$(HANDOFF_DEEP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+HANDOFF_DEEP_LIBS_fast_1p32V_m40C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(HANDOFF_DEEP_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+HANDOFF_DEEP_LIBS_typ_1p20V_25C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,$(HANDOFF_DEEP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+HANDOFF_DEEP_LIBS_slow_1p08V_125C = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(HANDOFF_DEEP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
 # Corners and modes
 # Each corner is timed with the Liberty files that sign-off reads there, so the
 # typical corner takes the SRAMs' typical views.
@@ -92,7 +121,8 @@ HANDOFF_UNREAD = s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_aradd
 
 .PHONY: handoff pin-order pin-order-check pin-order-check-bad lef-check-bad liberty-check-bad
 .PHONY: handoff-inputs-bad handoff-checks-bad
-.PHONY: handoff-frozen handoff-eco handoff-grade150 handoff-grade150eco handoff-grade150lp mask-changes mask-changes-bad
+.PHONY: handoff-frozen handoff-eco handoff-grade150 handoff-grade150eco handoff-grade150lp handoff-deep
+.PHONY: mask-changes mask-changes-bad
 
 # Settings of the grade
 # Each level is written at the clocks of its own level. GRADE=150 (make
@@ -108,6 +138,14 @@ ifneq ($(filter environment command,$(foreach name,$(HANDOFF_GRADE_NAMES),$(firs
 $(error handoff: unset $(strip $(foreach name,$(HANDOFF_GRADE_NAMES),$(if $(filter environment command,$(firstword $(origin $(name)))),$(name)))): each level takes its own clocks)
 endif
 endif
+
+# Views, libraries and pin order of a level
+# A level that names its own, as the derivative does, takes those, and every
+# other level the frozen level's macros and the committed pin order.
+# $(1) prefix of its variables, $(2) corner
+handoff_lefs = $(or $(HANDOFF_$(1)_LEFS),$(HANDOFF_LEFS))
+handoff_libs = $(or $(HANDOFF_$(1)_LIBS_$(2)),$(HANDOFF_LIBS_$(2)))
+handoff_pin_order = $(or $(HANDOFF_$(1)_PIN_ORDER),$(PIN_ORDER))
 
 # A level whose HANDOFF_<LEVEL>_CLOCKS is defined is timed at those clocks
 # $(1) prefix of its variables
@@ -128,22 +166,11 @@ pin-order:
 pin-order-check:
 	@python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(PIN_ORDER_DEF) $(PIN_ORDER)
 
-# Check a pin order with two pins swapped
-pin-order-check-bad:
-	@mkdir -p $(HANDOFF_DIR)/bad
-	@python3 $(ROOT_DIR)/tests/cases/pin_order_swap.py $(PIN_ORDER) $(HANDOFF_DIR)/bad/pin_order.txt
-	@if python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(PIN_ORDER_DEF) $(HANDOFF_DIR)/bad/pin_order.txt \
-	    > $(HANDOFF_DIR)/bad/pin_order.log 2>&1; then \
-	    cat $(HANDOFF_DIR)/bad/pin_order.log; echo "handoff: the pin order check passed swapped pins"; exit 1; \
-	fi; grep -E '^(check |pin_order:)' $(HANDOFF_DIR)/bad/pin_order.log
-	@grep -q '^check pin_order: FAIL (2 lines differ' $(HANDOFF_DIR)/bad/pin_order.log \
-	    && echo "handoff: the pin order check failed on swapped pins, as it must" \
-	    || { echo "handoff: the pin order check did not judge the swapped pins"; exit 1; }
-
 # Views of one level
 # $(1) level, $(2) prefix of its variables
 define handoff_level
 $(1)_OUT = $(HANDOFF_DIR)/$(1)
+$(1)_PREFIX = $(2)
 $(1)_FUNC_SDC = $(if $(call handoff_graded,$(2)),$$($(1)_OUT)/logs/func.sdc,$(SDC_FILE))
 $(1)_STAMP = $(HANDOFF_DIR)/$(1)/logs/inputs.sha
 $(1)_VIEWS = $$($(1)_OUT)/scawtite_trg.gds $$($(1)_OUT)/scawtite_trg.v $$($(1)_OUT)/scan_chains.txt \
@@ -171,7 +198,7 @@ $$($(1)_OUT)/scan_chains.txt: $$($(1)_STAMP)
 
 # Abstract, checked against the layout and the netlist
 $$($(1)_OUT)/scawtite_trg.lef: $$($(1)_STAMP) $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/lef_check.py
-	@$(HANDOFF_STEP) $$($(1)_OUT) lef env HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) \
+	@$(HANDOFF_STEP) $$($(1)_OUT) lef env HANDOFF_LEFS="$(call handoff_lefs,$(2))" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) \
 	    HANDOFF_LEF=$$@.new $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/abstract.tcl
 	@$(HANDOFF_STEP) $$($(1)_OUT) lef_check python3 $(HANDOFF_SCRIPTS)/lef_check.py $$@.new \
 	    $$(HANDOFF_$(2)_DEF) $$(HANDOFF_$(2)_NETLIST) "$(HANDOFF_UNREAD)"
@@ -207,10 +234,11 @@ $$($(1)_OUT)/logs/reports.done: $$($(1)_STAMP) $(HANDOFF_SCRIPTS)/reports.sh
 	    bash $(HANDOFF_SCRIPTS)/reports.sh
 	@touch $$@
 
-# Pin order, which must match the committed one
-$$($(1)_OUT)/pin_order.txt: $$($(1)_STAMP) $(PIN_ORDER)
+# Pin order, which must match the committed one or the level's own
+$$($(1)_OUT)/pin_order.txt: $$($(1)_STAMP) $(call handoff_pin_order,$(2))
 	@$(HANDOFF_STEP) $$($(1)_OUT) pin_order python3 $(HANDOFF_SCRIPTS)/pin_order.py $$(HANDOFF_$(2)_DEF) $$@.new "make handoff"
-	@$(HANDOFF_STEP) $$($(1)_OUT) pin_order_check python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $$(HANDOFF_$(2)_DEF) $(PIN_ORDER)
+	@$(HANDOFF_STEP) $$($(1)_OUT) pin_order_check python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $$(HANDOFF_$(2)_DEF) \
+	    $(call handoff_pin_order,$(2))
 	@mv $$@.new $$@
 
 # List the views with their checksums and times
@@ -226,15 +254,15 @@ endef
 # $(1) level, $(2) prefix of its variables, $(3) corner
 define handoff_corner
 $$($(1)_OUT)/liberty/scawtite_trg_$(3).lib: $$($(1)_STAMP) $$($(1)_OUT)/logs/func_model.sdc \
-    $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/liberty_check.tcl $(PIN_ORDER) \
+    $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/liberty_check.tcl $(call handoff_pin_order,$(2)) \
     $(if $(HANDOFF_FASTER_$(3)),$$($(1)_OUT)/liberty/scawtite_trg_$(HANDOFF_FASTER_$(3)).lib)
 	@mkdir -p $$(@D) $$($(1)_OUT)/logs/liberty_$(3)
-	@$(HANDOFF_STEP) $$($(1)_OUT) liberty_$(3) env $(if $(call handoff_graded,$(2)),$$(HANDOFF_$(2)_CLOCKS) )HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-	    HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) HANDOFF_SDC=$$($(1)_OUT)/logs/func_model.sdc \
+	@$(HANDOFF_STEP) $$($(1)_OUT) liberty_$(3) env $(if $(call handoff_graded,$(2)),$$(HANDOFF_$(2)_CLOCKS) )HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(call handoff_lefs,$(2))" \
+	    HANDOFF_LIBS="$(call handoff_libs,$(2),$(3))" HANDOFF_DEF=$$(HANDOFF_$(2)_DEF) HANDOFF_SDC=$$($(1)_OUT)/logs/func_model.sdc \
 	    HANDOFF_SPEF=$$(HANDOFF_$(2)_SIGNOFF)/parasitics/$(3).spef HANDOFF_LIBERTY=$$@.new \
 	    $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/timing_model.tcl
 	@$(HANDOFF_STEP) $$($(1)_OUT) liberty_check_$(3) env LIBERTY_FILE=$$@.new LIBERTY_CORNER=$(3) \
-	    LIBERTY_PORTS=$(PIN_ORDER) LIBERTY_UNREAD="$(HANDOFF_UNREAD)" LIBERTY_WORK=$$($(1)_OUT)/logs/liberty_$(3) \
+	    LIBERTY_PORTS=$(call handoff_pin_order,$(2)) LIBERTY_UNREAD="$(HANDOFF_UNREAD)" LIBERTY_WORK=$$($(1)_OUT)/logs/liberty_$(3) \
 	    LIBERTY_FIGURES=$$($(1)_OUT)/logs/liberty_$(3)/figures.txt \
 	    LIBERTY_FASTER=$(if $(HANDOFF_FASTER_$(3)),$$($(1)_OUT)/logs/liberty_$(HANDOFF_FASTER_$(3))/figures.txt) \
 	    $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/liberty_check.tcl
@@ -265,6 +293,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,eco,ECO,$(corne
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150,GRADE150,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150eco,GRADE150ECO,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,grade150lp,GRADE150LP,$(corner))))
+$(eval $(call handoff_level,deep,DEEP))
+$(eval $(call handoff_grade,deep,DEEP))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,deep,DEEP,$(corner))))
 
 # Masks changed by the revision
 # Every layer and datatype of the revision's GDS is compared with the grade's,
@@ -293,32 +324,57 @@ mask-changes-bad:
 	    || { echo "handoff: the mask comparison did not find the square added on Activ alone"; exit 1; }
 
 # Bad inputs of the view checks
-# They take the frozen level's inputs and views.
-BAD_DIR = $(HANDOFF_DIR)/bad
+# They take one level's inputs and views, the frozen level's unless
+# HANDOFF_BAD_LEVEL names another.
+HANDOFF_BAD_LEVEL ?= frozen
+BAD_PREFIX = $($(HANDOFF_BAD_LEVEL)_PREFIX)
+BAD_OUT = $($(HANDOFF_BAD_LEVEL)_OUT)
+BAD_DEF = $(HANDOFF_$(BAD_PREFIX)_DEF)
+BAD_NETLIST = $(HANDOFF_$(BAD_PREFIX)_NETLIST)
+BAD_PIN_ORDER = $(call handoff_pin_order,$(BAD_PREFIX))
+BAD_DIR = $(HANDOFF_DIR)/bad/$(HANDOFF_BAD_LEVEL)
+ifneq ($(filter handoff-checks-bad handoff-inputs-bad pin-order-check-bad lef-check-bad liberty-check-bad,$(MAKECMDGOALS)),)
+ifeq ($(BAD_PREFIX),)
+$(error handoff: HANDOFF_BAD_LEVEL=$(HANDOFF_BAD_LEVEL) is no level of the hand-off)
+endif
+endif
+
 handoff-checks-bad:
 	$(call run_targets,handoff-inputs-bad pin-order-check-bad lef-check-bad liberty-check-bad)
 
 # Check inputs whose DEF sign-off did not judge
 handoff-inputs-bad:
 	@mkdir -p $(BAD_DIR)
-	@python3 $(ROOT_DIR)/tests/cases/def_pin_move.py $(HANDOFF_FROZEN_DEF) $(BAD_DIR)/moved.def
-	@if python3 $(HANDOFF_SCRIPTS)/inputs.py --level frozen --def $(BAD_DIR)/moved.def \
-	    --netlist $(HANDOFF_FROZEN_NETLIST) --gds $(HANDOFF_FROZEN_GDS) --chains $(HANDOFF_FROZEN_CHAINS) \
-	    --signoff $(HANDOFF_FROZEN_SIGNOFF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	@python3 $(ROOT_DIR)/tests/cases/def_pin_move.py $(BAD_DEF) $(BAD_DIR)/moved.def
+	@if python3 $(HANDOFF_SCRIPTS)/inputs.py --level $(HANDOFF_BAD_LEVEL) --def $(BAD_DIR)/moved.def \
+	    --netlist $(BAD_NETLIST) --gds $(HANDOFF_$(BAD_PREFIX)_GDS) --chains $(HANDOFF_$(BAD_PREFIX)_CHAINS) \
+	    --signoff $(HANDOFF_$(BAD_PREFIX)_SIGNOFF) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
 	    --stamp $(BAD_DIR)/inputs.sha \
 	    > $(BAD_DIR)/inputs.log 2>&1; then \
 	    cat $(BAD_DIR)/inputs.log; echo "handoff: the input check passed a DEF that sign-off did not judge"; exit 1; \
 	fi; cat $(BAD_DIR)/inputs.log
-	@grep -q '^handoff: frozen: the sign-off run in .* did not judge the DEF' $(BAD_DIR)/inputs.log \
+	@grep -q '^handoff: $(HANDOFF_BAD_LEVEL): the sign-off run in .* did not judge the DEF' $(BAD_DIR)/inputs.log \
 	    && echo "handoff: the input check failed on the moved pin, as it must" \
 	    || { echo "handoff: the input check did not judge the moved pin"; exit 1; }
 
+# Check a pin order with two pins swapped
+pin-order-check-bad:
+	@mkdir -p $(BAD_DIR)
+	@python3 $(ROOT_DIR)/tests/cases/pin_order_swap.py $(BAD_PIN_ORDER) $(BAD_DIR)/pin_order.txt
+	@if python3 $(HANDOFF_SCRIPTS)/pin_order.py --check $(BAD_DEF) $(BAD_DIR)/pin_order.txt \
+	    > $(BAD_DIR)/pin_order.log 2>&1; then \
+	    cat $(BAD_DIR)/pin_order.log; echo "handoff: the pin order check passed swapped pins"; exit 1; \
+	fi; grep -E '^(check |pin_order:)' $(BAD_DIR)/pin_order.log
+	@grep -q '^check pin_order: FAIL (2 lines differ' $(BAD_DIR)/pin_order.log \
+	    && echo "handoff: the pin order check failed on swapped pins, as it must" \
+	    || { echo "handoff: the pin order check did not judge the swapped pins"; exit 1; }
+
 # Check an abstract with one pin left out
-lef-check-bad: $(frozen_OUT)/scawtite_trg.lef
+lef-check-bad: $(BAD_OUT)/scawtite_trg.lef
 	@mkdir -p $(BAD_DIR)
 	@python3 $(ROOT_DIR)/tests/cases/lef_drop_pin.py $< $(BAD_DIR)/scawtite_trg.lef
-	@if python3 $(HANDOFF_SCRIPTS)/lef_check.py $(BAD_DIR)/scawtite_trg.lef $(HANDOFF_FROZEN_DEF) \
-	    $(HANDOFF_FROZEN_NETLIST) "$(HANDOFF_UNREAD)" > $(BAD_DIR)/lef_check.log 2>&1; then \
+	@if python3 $(HANDOFF_SCRIPTS)/lef_check.py $(BAD_DIR)/scawtite_trg.lef $(BAD_DEF) \
+	    $(BAD_NETLIST) "$(HANDOFF_UNREAD)" > $(BAD_DIR)/lef_check.log 2>&1; then \
 	    cat $(BAD_DIR)/lef_check.log; echo "handoff: the abstract check passed a missing pin"; exit 1; \
 	fi; grep -E '^(check |lef:)' $(BAD_DIR)/lef_check.log
 	@grep -q '^check lef: FAIL (2 problems' $(BAD_DIR)/lef_check.log \
@@ -327,9 +383,9 @@ lef-check-bad: $(frozen_OUT)/scawtite_trg.lef
 
 # Check a model without one clock pin and one input's checks, and a fast model
 # taken for the slow one
-LIBERTY_BAD_RUN = LIBERTY_PORTS=$(PIN_ORDER) LIBERTY_UNREAD="$(HANDOFF_UNREAD)" LIBERTY_WORK=$(BAD_DIR) \
+LIBERTY_BAD_RUN = LIBERTY_PORTS=$(BAD_PIN_ORDER) LIBERTY_UNREAD="$(HANDOFF_UNREAD)" LIBERTY_WORK=$(BAD_DIR) \
     LIBERTY_FIGURES=$(BAD_DIR)/figures.txt $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/liberty_check.tcl
-liberty-check-bad: $(frozen_OUT)/liberty/scawtite_trg_slow_1p08V_125C.lib
+liberty-check-bad: $(BAD_OUT)/liberty/scawtite_trg_slow_1p08V_125C.lib
 	@mkdir -p $(BAD_DIR)
 	@python3 $(ROOT_DIR)/tests/cases/liberty_break.py $< $(BAD_DIR)/broken.lib
 	@if LIBERTY_FILE=$(BAD_DIR)/broken.lib LIBERTY_CORNER=slow_1p08V_125C $(LIBERTY_BAD_RUN) \
@@ -339,12 +395,11 @@ liberty-check-bad: $(frozen_OUT)/liberty/scawtite_trg_slow_1p08V_125C.lib
 	@grep -q '^check liberty_slow_1p08V_125C: FAIL (2 problems' $(BAD_DIR)/liberty_broken.log \
 	    && echo "handoff: the model check failed on the broken model, as it must" \
 	    || { echo "handoff: the model check did not judge the broken model"; exit 1; }
-	@if LIBERTY_FILE=$(frozen_OUT)/liberty/scawtite_trg_fast_1p32V_m40C.lib LIBERTY_CORNER=slow_1p08V_125C \
-	    LIBERTY_FASTER=$(frozen_OUT)/logs/liberty_slow_1p08V_125C/figures.txt $(LIBERTY_BAD_RUN) \
+	@if LIBERTY_FILE=$(BAD_OUT)/liberty/scawtite_trg_fast_1p32V_m40C.lib LIBERTY_CORNER=slow_1p08V_125C \
+	    LIBERTY_FASTER=$(BAD_OUT)/logs/liberty_slow_1p08V_125C/figures.txt $(LIBERTY_BAD_RUN) \
 	    > $(BAD_DIR)/liberty_order.log 2>&1; then \
 	    cat $(BAD_DIR)/liberty_order.log; echo "handoff: the model check passed a fast model as the slow one"; exit 1; \
 	fi; grep -E '^(check |liberty:)' $(BAD_DIR)/liberty_order.log
 	@grep -q '^check liberty_slow_1p08V_125C: FAIL (1 problem: clock-to-output' $(BAD_DIR)/liberty_order.log \
 	    && echo "handoff: the model check failed on the fast model taken for the slow one, as it must" \
 	    || { echo "handoff: the model check did not judge the fast model taken for the slow one"; exit 1; }
-
