@@ -45,6 +45,10 @@ of one level together.
      - lp-20
      - signoff-lp-1, SIGNOFF PASS
      - ``build/handoff/grade150lp``
+   * - deep-history derivative, not released
+     - deep-2
+     - signoff-deep-6 and signoff-deep-7, SIGNOFF PASS
+     - ``build/handoff/deep``
 
 For the 115 MHz grade, integrate the ECO level. It is the one built with the
 kit's late update, so its timing models and parasitics match a chip that uses
@@ -416,10 +420,10 @@ Hand-off views
 level's sign-off run judged, and from that run's parasitics and reports. It
 refuses a layout that the run did not judge. Each level's views lie in
 ``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/grade150``,
-``build/handoff/grade150eco`` or ``build/handoff/grade150lp``, and
-``MANIFEST`` lists their SHA-256 checksums. The 150 MHz grade's
-``sdc/func.sdc`` has the grade's periods written out, and its timing models
-are written at those periods.
+``build/handoff/grade150eco``, ``build/handoff/grade150lp`` or
+``build/handoff/deep``, and ``MANIFEST`` lists their SHA-256 checksums. The
+150 MHz grade's ``sdc/func.sdc`` has the grade's periods written out, and its
+timing models are written at those periods.
 
 .. list-table::
    :header-rows: 1
@@ -1162,27 +1166,244 @@ are the respin's own, eight of 1,086 to 1,087 flip-flops.
 Deep-history derivative
 -----------------------
 
-The derivative ``scawtite_trg_deep`` passed its whole sign-off on its second
-layout (run deep-2, signoff-deep-6) but is not released and has no hand-off
-views yet; its global route still overflows, which closure removes before a
-release. What it will hand off is fixed at its RTL freeze:
+The derivative ``scawtite_trg_deep`` is the low-power respin's function with
+eight history banks of 1,024 words (``RM_IHPSG13_2P_1024x32_c2_bm_bist``), so
+that the 150 MHz sample clock works with a 100 MHz readout clock. It has the
+grade's ports and their order along each edge, and sign-off's ``frozen`` check
+holds both to the grade's routed layout, so the chip keeps its bump plan and
+the order of its wires. Its die, pin places, macro places and mean clock
+arrival are its own, and the chip gives it a place of its own. At the ports
+and registers it behaves as the respin, apart from what *Scawtite-TRG
+interface*, section "Deep-history derivative", lists: twice the history per
+channel, the readout clock requirement, and ``INFO[15:8]``, which reads 10,
+the history address width, where the other levels read 0. Software tells the
+parts apart by that field.
 
-- A die of 3,439.80 x 1,719.90 um (5,916,112.02 um2), larger than the
-  grade's, with its own macro places: four columns of facing bank pairs in
-  the east.
-- The grade's ports and their order along each edge, at the derivative's own
-  places along the edges (sign-off's ``frozen`` check holds ports and order
-  to the grade's routed layout).
-- The grade's sample and lite clocks and a readout clock of at most 1.8
-  sample periods (the interface specification, section Readout clock);
-  100 MHz at the 150 MHz sample clock.
-- Its own mean clock arrival, not padded to the grade's: at signoff-deep-6
-  1.950, 1.993 and 1.945 ns at the slow corner for ``clk_sample``,
-  ``clk_lite`` and ``clk_readout`` (1.793, 1.822 and 1.889 ns on the first
-  layout, so the figure moves with the layout until release). Port budgets
-  count from it.
-- ``INFO[15:8]`` reads 10, the history address width, where the released
-  levels read 0.
-- 135.8 mW at the workload (signoff-deep-6), 85.8 mW of it in the macros,
-  with at most 0.53% of static drop per rail from the chip's TopMetal2
-  straps.
+The derivative is signed off but not released. Its global route still
+overflows, and a new floorplan will change the layout before a release. Every
+figure that follows the layout therefore stands in a table below whose title
+names the layout or the run it comes from, and a new layout replaces those
+tables. The clocks, port timing and registers follow from the specification
+and stay. ``make handoff-deep`` writes the views to ``build/handoff/deep``.
+
+.. list-table:: Layout and sign-off runs of the derivative
+   :header-rows: 1
+
+   * - Run
+     - What it is
+   * - deep-2
+     - the layout, built at commit ``6cc6d2a``, routed DEF sha256
+       ``9710af3f``
+   * - signoff-deep-6
+     - whole sign-off of deep-2 at ``6cc6d2a``, SIGNOFF PASS, 30 checks,
+       with its figures recorded for later runs
+   * - signoff-deep-7
+     - whole sign-off of deep-2 at ``c71b353``, SIGNOFF PASS, 31 checks,
+       whose ``record`` check found the recorded figures of signoff-deep-6
+       again; the views are written from its run folder
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Port
+     - Frequency
+     - What the chip must provide
+   * - ``clk_sample``
+     - 150 MHz
+     - The deserializer's word clock, 6.666 ns.
+   * - ``clk_lite``
+     - 75 MHz
+     - ``clk_sample`` divided by two, 13.332 ns, with rising edges aligned at
+       the two pins within 50 ps.
+   * - ``clk_readout``
+     - 100 MHz
+     - 10.0 ns nominal. Any source, asynchronous to the other two, with a
+       period of 11.998 ns or less (83.4 MHz or more). It must not stop
+       while ``rst_readout_n`` is high.
+
+The readout period may be at most 1.8 sample periods, where the other levels
+allow 1.16 (*Scawtite-TRG interface*, section Readout clock). At 6.666 ns that
+is 11.998 ns, since 12.0 ns is 1.8002 sample periods. The derivative's
+testbench passes its workload at 11.998 ns and refuses 12.0 ns at its start
+(``make deep-bench-readout-limit`` and ``deep-bench-readout-over``, run
+bench-deep-1). The nominal 10.0 ns is 1.5 sample periods, and the block is
+signed off there. A faster readout clock is not timed.
+
+Each reset must be held for four cycles of its own clock, which is 26.7 ns
+for ``rst_sample_n``, 53.3 ns for ``rst_lite_n`` and 40 ns for
+``rst_readout_n``. Shift mode stays at 20 ns on every clock port.
+
+The port timing is the 150 MHz grade's on ``clk_sample`` and ``clk_lite``
+(see `The 150 MHz grade`_), and the 115 MHz grade's on ``clk_readout``, where
+the block's share is 10.0 - 4.0 - 0.3 = 5.7 ns. Port delays count from the
+derivative's own mean clock arrival at its registers, which is not padded to
+the grade's, so balance the clocks of the block's neighbours to the figures
+below. The timing models carry the smallest and largest arrival of each
+corner as clock tree arcs, and the port-register skew is 101 ps at the
+worst.
+
+.. list-table:: Mean clock arrival at the registers of the derivative (ns), layout deep-2, run signoff-deep-7
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_sample``
+     - 1.950
+     - 1.266
+     - 0.875
+   * - ``clk_lite``
+     - 1.993
+     - 1.273
+     - 0.869
+   * - ``clk_readout``
+     - 1.945
+     - 1.256
+     - 0.863
+
+The arrival moves with the layout: the first layout of the derivative
+(deep-1) had 1.793, 1.822 and 1.889 ns at the slow corner. Take the figures
+of the layout that you integrate.
+
+Pins, macros and supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 3,439.80 x 1,719.90 um (5,916,112.02 um2), a 2:1 rectangle fixed
+at the derivative's RTL freeze (commit ``cb82cbb``). The pins keep the
+grade's edges, layers and shapes (0.2 x 0.72 um on Metal4, 0.72 x 0.2 um on
+Metal3), and every pin touches the die edge. Each edge holds the grade's
+pins in the grade's order, at places of its own.
+
+.. list-table:: Pins of the derivative, layout deep-2
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+     - Pin centres (um)
+   * - south
+     - ``smp_data``, ``smp_valid``
+     - 257
+     - Metal4
+     - x = 832.3 to 2,032.8, ``smp_valid`` at 1,432.8
+   * - north
+     - ``trig_*``
+     - 53
+     - Metal4
+     - x = 38.9 to 418.6
+   * - north
+     - ``m_axis_*``
+     - 132
+     - Metal4
+     - x = 532.8 to 3,393.1
+   * - west
+     - ``s_axil_*``, ``clk_*``, ``rst_*_n``, ``scan_*``
+     - 130
+     - Metal3
+     - y = 165.9 to 1,682.5
+
+The south pins lie over the sample logic, the trigger pins over the spine of
+logic in the west, and the stream pins over the banks. The state table sits
+in the south-west corner of the core. The eight banks stand in four columns
+of facing pairs in the east, with their west edges at x = 502.1, 1,247.5,
+1,993.0 and 2,738.4 um and their lower edges at y = 412.0 um and 918.5 um.
+The pin order file of the views gives each pin's edge, index, layer and
+centre.
+
+The supply pins are the 45 TopMetal1 straps of each net that run over the
+die's height, 2.2 um wide at a pitch of 75.6 um, with ``VDD`` and ``VSS``
+37.8 um apart, as on the other levels. Join them from TopMetal2 as `Power
+grid`_ describes. The abstract also lists short ``VSS`` pieces on TopMetal1
+in three of the channels between the bank columns, which the chip need not
+reach. The block's share of the drop limit is 2%, as on the other levels.
+
+.. list-table:: Power and static drop at the workload (estimates), layout deep-2, run signoff-deep-7
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power
+     - 135.8 mW, of which 85.8 mW in the macros and 14.7 mW in the clock
+   * - Drop on ``VSS``
+     - 6.41 mV (0.53%)
+   * - Drop on ``VDD``
+     - 1.19 mV (0.10%)
+
+Sign-off fed each net at 495 points, where TopMetal2 straps every 150 um
+cross the 45 straps of that net, and ran the workload at 6.666 and 10.0 ns.
+signoff-deep-6 gave the same power and ``VSS`` drop.
+
+Scan
+~~~~
+
+The derivative has its own eight chains, stitched from its own placement,
+with 1,088 or 1,089 flip-flops each (8,709 in all) and lockup latches in
+chains 1 and 2 (layout deep-2). The ports ``scan_in[n]`` and ``scan_out[n]``
+and the shift timing are those of the other levels. Use the chain file of
+the derivative's views with its netlist.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views as those of the other levels,
+which the first section named Hand-off views lists, from its routed DEF and
+the run folder of its sign-off. They differ in these points:
+
+- The abstract has the derivative's die as its size and its own pin places.
+- The timing models read the 1,024-word banks' views and are written at
+  6.666, 13.332 and 10.0 ns, each corner in a session of its own.
+  ``sdc/func.sdc`` has these periods, their uncertainties and path bounds
+  written out, and is checked against the clocks that the sign-off run
+  timed at every corner.
+- The three SPEF files are three extractions with the kit update's rules,
+  as at the ECO level, since the derivative is built on the updated kit.
+- ``pin_order.txt`` is checked against the pin order that the derivative's
+  flow wrote when it placed the pins, not against the repository's copy,
+  which holds the other levels' places. The order along each edge is held
+  to the grade's by sign-off's ``frozen`` check.
+- The netlist leaves out the fill cells and the 9 antenna diodes of deep-2.
+
+On deep-2 with the run folder of signoff-deep-7, ``make handoff-deep`` wrote
+and checked the 61 files of the views in 46 s at commit ``572291f``, of which
+each timing model took 12 s. The GDS is 77 MB and each SPEF file 59 MB.
+
+.. list-table:: Model read back, ``clk_sample`` at 0.1 ns slew, ``trig_pulse`` at 60 fF, layout deep-2, run signoff-deep-7
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_sample`` to ``trig_pulse`` (ns)
+     - ``smp_valid`` setup at the pin (ns)
+   * - fast
+     - 1.257
+     - -0.436
+   * - typical
+     - 1.883
+     - -0.576
+   * - slow
+     - 2.988
+     - -0.801
+
+What rests on the SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM views are abstract models, so these figures are estimates:
+
+- The power, and above all its 85.8 mW in the macros, which comes from the
+  banks' typical Liberty at the typical corner.
+- The static drop, because the drop analysis sees each bank only through its
+  abstract and leaves out the grid inside it.
+- Every timing arc through a bank, in the models and in sign-off. The worst
+  hold of both runs (+0.097 ns at the fast corner) is write data into a
+  bank, checked against the bank's Liberty, and the fast model pairs the
+  cells at -40 C with the banks' fast view at -55 C, the kit's only fast
+  SRAM view.
+
+Sign-off checked DRC and LVS with the banks as black boxes. What the views
+leave out is otherwise as for the other levels (see `What the views leave
+out`_).
