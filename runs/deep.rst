@@ -612,6 +612,38 @@ exceptions, sdc, routing, macros, rtl) passed. Its figures:
 ``record`` was not compared in this run, since ``--record`` writes the
 figures; a later run without it compares against them.
 
+Hand-off views (signoff-deep-7)
+-------------------------------
+
+At ``c71b353``, ``make deep-route deep-gds deep-routed-def deep-picture
+deep-synth deep-kit-update-rules`` rebuilt deep-2 from an empty ``build/``
+in 6 minutes 54 s (routed DEF sha256 ``9710af3f``), and ``make
+deep-grade-routed`` the grade's routed DEF (``a10c2269``) for the ``frozen``
+check. signoff-deep-7 ran the whole sign-off at ``-j 4`` without
+``--record``, beside other work on the machine, in 72 minutes::
+
+    PASS  frozen       2 of 2 items passed, 1638 s
+    PASS  slack        30 of 30 items passed, 2709 s
+    PASS  ir           2 of 2 items passed, 3822 s
+    PASS  mutants      2 of 2 items passed, 4248 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS scawtite_trg_deep: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal signoff-deep-6's: setup +0.300 ns, hold +0.097 ns (write
+data into ``history[3]``'s bank at the fast corner), 135.79 mW, 6.41 mV of
+drop on VSS. It adds the mean clock arrival at the typical and fast corners
+(1.266, 1.273 and 1.256 ns; 0.875, 0.869 and 0.863 ns for ``clk_sample``,
+``clk_lite`` and ``clk_readout``) and 1.19 mV of drop on VDD.
+
+``make handoff HANDOFF_LEVELS=deep`` at ``572291f`` then wrote the views
+from deep-2 and the run folder of signoff-deep-7: 61 files in 46 s, of
+which each timing model took 12 s. The abstract, the written-out clocks,
+the three models read back and the pin order against the one the flow wrote
+pass. ``make handoff-checks-bad HANDOFF_BAD_LEVEL=deep`` saw the input,
+pin order, abstract and model checks fail on their bad inputs (4 of 4). A
+plain ``make handoff`` stops at the released levels, whose builds and
+sign-off folders were not made here, so their views were not written again.
+
 Open after the second pass
 --------------------------
 
@@ -624,7 +656,7 @@ Open after the second pass
 - Mutant 93 survives the bench, as on the respin; 19 and 109 are the
   grade's survivors 19 and 105.
 - The bench weaknesses listed under "Stale windows".
-- The derivative has no hand-off views and no release run yet.
+- The derivative has no release run yet.
 
 CI in a clean clone with an empty HOME passed at ``db6744b``: 43 passed, 0
 failed, 24 minutes (the derivative's flow through global placement, now
