@@ -82,8 +82,9 @@ power-sources: $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def
 # grade's. The derivative is built in an outline of its own and held to the
 # grade's ports and pin order. The sign-off runs are independent. Six whole
 # runs side by side do not fit the machine's memory, so the four released
-# levels run side by side, each with SIGNOFF_JOBS jobs, and the respin and
-# the derivative run side by side after them with twice as many each.
+# levels run side by side, each with SIGNOFF_JOBS jobs, and then the respin
+# and the derivative one at a time with twice as many, since one process of
+# the derivative's sign-off reached 19 GB.
 FINAL_DIR = $(ROOT_DIR)/build/scawtite_trg/orfs/results/ihp-sg13g2/scawtite_trg/base
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS = $(ROOT_DIR)/build/signoff_logs
@@ -99,17 +100,15 @@ DEEP_BUILT = deep-built
 signoff: route gds routed-def picture eco $(GRADE_BUILT) $(REVISION_BUILT) $(LP_BUILT) $(DEEP_BUILT)
 	python3 signoff/power_sources.py $(ROOT_DIR)/build/scawtite_trg/scawtite_trg.routed.def signoff/power_sources.toml
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(SIGNOFF_LEVELS) side by side, then $(LP_LEVEL) and $(DEEP_LEVEL), logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(SIGNOFF_LEVELS) side by side, then $(LP_LEVEL), then $(DEEP_LEVEL), logs in $(SIGNOFF_LOGS)"
 	@verdict=0; pids=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || verdict=1; done; \
-	pids=""; \
 	for level in $(LP_LEVEL) $(DEEP_LEVEL); do \
-	    signoff run signoff/$$level.toml -j $$(($(SIGNOFF_JOBS) * 2)) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	    signoff run signoff/$$level.toml -j $$(($(SIGNOFF_JOBS) * 2)) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || verdict=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || verdict=1; done; \
 	cat $(foreach level,$(SIGNOFF_LEVELS) $(LP_LEVEL) $(DEEP_LEVEL),$(SIGNOFF_LOGS)/$(level).log); \
 	$(FROZEN_CHECKS) || verdict=1; \
 	$(MAKE) --no-print-directory eco-checks equiv-eco || verdict=1; \
