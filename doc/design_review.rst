@@ -368,8 +368,12 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        the workload passes at 11.998 ns with 0 and the run at 12.0 ns fails
        at its start; the grade's released workload at its own clocks
        discards 6 (``make deep-stale-before``). The bench's start check at
-       ``2 Ts + 3 Tr`` keeps only 1.67 ns, and the model's ages were
-       calibrated at r = 1.5 alone
+       ``2 Ts + 3 Tr`` keeps only 1.67 ns. The bench's start ages were held
+       to the window manager's start check at r = 1.5 and at the
+       requirement's limit, r = 1.8 (``make deep-start-ages``: 63 and 53
+       windows, within 14 and 15 cycles of lag; bench-deep-2), and a bench
+       whose tag delay is 2.5 readout cycles fails it
+       (``deep-start-ages-bad``). Ages near the stale limit are not timed
    * - D2
      - The sample reset sweep rises at word 512, address 0 of a 512-word
        bank but address 512 of a 1,024-word one, which the new epoch does
@@ -384,8 +388,12 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
      - shown: the run passes on the derivative; with the rise back at word
        512 it fails on the swept word's address (16 errors); with the
        capture flag's reset term taken out it fails on unflagged beats
-       after the reset (8 errors). Three of the four late-flag variants
-       tried change no port, so no run sees them
+       after the reset (8 errors). Of five places where the sample reset
+       flags a word after its read, four fail the sample reset run when
+       taken out (``make deep-late-flags-bad``); the data stage's load term
+       changes no port and no run sees it. Test-mode resets at the read of
+       address 0 now show a history write in reset as a data error on an
+       unflagged beat (``make deep-history-write-bad``; bench-deep-2)
    * - D3
      - The grade's floorplan check encodes two columns of four banks and its
        plan geometry stops on the derivative's outline.
@@ -394,8 +402,9 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        pairs with their orientations, channel, gaps, band contents and pin
        spans.
      - ``make deep-floorplan-check``, ``deep-floorplan-check-bad`` (in CI)
-     - shown: 58,862 items pass on deep-1's and on deep-2's placement; the
-       bad case fails 3. A second spread without regions (deep-respread)
+     - shown: 58,862 items pass on deep-1's and on deep-2's placement, and
+       58,764 on deep-3's with its gaps of 55, 68, 80 and 62 um; the bad
+       case fails 3. A second spread without regions (deep-respread)
        failed 1,228 of them and was not taken
    * - D4
      - The history read's slack was overstated at 1.4 ns: the wire and

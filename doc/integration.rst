@@ -1179,9 +1179,7 @@ channel, the readout clock requirement, and ``INFO[15:8]``, which reads 10,
 the history address width, where the other levels read 0. Software tells the
 parts apart by that field.
 
-The derivative is signed off but not released. Its global route still
-overflows, and a new floorplan will change the layout before a release. Every
-figure that follows the layout therefore stands in a table below whose title
+Every figure that follows the layout stands in a table below whose title
 names the layout or the run it comes from, and a new layout replaces those
 tables. The clocks, port timing and registers follow from the specification
 and stay. ``make handoff-deep`` writes the views to ``build/handoff/deep``.
@@ -1279,7 +1277,7 @@ grade's edges, layers and shapes (0.2 x 0.72 um on Metal4, 0.72 x 0.2 um on
 Metal3), and every pin touches the die edge. Each edge holds the grade's
 pins in the grade's order, at places of its own.
 
-.. list-table:: Pins of the derivative, layout deep-2
+.. list-table:: Pins of the derivative, layout deep-3
    :header-rows: 1
 
    * - Edge
@@ -1296,12 +1294,12 @@ pins in the grade's order, at places of its own.
      - ``trig_*``
      - 53
      - Metal4
-     - x = 38.9 to 418.6
+     - x = 38.9 to 392.6
    * - north
      - ``m_axis_*``
      - 132
      - Metal4
-     - x = 532.8 to 3,393.1
+     - x = 502.6 to 3,392.6
    * - west
      - ``s_axil_*``, ``clk_*``, ``rst_*_n``, ``scan_*``
      - 130
@@ -1311,8 +1309,8 @@ pins in the grade's order, at places of its own.
 The south pins lie over the sample logic, the trigger pins over the spine of
 logic in the west, and the stream pins over the banks. The state table sits
 in the south-west corner of the core. The eight banks stand in four columns
-of facing pairs in the east, with their west edges at x = 502.1, 1,247.5,
-1,993.0 and 2,738.4 um and their lower edges at y = 412.0 um and 918.5 um.
+of facing pairs in the east, with their west edges at x = 471.4, 1,225.0,
+1,990.6 and 2,738.4 um and their lower edges at y = 412.0 um and 918.5 um.
 The pin order file of the views gives each pin's edge, index, layer and
 centre.
 
@@ -1344,7 +1342,7 @@ Scan
 
 The derivative has its own eight chains, stitched from its own placement,
 with 1,088 or 1,089 flip-flops each (8,709 in all) and lockup latches in
-chains 1 and 2 (layout deep-2). The ports ``scan_in[n]`` and ``scan_out[n]``
+chains 1 and 2 (layout deep-3). The ports ``scan_in[n]`` and ``scan_out[n]``
 and the shift timing are those of the other levels. Use the chain file of
 the derivative's views with its netlist.
 

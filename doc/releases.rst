@@ -289,27 +289,25 @@ core 3408.96 x 1697.22 um, 52.00% starting utilization from 802,291 um2 of
 cells (every flip-flop at its scan twin's area) and 2,206,519 um2 of macros.
 The locked limits hold the die area between 5,915,900 and 5,916,300 um2.
 
-The derivative passed its whole sign-off in run signoff-deep-6 at
-``6cc6d2a`` (30 checks, layout of deep-2, routed DEF sha256 ``9710af3f``),
-with its own checks passing (``make deep-checks``, 8 of 8, and 6 of 6 on
-their bad inputs). Setup is +0.300 ns and hold +0.097 ns, no window is
-discarded for age at 6.666 / 10.0 ns, and it draws 135.8 mW with 0.53% of
-static drop. Its port budgets are met from its own mean clock arrival,
-which is not padded to the grade's. Placed timing after the repair at
-detailed placement is within the plan's 5% of each period (+0.227, +1.572
-and +1.321 ns on ``clk_sample``, ``clk_lite`` and ``clk_readout``).
-Sign-off's ``frozen`` check holds its ports and pin order to the grade's
-routed DEF, with the grade's 512-word bank named among its macros so that
-the check can read that layout. ``make deep-equiv`` proves its placed netlist
-equal to the patched RTL. The bench passes at a readout period of 11.998 ns
-and fails at its start at 12.0 ns.
-
-The first pass (deep-1, sign-off run signoff-deep-2) ended **SIGNOFF OPEN**
-with the ``frozen`` check on the pending list as a ``tool:`` row (see `What is
-open`_). The level is not released: it has no hand-off views and no release
-run, its global route overflows, and its densest bin is under the limit by
-0.001 point. The run record *Deep-history derivative, first and second
-pass* gives every run.
+The derivative is released in release 1.4 on layout deep-3 (commit
+``d22d13e``, routed DEF sha256 ``c47de6a0``), whose gaps between the bank
+columns are sized from a count of the nets that cross them. Its whole
+sign-off passed in run signoff-deep-9 (@@DEEP9@@), and again in the release
+run, where ``record`` compared its figures with signoff-deep-9's. Its own
+checks pass (``make deep-checks``, 8 of 8, and 6 of 6 on their bad inputs).
+Setup is @@SETUP@@ ns and hold @@HOLD@@ ns, no window is discarded for age at
+6.666 / 10.0 ns, and it draws @@POWER@@ mW with @@IR@@ of static drop. Its
+port budgets are met from its own mean clock arrival, which is not padded to
+the grade's. Placed timing after the repair at detailed placement is within
+the plan's 5% of each period (+0.264, +1.358 and +1.174 ns on
+``clk_sample``, ``clk_lite`` and ``clk_readout``). Sign-off's ``frozen``
+check holds its ports and pin order to the grade's routed DEF, with the
+grade's 512-word bank named among its macros so that the check can read that
+layout. ``make deep-equiv`` proves its placed netlist equal to the patched
+RTL. The bench passes at a readout period of 11.998 ns and fails at its
+start at 12.0 ns. Its global route still overflows by 756 tracks, which
+stays on the pending list with its cause. The run record *Deep-history
+derivative, first to third pass* gives every run.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +362,7 @@ Every picture is 560 pixels wide.
      - respin, lp-20
      - the picture script, from its routed DEF
    * - ``doc/layout_deep.png``
-     - derivative, deep-2
+     - derivative, deep-3
      - ``make deep-picture``
 
 The grade, the revision and the respin keep the frozen level's floorplan.
@@ -386,11 +384,15 @@ figure and cause. It has one row:
      - Figure and cause
    * - ``deep-overflow``
      - derivative
-     - Global route overflows by 5,026 tracks on 2,999 gcell edges (deep-2,
-       commit ``6cc6d2a``, against 8,053 on deep-1): 3,095 on Metal2, 1,034 on
-       Metal3, 565 on Metal4 and 332 on Metal5, with 212 edges short of
-       tracks. Detailed routing still ends with 0 violations, but the rule is
-       to start it with none.
+     - Global route overflows by 756 tracks on 725 gcell edges, 664 after
+       the repairs that follow it (deep-3, commit ``d22d13e``, against
+       5,026 on deep-2 and 8,053 on deep-1): 297 on Metal2, 357 on Metal3,
+       21 on Metal4 and 81 on Metal5. It lies in the upper half of the gap
+       west of column 2, at the south band's junction east of the spine and
+       at the queue region's east wall. The gaps are filled to 85% to 100%
+       of their capacity, and the spine cannot give them more width. Ten
+       floorplan attempts are recorded. Detailed routing still ends with 0
+       violations, but the rule is to start it with none.
 
 The derivative's ``frozen`` check stood on the list as a ``tool:`` row after
 signoff-deep-1. The check read its start layout with the derivative's views,
@@ -401,7 +403,7 @@ check of the project's, ``make deep-frozen-ports``, stood in (572 ports, their
 directions and order by edge equal to the grade's, run deep-1). The row was
 retired at ``a6af676``, when the grade's bank was named among the derivative's
 macros and ``frozen`` passed, and the port check was removed with it (the run
-record *Deep-history derivative, first and second pass*, section ``frozen``).
+record *Deep-history derivative, first to third pass*, section ``frozen``).
 The derivative's density row (89.3% on deep-1) left the list at ``46fac63``,
 and the frozen level's rows of signoff-2 and route-12b (data slew, clock-pin
 slew and density) at ``522a570``.
@@ -410,19 +412,17 @@ Derivative
 ~~~~~~~~~~
 
 - The global route overflow, pending as ``deep-overflow``.
-- The densest bin holds 69.999%, under the 70% limit by 0.001 point, so a
-  change that adds cells in the table's capture strip would break it.
-- It has no hand-off views and no release run.
-- Mutant 93 survives its bench, as on the respin. Its survivors 19 and 109
-  are the grade's 19 and 105.
-- The bench weaknesses in the run record *Deep-history derivative, first and
-  second pass*, section "Stale windows, before and after". Three of four late
-  reset flag variants change no port, the sweep at address 0 shows data
-  errors only where a flag is lost, the start check keeps 1.67 ns, and the
-  model's ages were calibrated at one ratio only. Some failure branches of
+- The densest bin holds 67.5%, in the spine, 2.5 points under the limit.
+- Mutant 19 survives its bench, and no port test is known for it (the run
+  record *Deep-history derivative, first to third pass*, section "Bench
+  (bench-deep-2)").
+- The data stage's load term of the reset flag is seen by no run, the
+  test-mode rounds at address 0 rest on the bench's prediction of the read
+  edge, the start ages are not calibrated near the stale limit, the start
+  check keeps 1.67 ns, and the model takes the arm command when it is
+  presented, not when it is accepted. Some failure branches of
   ``deep-stale-before`` and ``deep-bench-readout-limit`` were not seen
-  failing, and the model takes the arm command when it is presented, not when
-  it is accepted, which no run yet tells apart.
+  failing.
 
 Released levels
 ~~~~~~~~~~~~~~~

@@ -680,6 +680,56 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 50,747 placed, 968,998 um2
      - `deep <deep.rst>`_
+   * - signoff-deep-7
+     - ``c71b353``, layout of deep-2
+     - whole sign-off without ``--record``, at ``-j 4``: **SIGNOFF PASS**, 31 passed, ``record`` 19 of 19 against signoff-deep-6; the derivative's hand-off views written from it (61 files)
+     - +0.300
+     - 0
+     - +0.097
+     -
+     - 0 (DRC deck, LVS clean)
+     - 50,747 placed
+     - `deep <deep.rst>`_
+   * - deep-crossings-2
+     - ``c71b353``, layout of deep-2
+     - count of nets across the gaps and the junction (``make deep-crossings``): up to 182 nets against a capacity of 142 in a half gap, 846 against 861 at the junction
+     -
+     -
+     -
+     - 5,026
+     -
+     -
+     - `deep <deep.rst>`_
+   * - deep-fp-gaps, -read-back, -cones, -strip, -gray, -cones-copies, -queue, -cones-queue
+     - trial builds from ``c71b353``
+     - floorplan attempts to global route; overflow 1,896, 453, 4,503, 5,267, 2,104, 1,297, 5,413 and 5,712 tracks after the repairs; densest bin over 70% in ``gaps``, ``read-back``, ``strip``, ``gray`` and ``cones-copies``
+     - +0.29, +0.41, +0.45, -0.30, +0.30, +0.37, +0.16, +0.39 at global route
+     -
+     -
+     - see Stage reached
+     -
+     -
+     - `deep <deep.rst>`_
+   * - deep-3
+     - ``d22d13e``
+     - the derivative with gaps of 55, 68, 80 and 62 um, the read-back select kept with the settings and the condition copies spread; routed DEF ``c47de6a0`` (the same from an empty ``build/`` at ``1cbecc9``); placed +0.264 / +1.358 / +1.174 ns; own checks 8 of 8, densest bin 67.5%
+     - +0.32 at global route, +0.33 at finish
+     - 0
+     -
+     - 756 (664 after the repairs)
+     - 0
+     - 51,073 instances
+     - `deep <deep.rst>`_
+   * - bench-deep-2
+     - ``937d0f0`` (``1eb4c8a`` on its branch)
+     - the derivative's bench with trigger outputs held between pulses, test-mode resets at the read of address 0 and start ages at r = 1.5 and 1.8; mutants 29 of 30 and 20 of 20 (``--only lock,design,bench,mutants,coverage``), coverage 99.57% and 97.64%; each new check fails on its bad input
+     -
+     -
+     -
+     -
+     -
+     -
+     - `deep <deep.rst>`_
 
 CI runs
 -------
