@@ -61,11 +61,12 @@ ROUTE_SETTINGS = $(call stage_settings,DETAILED_ROUTE_ARGS FILL_CELLS ROUTED_HOL
     $(if $(filter 1,$(SHIFT_HOLD_REPAIR)),$(call stage_settings,SHIFT_HOLD_REPAIR SHIFT_HOLD_MARGIN))
 
 # Hash a stage's inputs
-# $(1) files, $(2) settings
+# $(1) files, $(2) settings. The new hash goes to a file named after the
+# shell's process, because makes that run side by side check the same stamps.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's@ .*/@ @'; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | sed 's@ .*/@ @'; echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
 .PHONY: synth floorplan place placed-def floorplan-check floorplan-check-bad place-timing flow-versions FORCE
