@@ -90,8 +90,28 @@ lane_bench() {
     step "deep: bench fails at its start above the requirement" make deep-bench-readout-over DEEP_BENCH_JOBS="$threads"
 }
 
+# Lock, design and bench of the 150 MHz grade and of the revision
+lane_grade() {
+    step "150 MHz grade: lock, design and bench at its clocks" signoff_step build/ci/function_150.log \
+        signoff/scawtite_trg_150.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_150
+    step "revision: lock, design and bench at the grade's clocks" signoff_step build/ci/function_rev.log \
+        signoff/scawtite_trg_150_eco.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_rev
+}
+
+# Lock, design and bench of the low-power respin and of the derivative
+# Mutants and coverage of the respin run in its whole sign-off. Its mean
+# clock arrival check needs a routed layout and a sign-off run, so it and its
+# bad input run in make lp-checks and lp-checks-bad, not here.
+lane_respin() {
+    step "respin: lock, design and bench at the grade's clocks" signoff_step build/ci/function_lp.log \
+        signoff/scawtite_trg_150_lp.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_lp
+    step "deep: lock, design and bench at its clocks" signoff_step build/ci/function_deep.log \
+        signoff/scawtite_trg_deep.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_deep
+}
+
 # Early sign-off and equivalence of each placed layout, and the small checks
-# The unit benches build with four jobs.
+# The revision's stale count saturates only in the window manager's own
+# simulation. The unit benches build with four jobs.
 lane_placed() {
     step "early sign-off on the placed layout" signoff_step build/ci/early.log signoff/scawtite_trg.toml \
         --early build/scawtite_trg/scawtite_trg.placed.def -j "$threads" --out build/signoff/ci_early
@@ -119,35 +139,14 @@ lane_placed() {
         POWER_TABLE_BAD_DIR=build/ci/power_table_bad
 }
 
-# Lock, design and bench of the 150 MHz grade and of the revision
-# The revision's RTL, model and bench are patched copies, and its stale count
-# saturates only in the window manager's own simulation.
-lane_grade() {
-    step "150 MHz grade: lock, design and bench at its clocks" signoff_step build/ci/function_150.log \
-        signoff/scawtite_trg_150.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_150
-    step "revision: lock, design and bench at the grade's clocks" signoff_step build/ci/function_rev.log \
-        signoff/scawtite_trg_150_eco.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_rev
-}
-
-# Lock, design and bench of the low-power respin and of the derivative
-# Mutants and coverage of the respin run in its whole sign-off. Its mean
-# clock arrival check needs a routed layout and a sign-off run, so it and its
-# bad input run in make lp-checks and lp-checks-bad, not here.
-lane_respin() {
-    step "respin: lock, design and bench at the grade's clocks" signoff_step build/ci/function_lp.log \
-        signoff/scawtite_trg_150_lp.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_lp
-    step "deep: lock, design and bench at its clocks" signoff_step build/ci/function_deep.log \
-        signoff/scawtite_trg_deep.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_function_deep
-}
-
 # Lanes in the order they start, with their threads and the lane they wait for
 # CI keeps to 12 of the machine's 15 cores. A lane starts once the lanes
 # before it have started, its threads are free and the lane it waits for has
 # ended. The flow lane takes the flow's own FLOW_THREADS.
 ci_threads=12
 flow_threads=$(sed -n 's/^FLOW_THREADS ?= *\([0-9][0-9]*\) *$/\1/p' flow/config.mk)
-lanes=(function flow bench placed grade respin)
-declare -A lane_threads=([function]=4 [flow]=$flow_threads [bench]=4 [placed]=4 [grade]=2 [respin]=2)
+lanes=(function flow bench grade respin placed)
+declare -A lane_threads=([function]=4 [flow]=$flow_threads [bench]=4 [grade]=2 [respin]=2 [placed]=4)
 declare -A lane_after=([placed]=flow)
 
 for lane in "${lanes[@]}"; do
