@@ -67,19 +67,19 @@ scawtite_trg_deep,bench_skipped_positions,0
 scawtite_trg_deep,bench_stale_windows,0
 scawtite_trg_deep,bench_trigger_latency_cycles,7
 scawtite_trg_deep,bench_window_cycles,257
-scawtite_trg_deep,cell_area_um2,968998
+scawtite_trg_deep,cell_area_um2,969506
 scawtite_trg_deep,core_area_um2,5.78576e+06
 scawtite_trg_deep,die_area_um2,5.91611e+06
 scawtite_trg_deep,excepted_endpoints,352
 scawtite_trg_deep,exceptions,24
-scawtite_trg_deep,hold_slack_ns,0.096679
+scawtite_trg_deep,hold_slack_ns,0.096527
 scawtite_trg_deep,max_delays_ns,29.998
 scawtite_trg_deep,period_ns,6.666
-scawtite_trg_deep,power_mw,135.786
-scawtite_trg_deep,setup_slack_ns,0.299685
+scawtite_trg_deep,power_mw,136.31
+scawtite_trg_deep,setup_slack_ns,0.043767
 scawtite_trg_deep,synth_cells,33297
 scawtite_trg_deep,timed_endpoints,38309
-scawtite_trg_deep,wire_length_um,5.67704e+06
+scawtite_trg_deep,wire_length_um,5.61829e+06
 scawtite_trg_eco,bench_skipped_positions,0
 scawtite_trg_eco,bench_trigger_latency_cycles,7
 scawtite_trg_eco,bench_window_cycles,257
