@@ -45,9 +45,9 @@ of one level together.
      - lp-20
      - signoff-lp-1, SIGNOFF PASS
      - ``build/handoff/grade150lp``
-   * - deep-history derivative, not released
-     - deep-2
-     - signoff-deep-6 and signoff-deep-7, SIGNOFF PASS
+   * - deep-history derivative
+     - deep-3
+     - signoff-deep-9 and release-1.4, SIGNOFF PASS
      - ``build/handoff/deep``
 
 For the 115 MHz grade, integrate the ECO level. It is the one built with the
@@ -1189,16 +1189,17 @@ and stay. ``make handoff-deep`` writes the views to ``build/handoff/deep``.
 
    * - Run
      - What it is
-   * - deep-2
-     - the layout, built at commit ``6cc6d2a``, routed DEF sha256
-       ``9710af3f``
-   * - signoff-deep-6
-     - whole sign-off of deep-2 at ``6cc6d2a``, SIGNOFF PASS, 30 checks,
-       with its figures recorded for later runs
-   * - signoff-deep-7
-     - whole sign-off of deep-2 at ``c71b353``, SIGNOFF PASS, 31 checks,
-       whose ``record`` check found the recorded figures of signoff-deep-6
-       again; the views are written from its run folder
+   * - deep-3
+     - the layout, built at commit ``d22d13e``, routed DEF sha256
+       ``c47de6a0``
+   * - signoff-deep-9
+     - whole sign-off of deep-3 at ``1cbecc9``, SIGNOFF PASS, 30 checks,
+       with its figures recorded for later runs; the views below were
+       written from its run folder
+   * - release-1.4
+     - ``make signoff`` of all six levels from a clean checkout, whose
+       sign-off of the derivative compared its figures with
+       signoff-deep-9's
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -1241,10 +1242,10 @@ the block's share is 10.0 - 4.0 - 0.3 = 5.7 ns. Port delays count from the
 derivative's own mean clock arrival at its registers, which is not padded to
 the grade's, so balance the clocks of the block's neighbours to the figures
 below. The timing models carry the smallest and largest arrival of each
-corner as clock tree arcs, and the port-register skew is 101 ps at the
+corner as clock tree arcs, and the port-register skew is 108 ps at the
 worst.
 
-.. list-table:: Mean clock arrival at the registers of the derivative (ns), layout deep-2, run signoff-deep-7
+.. list-table:: Mean clock arrival at the registers of the derivative (ns), layout deep-3, run signoff-deep-9
    :header-rows: 1
 
    * - Clock
@@ -1252,20 +1253,20 @@ worst.
      - Typical
      - Fast
    * - ``clk_sample``
-     - 1.950
-     - 1.266
-     - 0.875
+     - 1.762
+     - 1.150
+     - 0.800
    * - ``clk_lite``
-     - 1.993
-     - 1.273
-     - 0.869
+     - 1.791
+     - 1.168
+     - 0.809
    * - ``clk_readout``
-     - 1.945
-     - 1.256
-     - 0.863
+     - 1.808
+     - 1.157
+     - 0.788
 
-The arrival moves with the layout: the first layout of the derivative
-(deep-1) had 1.793, 1.822 and 1.889 ns at the slow corner. Take the figures
+The arrival moves with the layout: deep-1 had 1.793, 1.822 and 1.889 ns at
+the slow corner, and deep-2 1.950, 1.993 and 1.945 ns. Take the figures
 of the layout that you integrate.
 
 Pins, macros and supply
@@ -1321,21 +1322,21 @@ grid`_ describes. The abstract also lists short ``VSS`` pieces on TopMetal1
 in three of the channels between the bank columns, which the chip need not
 reach. The block's share of the drop limit is 2%, as on the other levels.
 
-.. list-table:: Power and static drop at the workload (estimates), layout deep-2, run signoff-deep-7
+.. list-table:: Power and static drop at the workload (estimates), layout deep-3, run signoff-deep-9
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power
-     - 135.8 mW, of which 85.8 mW in the macros and 14.7 mW in the clock
+     - 136.3 mW, of which 85.8 mW in the macros and 15.1 mW in the clock
    * - Drop on ``VSS``
-     - 6.41 mV (0.53%)
+     - 3.14 mV (0.26%)
    * - Drop on ``VDD``
-     - 1.19 mV (0.10%)
+     - 1.52 mV (0.13%)
 
 Sign-off fed each net at 495 points, where TopMetal2 straps every 150 um
 cross the 45 straps of that net, and ran the workload at 6.666 and 10.0 ns.
-signoff-deep-6 gave the same power and ``VSS`` drop.
+On deep-2, signoff-deep-6 gave 135.8 mW and 6.41 mV on ``VSS``.
 
 Scan
 ~~~~
@@ -1365,11 +1366,14 @@ the run folder of its sign-off. They differ in these points:
   flow wrote when it placed the pins, not against the repository's copy,
   which holds the other levels' places. The order along each edge is held
   to the grade's by sign-off's ``frozen`` check.
-- The netlist leaves out the fill cells and the 9 antenna diodes of deep-2.
+- The netlist leaves out the fill cells and the 7 antenna diodes of deep-3.
 
-On deep-2 with the run folder of signoff-deep-7, ``make handoff-deep`` wrote
-and checked the 61 files of the views in 46 s at commit ``572291f``, of which
-each timing model took 12 s. The GDS is 77 MB and each SPEF file 59 MB.
+On deep-3 with the run folder of signoff-deep-9, ``make handoff
+HANDOFF_LEVELS=deep`` wrote and checked the 61 files of the views in 35 s
+at commit ``167fc68``: the abstract, the written-out clocks, the three
+models read back and the pin order pass. The read-back below was taken from
+deep-2's views and was not taken again on deep-3, so take its figures as
+those of the earlier layout.
 
 .. list-table:: Model read back, ``clk_sample`` at 0.1 ns slew, ``trig_pulse`` at 60 fF, layout deep-2, run signoff-deep-7
    :header-rows: 1

@@ -292,11 +292,11 @@ The locked limits hold the die area between 5,915,900 and 5,916,300 um2.
 The derivative is released in release 1.4 on layout deep-3 (commit
 ``d22d13e``, routed DEF sha256 ``c47de6a0``), whose gaps between the bank
 columns are sized from a count of the nets that cross them. Its whole
-sign-off passed in run signoff-deep-9 (@@DEEP9@@), and again in the release
+sign-off passed in run signoff-deep-9 (30 checks, with ``--record``), and again in the release
 run, where ``record`` compared its figures with signoff-deep-9's. Its own
 checks pass (``make deep-checks``, 8 of 8, and 6 of 6 on their bad inputs).
-Setup is @@SETUP@@ ns and hold @@HOLD@@ ns, no window is discarded for age at
-6.666 / 10.0 ns, and it draws @@POWER@@ mW with @@IR@@ of static drop. Its
+Setup is +0.044 ns and hold +0.097 ns, no window is discarded for age at
+6.666 / 10.0 ns, and it draws 136.3 mW with 0.26% of static drop. Its
 port budgets are met from its own mean clock arrival, which is not padded to
 the grade's. Placed timing after the repair at detailed placement is within
 the plan's 5% of each period (+0.264, +1.358 and +1.174 ns on
