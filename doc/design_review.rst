@@ -415,9 +415,10 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        held over its pins during global placement.
      - sign-off ``slack`` on ``clk_readout`` at the slow corner
      - shown: ``slack`` passes in signoff-deep-2 (setup +0.063 ns at the
-       slow corner over all clocks) and signoff-deep-6 (+0.300 ns); the
-       history read kept +1.51 ns at deep-1's global placement and +1.49 ns
-       at deep-2's
+       slow corner over all clocks), signoff-deep-6 (+0.300 ns) and
+       signoff-deep-9 on deep-3 (+0.044 ns, on a condition copy's path, not
+       the history read); the history read kept +1.51 ns at deep-1's global
+       placement and +1.49 ns at deep-2's
    * - D5
      - Spreading the sample pins under the columns would run channel 7's
        events about 2.5 mm to the pattern logic at 6.666 ns, and the channel
@@ -434,8 +435,8 @@ Tests are runs of the top-level testbench, named by their ``+test=`` argument.
        +0.73 ns; ``+test=axil`` passes with ``INFO`` reporting a history
        address width of 10. Placed timing of deep-1 was 15% of the sample
        period short, on other paths; deep-2, repaired at detailed placement,
-       keeps +0.227 ns on ``clk_sample`` (runs of the deep-history
-       derivative, Placement and Second pass)
+       keeps +0.227 ns on ``clk_sample``, and deep-3 +0.264 ns (runs of the
+       deep-history derivative, Placement, Second pass and Third pass)
 
 The budgets that the first review recomputed and found to hold are the pins
 per edge (257 south, 185 north, 130 west), the macro arrangement in a

@@ -730,6 +730,26 @@ global routing's hard overflow. Area is standard-cell area without fill.
      -
      -
      - `deep <deep.rst>`_
+   * - signoff-deep-8
+     - ``d22d13e``, layout of deep-3
+     - whole sign-off without ``--record``: stopped by the kernel for memory after 25 checks had passed (one process at 19 GB beside other runs); no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - `deep <deep.rst>`_
+   * - signoff-deep-9
+     - ``1cbecc9``, layout of deep-3 rebuilt from an empty ``build/``
+     - whole sign-off with ``--record``: **SIGNOFF PASS**, 30 passed; 136.31 mW, IR drop 0.26%, mutants 29 of 30 and 20 of 20, coverage 99.6% and 97.6%; worst setup on a condition copy's path
+     - +0.044
+     - 0
+     - +0.097
+     - 756
+     - 0 (DRC deck, LVS clean)
+     - 51,071 placed, 969,506 um2
+     - `deep <deep.rst>`_
 
 CI runs
 -------
@@ -775,3 +795,13 @@ say.
      - 24 minutes
      - the derivative's flow through global placement, with its second
        spread, took 97 s, and the longest step, the first bench, 197 s
+   * - ``c71b353``
+     - 43 passed, 0 failed
+     - 43 minutes (2,565 s)
+     - the steps one after another, on a loaded machine (`ci <ci.rst>`_)
+   * - ``582b26d``
+     - 43 passed, 0 failed
+     - 16 minutes (963 s)
+     - the steps in six lanes side by side within 12 threads, with
+       deep-3's floorplan; the lanes' own runs took 1,139 to 1,675 s
+       (`ci <ci.rst>`_)

@@ -29,35 +29,35 @@ are in `doc/`.
 Each column gives the sign-off run, its commit and the layout it judged.
 Slack is in ns, at the slow corner for setup and at every corner for hold.
 
-| Target | Specification | Frozen, signoff-5 `d9edb9c` (route-19) | ECO, eco-3 `f4ff83e` | 150 MHz, signoff-150-3 `7fabcef` (g150-8) | Revision, signoff-rev-2 `d07d761` (rev-1) | Respin, signoff-lp-1 `9de6007` (lp-20) | Derivative, signoff-deep-6 `6cc6d2a` (deep-2) |
+| Target | Specification | Frozen, signoff-5 `d9edb9c` (route-19) | ECO, eco-3 `f4ff83e` | 150 MHz, signoff-150-3 `7fabcef` (g150-8) | Revision, signoff-rev-2 `d07d761` (rev-1) | Respin, signoff-lp-1 `9de6007` (lp-20) | Derivative, signoff-deep-9 `1cbecc9` (deep-3) |
 |---|---|---|---|---|---|---|---|
-| Setup, worst of all clocks and modes | ≥ 0 at 8.695 ns; 6.666 ns | +1.594 | +1.451 | +0.074 | +0.074 | +0.184 | +0.300 |
+| Setup, worst of all clocks and modes | ≥ 0 at 8.695 ns; 6.666 ns | +1.594 | +1.451 | +0.074 | +0.074 | +0.184 | +0.044 |
 | Setup kept for the ECO | 3% of the period (0.261 ns) | +1.594 | | | | | |
 | Lite and readout clocks | 17.391, 10.0 ns; 13.332, 7.667 ns | met | met | met | met | met | met at 13.332, 10.0 ns |
 | Hold, every corner and mode | ≥ 0 | +0.027 | +0.032 | +0.037 | +0.037 | +0.094 | +0.097 |
-| Port budgets (3.9, 4.35, 4.0, 8.7 ns), port-register skew | met from the mean clock arrival | 91 ps | 85 ps | 84 ps | 84 ps | 119 ps | 101 ps, own arrival |
-| Slew, capacitance, fanout: worst data slew, ns | Liberty; 1.5 | 1.313 | 1.315 | 1.296 | 1.297 | 0.333 | 1.356 |
+| Port budgets (3.9, 4.35, 4.0, 8.7 ns), port-register skew | met from the mean clock arrival | 91 ps | 85 ps | 84 ps | 84 ps | 119 ps | 108 ps, own arrival |
+| Slew, capacitance, fanout: worst data slew, ns | Liberty; 1.5 | 1.313 | 1.315 | 1.296 | 1.297 | 0.333 | 1.253 |
 | Data slew kept for the ECO, ns | about 1.35 | 1.313 | | | | | |
-| Clock-pin slew at typical, ps | 150 | 95 | 98 | 101 | 101 | 112 | 113 |
+| Clock-pin slew at typical, ps | 150 | 95 | 98 | 101 | 101 | 112 | 112 |
 | Signal layers | Metal1 to Metal5 | met | met | met | met | met | met |
-| Static IR drop per rail | 3% (block 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | 0.13% (1.50 mV) | 0.53% (6.41 mV) |
-| Hold cells, of cell area | < 10% (frozen < 5%, 9% weighted) | 1.87% (3.99% weighted) | 3.62% | 2.80% | 2.80% | 3.05% | 4.06% |
-| Densest 50 um bin | < 70% | 61.7% | | 64.7% | 64.7% | 64.7% | 69.999% |
+| Static IR drop per rail | 3% (block 2%) | 0.15% (1.82 mV) | 0.16% (1.94 mV) | 0.12% (1.48 mV) | 0.12% (1.48 mV) | 0.13% (1.50 mV) | 0.26% (3.14 mV) |
+| Hold cells, of cell area | < 10% (frozen < 5%, 9% weighted) | 1.87% (3.99% weighted) | 3.62% | 2.80% | 2.80% | 3.05% | 3.84% |
+| Densest 50 um bin | < 70% | 61.7% | | 64.7% | 64.7% | 64.7% | 67.5% |
 | Banned cells of the kit update | 0 | | 0 of 7,462 | 0 | 0 | 0 | 0 |
 | SRAM places, outline, pins, pin order | ECO unchanged; 150 MHz: the 115 MHz grade's | | unchanged | route-19's | the grade's; 0 cells changed, 38 nets rerouted | the grade's | the grade's ports and pin order |
 | Equivalence with the RTL | proved | proved | proved | proved | proved | proved | proved |
 | Outline, starting utilization | 2:1, 52% | 2857.68 x 1428.84 um, 52.00% | same die | same die, 52.82% (≤ 54%) | same die | same die | 3439.80 x 1719.90 um, 52.00% |
-| Cells, synthesized / routed | about 32,000; ≤ 64,000 | 30,891 / 43,170 | 52,443 routed | 34,182 / 47,833 | 34,448 / 47,833 | 33,270 / 47,915 | 33,297 / 50,747 placed |
+| Cells, synthesized / routed | about 32,000; ≤ 64,000 | 30,891 / 43,170 | 52,443 routed | 34,182 / 47,833 | 34,448 / 47,833 | 33,270 / 47,915 | 33,297 / 51,071 placed |
 | Trigger latency, cycles | ≤ 10 | 7 | 7 | 7 | 7 | 7 | 7 |
 | Readout cycles per window | ≤ 257 | 257 | 257 | 257 | 257 | 257 | 257 |
 | Skipped trigger positions | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Coverage, lines and branches | 90% | 99.6%, 96.9% | same bench | 99.6%, 96.9% | 99.6%, 96.9% | 99.6%, 97.0% | 99.6%, 97.6% |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | same bench | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | same bench | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 20 of 20 |
 | Readout clock | ≤ 1.16 sample periods (derivative 1.8) | passes at 1.150 and 1.160 periods | same bench | 7.667 ns; 7.732 passes, 7.733 refused | 7.667 ns | 7.667 ns | 10.0 ns; 11.998 passes, 12.0 refused |
 | DRC, LVS markers | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Drop counts | wrap at 2^16; stop at `0xFFFF` from the revision on | wrap | wrap | wrap | stop | stop | stop |
 | Base layers | revision: the grade's | | | | unchanged | all new | all new |
-| Power at the workload, mW | respin ≤ 120 | 99.1 | 100.6 | 131.3 | 131.3 | 114.4 | 135.8 |
+| Power at the workload, mW | respin ≤ 120 | 99.1 | 100.6 | 131.3 | 131.3 | 114.4 | 136.3 |
 | Mean clock arrival against the grade's | respin within 50 ps | | | reference | the grade's | 28.9 ps | its own |
 
 The figures come from the runs in the header, recorded in
@@ -70,21 +70,22 @@ runs without the kit's extra rules, as for any release over 10,000 cells.
 
 ## Status
 
-Release 1.3 is at commit `e6d0918`. In run release-1.3, `make signoff` from a
-clean checkout gave **SIGNOFF PASS** on all five released levels. The commits
-after it add the derivative in files of its own and leave `rtl/`, `model/` and
-`tb/` as released, and at `4b47ed6` the released levels rebuilt to release
-1.3's routed DEFs byte for byte. Release 1.4 is not yet declared. RTL freeze
-is at `da08089` (the derivative's at `cb82cbb`), and no outline has moved
-since. CI last passed in a clean clone at `db6744b` (43 passed, 0 failed).
+Release 1.4 is at commit `@@RELCOMMIT@@`. In run release-1.4, `make signoff`
+from a clean checkout rebuilt all six levels from the RTL and gave
+**SIGNOFF PASS** on each, with every level's own checks passing; the five
+released levels gave release 1.3's routed DEFs again. `rtl/`, `model/` and
+`tb/` are as released. RTL freeze is at `da08089` (the derivative's at
+`cb82cbb`), and no outline has moved since. CI passed in a clean clone at
+`582b26d` (43 passed, 0 failed, 16 minutes, its steps in lanes side by side).
 
-The derivative passed sign-off in signoff-deep-6 at `6cc6d2a`, but it is not
-released. Its global route overflows by 5,026 tracks (`deep-overflow` in the
-pending list), its densest bin is under the limit by 0.001 point, and it has
-no hand-off views or release run. Mutant 93 survives the bench of the respin
-and the derivative, and 19 and 105 survive on the released RTL.
-[Scawtite-TRG releases](doc/releases.rst), section "What is open", lists every
-open item with its cause.
+The derivative is released on layout deep-3 (`d22d13e`), whose gaps are
+sized from a count of the nets that cross them. Its global route still
+overflows by 756 tracks, against 5,026 on deep-2, and stays on the pending
+list (`deep-overflow`) with its cause after ten floorplan attempts. Setup
+keeps +0.044 ns on the path from a condition copy to its select. Mutant 19
+survives the derivative's bench, and 19 and 105 survive on the released RTL.
+[Scawtite-TRG releases](doc/releases.rst), section "What is open", lists
+every open item with its cause.
 
 ## Building, testing and signing off
 
@@ -105,8 +106,9 @@ layouts of all but the respin. Each of the project's own checks that CI can
 reach also runs on a bad input, where it must fail. `.ci/steps.sh` lists
 every step, and the run ends with a line such as `43 passed, 0 failed`.
 
-`make signoff` rebuilds every released level from a clean checkout to GDS,
-ECOs included, runs their whole sign-offs and each level's own checks. A
+`make signoff` rebuilds all six levels from a clean checkout to GDS, ECOs
+included, runs their whole sign-offs in three waves and each level's own
+checks. A
 level is signed off only when its run ends with **SIGNOFF PASS** and its own
 checks pass. **SIGNOFF OPEN** means that every failure is on the pending list,
 [signoff/pending](signoff/pending), which gives each miss with its figure and
@@ -118,9 +120,9 @@ cause, and it is not a sign-off. Give every `signoff run --only ...` its own
 | `make ci` | the tests that CI runs |
 | `make bench` | every testbench run on the RTL |
 | `make synth`, `make place`, `make route` | the frozen level through synthesis, global placement or routing |
-| `make signoff` | every released level to GDS, its whole sign-off and own checks |
+| `make signoff` | all six levels to GDS, their whole sign-offs and own checks |
 | `make signoff-frozen`, `signoff-eco`, `signoff-150`, `signoff-revision`, `signoff-lp`, `deep-signoff` | one level's sign-off and own checks |
-| `make handoff` | the views for chip integration of every released level, in `build/handoff` |
+| `make handoff` | the views for chip integration of all six levels, in `build/handoff` |
 
 Each level's other commands are in the releases document.
 
