@@ -413,6 +413,9 @@ Derivative
 
 - The global route overflow, pending as ``deep-overflow``.
 - The densest bin holds 67.5%, in the spine, 2.5 points under the limit.
+- Setup keeps +0.044 ns at the slow corner, on the path from the fifth copy
+  of the condition fields, four capture segments east of its pins, to its
+  condition select.
 - Mutant 19 survives its bench, and no port test is known for it (the run
   record *Deep-history derivative, first to third pass*, section "Bench
   (bench-deep-2)").
