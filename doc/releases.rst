@@ -1,9 +1,8 @@
 Scawtite-TRG releases
 =====================
 
-Scawtite-TRG is handed to chip integration as a hard block at five released
-levels, all built from one RTL and one flow. A sixth level, the deep-history
-derivative, is signed off but not released. Each level has its own sign-off
+Scawtite-TRG is handed to chip integration as a hard block at six released
+levels, all built from one RTL and one flow. Each level has its own sign-off
 configuration in ``signoff/`` and its own checks, and every level but the
 first starts from another level's RTL, database, outline or pins.
 
@@ -42,7 +41,7 @@ first starts from another level's RTL, database, outline or pins.
      - deep-history derivative, 1,024-word history banks
      - the respin's patched RTL, its own outline, the grade's ports and pin
        order
-     - signoff-deep-6 at ``6cc6d2a``, layout of deep-2 (not released)
+     - signoff-deep-9 at ``1cbecc9``, layout of deep-3, and release-1.4
 
 The figures of each level against its targets are in the README's table.
 Each run named here is recorded in *Runs* or in a run record beside it.
@@ -479,7 +478,55 @@ was recorded.
 Release 1.4
 ~~~~~~~~~~~
 
-Not yet declared.
+Release 1.4 is at commit ``167fc68`` (run release-1.4). From a clean
+checkout with ``build/`` empty, ``make signoff`` rebuilt all six levels from
+the RTL and gave **SIGNOFF PASS** on ``scawtite_trg`` @@S1@@,
+``scawtite_trg_eco`` @@S2@@, ``scawtite_trg_150`` @@S3@@,
+``scawtite_trg_150_eco`` @@S4@@, ``scawtite_trg_150_lp`` @@S5@@ and
+``scawtite_trg_deep`` @@S6@@, with ``lock`` and ``record`` compared on every
+level that has them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed DEF
+   * - 115 MHz grade
+     - ``18aaf08c``, as in release 1.3
+   * - ECO
+     - ``9a2fc43f`` (``6_final.def``), as at ``4b47ed6``
+   * - 150 MHz grade
+     - ``a10c2269``, as in release 1.3
+   * - Revision
+     - ``078cd7be``, as in release 1.3
+   * - Respin
+     - ``c6f70462``, as in release 1.3
+   * - Derivative
+     - ``c47de6a0``, deep-3, as in signoff-deep-9
+
+@@OWN@@
+
+Six whole sign-offs side by side do not fit the machine's 47 GB, so
+``make signoff`` runs them in three waves: the four released levels side by
+side with 4 jobs each, then the respin and then the derivative with 8. @@TIME@@
+
+Changes since 1.3:
+
+- A sixth level, ``scawtite_trg_deep``: the respin's function with eight
+  1,024-word history banks, so that a readout clock of up to 1.8 sample
+  periods works, in an outline of its own (3,439.80 x 1,719.90 um) with the
+  grade's ports and pin order. Its RTL, model and bench are patched copies
+  in ``deep/``; ``rtl/``, ``model/`` and ``tb/`` stay as released.
+- Its floorplan: four columns of facing bank pairs in the east, gaps sized
+  from a count of the nets that cross them (``make deep-crossings``), the
+  register file's read-back kept with the settings it reads, and the
+  condition copies spread along the table's capture strip.
+- Its bench adds the trigger outputs held between pulses, test-mode resets
+  at the read of address 0 and start ages at two readout ratios, each with a
+  bad input.
+- Its hand-off views in ``make handoff``, and its section in the integration
+  notes.
+- CI runs its steps in six lanes side by side (16 minutes at ``582b26d``).
 
 Release 1.3
 ~~~~~~~~~~~
