@@ -480,10 +480,10 @@ Release 1.4
 
 Release 1.4 is at commit ``167fc68`` (run release-1.4). From a clean
 checkout with ``build/`` empty, ``make signoff`` rebuilt all six levels from
-the RTL and gave **SIGNOFF PASS** on ``scawtite_trg`` @@S1@@,
-``scawtite_trg_eco`` @@S2@@, ``scawtite_trg_150`` @@S3@@,
-``scawtite_trg_150_eco`` @@S4@@, ``scawtite_trg_150_lp`` @@S5@@ and
-``scawtite_trg_deep`` @@S6@@, with ``lock`` and ``record`` compared on every
+the RTL and gave **SIGNOFF PASS** on ``scawtite_trg`` (30 checks),
+``scawtite_trg_eco`` (31), ``scawtite_trg_150`` (31),
+``scawtite_trg_150_eco`` (31), ``scawtite_trg_150_lp`` (31) and
+``scawtite_trg_deep`` (31, ``record`` 19 of 19 against signoff-deep-9), with ``lock`` and ``record`` compared on every
 level that has them.
 
 .. list-table::
@@ -504,11 +504,19 @@ level that has them.
    * - Derivative
      - ``c47de6a0``, deep-3, as in signoff-deep-9
 
-@@OWN@@
+The figures of the README's table therefore stand, and the derivative's
+equal signoff-deep-9's. The own checks passed on every level: frozen 5 of
+5, ECO 5 of 5 with ``make equiv-eco``, 150 MHz grade 7 of 7 with ``make
+equiv-150``, revision 7 of 7 with ``make equiv-revision``, ``make
+revision-unit``, ``make revision-record`` and ``make mask-changes``,
+respin 10 of 10 with ``make lp-record``, and derivative 8 of 8.
 
 Six whole sign-offs side by side do not fit the machine's 47 GB, so
 ``make signoff`` runs them in three waves: the four released levels side by
-side with 4 jobs each, then the respin and then the derivative with 8. @@TIME@@
+side with 4 jobs each, then the respin and then the derivative with 8. The run took 193 minutes on 15 cores: about 30 for the six flows, 55 for
+the four released levels' sign-offs, 40 for the respin's, 53 for the
+derivative's and 16 for the own checks. ``make handoff`` then wrote and
+checked the views of all six levels in 215 s, with every view check passing.
 
 Changes since 1.3:
 

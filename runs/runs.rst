@@ -750,6 +750,16 @@ global routing's hard overflow. Area is standard-cell area without fill.
      - 0 (DRC deck, LVS clean)
      - 51,071 placed, 969,506 um2
      - `deep <deep.rst>`_
+   * - release-1.4
+     - ``167fc68``
+     - ``make signoff`` from a clean checkout: all six levels rebuilt from the RTL, routed DEFs ``18aaf08c``, ``9a2fc43f`` (ECO), ``a10c2269``, ``078cd7be``, ``c6f70462`` as release 1.3 and ``c47de6a0`` as signoff-deep-9; **SIGNOFF PASS** on all six (30, 31, 31, 31, 31 and 31 checks, ``lock`` and ``record`` among them); own checks 5, 5, 7, 7, 10 and 8 of each; three waves, 193 minutes
+     - as each level's run
+     - 0
+     - as each level's run
+     -
+     - 0
+     -
+     - `releases <../doc/releases.rst>`_
 
 CI runs
 -------

@@ -26,8 +26,10 @@ are in `doc/`.
 
 ## Results
 
-Each column gives the sign-off run, its commit and the layout it judged.
-Slack is in ns, at the slow corner for setup and at every corner for hold.
+Each column gives a level's sign-off run, its commit and the layout it
+judged. Run release-1.4 at `167fc68` rebuilt the same layouts and gave the
+same figures. Slack is in ns, at the slow corner for setup and at every
+corner for hold.
 
 | Target | Specification | Frozen, signoff-5 `d9edb9c` (route-19) | ECO, eco-3 `f4ff83e` | 150 MHz, signoff-150-3 `7fabcef` (g150-8) | Revision, signoff-rev-2 `d07d761` (rev-1) | Respin, signoff-lp-1 `9de6007` (lp-20) | Derivative, signoff-deep-9 `1cbecc9` (deep-3) |
 |---|---|---|---|---|---|---|---|
@@ -70,7 +72,7 @@ runs without the kit's extra rules, as for any release over 10,000 cells.
 
 ## Status
 
-Release 1.4 is at commit `@@RELCOMMIT@@`. In run release-1.4, `make signoff`
+Release 1.4 is at commit `167fc68`. In run release-1.4, `make signoff`
 from a clean checkout rebuilt all six levels from the RTL and gave
 **SIGNOFF PASS** on each, with every level's own checks passing; the five
 released levels gave release 1.3's routed DEFs again. `rtl/`, `model/` and
