@@ -9,8 +9,8 @@ queues a window of 128 sample words, which is streamed out over AXI4-Stream on
 AXI4-Lite on ``clk_lite``.
 
 This document gives everything that is seen at the ports and registers. It is
-written so that you can verify the block from it. ``THREADS`` is 8 unless the
-top is built with another value (6 to 12). A window of a step is
+written so that you can verify the block from it. ``THREADS`` is 12 at every
+level; the top accepts 6 to 12. A window of a step is
 ``4*THREADS`` sample positions long.
 
 Ports
@@ -68,10 +68,12 @@ multiplexer.
      - out
      - sample
      - Thread that fired, valid with ``trig_pulse`` and held until the next pulse
+       or a sample reset
    * - ``trig_timestamp[47:0]``
      - out
      - sample
      - Sample position of the trigger, valid with ``trig_pulse`` and held
+       until the next pulse or a sample reset
    * - ``m_axis_tdata[127:0]``
      - out
      - readout
@@ -162,8 +164,8 @@ scaled from the nominal ones by one factor. At 150 MHz on ``clk_sample``
 129.3 MHz or more, and the grade's nominal 7.667 ns again gives 1.150. A
 faster readout clock has no functional limit; the block's timing is closed at
 the nominal frequencies of its grade.
-Within the requirement, a window that starts within the 190-cycle limit and
-streams with ``m_axis_tready`` high never gets a flagged beat (section
+Within the requirement, a window that is chosen within the 190-cycle limit
+and streams with ``m_axis_tready`` high never gets a flagged beat (section
 Readout).
 
 With a slower readout clock the block keeps working up to ``Tr = 1.4 * Ts``,
@@ -181,9 +183,9 @@ instead::
 
 At its 6.666 ns sample period that is a readout period of 11.998 ns or less,
 83.4 MHz or more, and its nominal 10.0 ns gives ``Tr / Ts`` = 1.500. Within
-this requirement a window that starts within its stale limit and streams with
-``m_axis_tready`` high never gets a flagged beat, and a window that waited
-behind one streaming window is never discarded for age. The derivative is
+this requirement a window that is chosen within its stale limit and streams
+with ``m_axis_tready`` high never gets a flagged beat, and a window that
+waited behind one streaming window is never discarded for age. The derivative is
 not specified above ``1.8 * Ts``.
 
 ``clk_readout`` must not stop while ``rst_readout_n`` is high. To stop it,
@@ -196,8 +198,10 @@ Samples, cycles and timestamps
 Cycle numbers count sample-clock cycles from the release of the sample reset.
 The word on the pins at the third rising edge of ``clk_sample`` at which
 ``rst_sample_n`` is high is word 0. The word at the next edge is word 1, and
-so on. A sample position is ``4*n + p`` for position ``p`` of word ``n``. A
-trigger timestamp is a sample position, 48 bits wide. The cycle count is 46
+so on. An input or output is in cycle ``n`` when the rising edge of cycle
+``n`` samples it, as word ``n`` is. A sample position is ``4*n + p`` for
+position ``p`` of word ``n``. A trigger timestamp is a sample position, 48
+bits wide. The cycle count is 46
 bits wide, so both wrap together after about 7 days.
 
 A word with ``smp_valid`` low is invalid. Every cycle before word 0 also counts
@@ -246,8 +250,9 @@ Pattern ``m`` holds at a position when
 ``E`` is the event of code ``4*c + k`` at that position.
 
 Channel and pattern registers should be changed only while the trigger is
-disarmed. A change made while armed takes effect within 4 sample cycles, at a
-word boundary that you can't choose.
+disarmed. For a change made while armed, the first word evaluated with the new
+value lies from two words before to four after the one on the pins when the
+write is accepted.
 
 Threads
 -------
@@ -261,6 +266,9 @@ evaluates the window of words ``c - THREADS`` to ``c - 1``, which is
 
 Each thread has a state index (8 bits), two counters (32 bits each) and a
 timer (32 bits), and the registers ``START``, ``LIMIT0`` and ``LIMIT1``.
+Change ``START``, ``LIMIT0`` and ``LIMIT1`` only while disarmed. A change made
+while armed is used from a step that you can't choose, among those that issue
+within 6 cycles of the write.
 
 State word
 ~~~~~~~~~~
@@ -295,7 +303,7 @@ The state table holds 256 words of 64 bits, shared by all threads.
      - ``go``
      - 0: any match, 1: counter 0 reaches ``LIMIT0``, 2: counter 1 reaches
        ``LIMIT1``, 3: no match in a fully valid window, 4: timer reaches
-       ``timeout``, 5 to 7: never
+       ``timeout`` (at every step when ``timeout`` is 0), 5 to 7: never
    * - 28:21
      - ``next``
      - state taken when ``go`` holds
@@ -313,7 +321,7 @@ The state table holds 256 words of 64 bits, shared by all threads.
      - clear both counters on a transition
    * - 63:55
      - reserved
-     - ignored
+     - stored and read back, ignored by the step
 
 Step
 ~~~~
@@ -360,20 +368,23 @@ way, modulo ``2**32``.
 Arming
 ~~~~~~
 
-Setting ``CTRL.arm`` arms the trigger. The sample domain looks at the arm bit at
-the start of every rotation. The first rotation in which it sees the bit set
-after seeing it clear is a load rotation. Each thread's step in that rotation
-only loads the thread's ``START`` state and clears its counters and timer. The
-steps of the following rotations evaluate. The cycle of the load rotation's
+Setting ``CTRL.arm`` arms the trigger. The sample domain sees a ``CTRL`` write
+from the first ``clk_sample`` cycle after the edge at which it is accepted,
+and looks at the arm bit at the start of every rotation. The first rotation
+in which it sees the bit set after seeing it clear is a load rotation. Each
+thread's step in that rotation only loads the thread's ``START`` state and
+clears its counters and timer. The steps of the following rotations
+evaluate. The cycle of the load rotation's
 first slot is kept in ``ARM_CYCLE``, so you can tell which windows were
 evaluated.
 
 Clearing ``CTRL.arm`` disarms the trigger. No step issues from the next
 rotation on in which the sample domain sees the bit clear, and that rotation's
 first cycle is kept in ``STOP_CYCLE``. A stop caused by a lite reset is not
-recorded there. Steps already issued finish and can
-still fire. ``STATUS.running`` is set from the load rotation until the last
-step has written back.
+recorded there, and a disarm before the load rotation leaves ``STOP_CYCLE``
+unchanged. Steps already issued finish and can still fire.
+``STATUS.running`` is set from the load rotation until the last step has
+written back.
 
 A disarm is held until it has taken effect. From the write that clears
 ``CTRL.arm`` until ``STATUS.running`` has cleared, ``STATUS.disarming`` is set
@@ -399,12 +410,13 @@ the last word of its window was on the pins, once that word is in the history,
 and goes to the readout side. Its entry can then take a trigger whose pulse
 leaves ``THREADS + 9`` or more cycles after that word. At most four
 descriptors are on their way to the readout side at a time, and one that would
-be the fifth stays in the queue until the readout side has taken one. With a
-readout clock that meets its requirement, this happens only in a burst of more
-than four descriptors leaving in consecutive cycles, and holds a descriptor
-for a few cycles; its entry takes a new trigger from the cycle after it
-leaves. A trigger that finds the queue full is dropped and counted in
-``DROP_QUEUE``.
+be the fifth stays in the queue until the sample side sees that the readout
+side has taken the oldest of them. With a readout clock that meets its
+requirement, this happens only when a descriptor is due to leave less than 3
+``clk_readout`` plus 3 ``clk_sample`` cycles after the oldest of the four
+ahead of it left, and it is held until then at most; its entry takes a new
+trigger from the cycle after it leaves. A trigger that finds the queue full
+is dropped and counted in ``DROP_QUEUE``.
 Its trigger pulse still leaves. An older descriptor is never replaced, so
 windows keep completing however often the threads fire.
 
@@ -412,10 +424,24 @@ Readout
 ~~~~~~~
 
 The readout side holds at most one waiting descriptor beside the window that
-it streams. A descriptor that arrives while another is waiting replaces it,
-and the replaced one is counted in ``DROP_REPLACED``. Before it starts a
-window, the readout side compares the window's last word with the current
-write position. A window whose last word was written more than 190 sample
+it streams. It chooses the next window, and checks its age, at the
+``clk_readout`` edge after the one at which it reads the last word of the
+window that it streams from the history. That is four ``clk_readout`` cycles
+before that window's last beat is taken with ``m_axis_tready`` high, and
+earlier while ``m_axis_tready`` holds the stream; if no descriptor waits then,
+it chooses the next one at the edge after that one arrives. A descriptor
+reaches the waiting register at the third ``clk_readout`` edge after the
+``clk_sample`` edge at which it leaves the queue, or one ``clk_readout`` cycle
+after the descriptor that left before it if that is later, so a burst
+arrives one descriptor per ``clk_readout`` cycle, in order of leaving. A
+descriptor that arrives after the choice waits for the window after. A chosen
+window is streamed even when a stall of ``m_axis_tready`` takes it past the
+stale limit, and its overwritten words are flagged.
+
+A descriptor that arrives while another is waiting replaces it, and the
+replaced one is counted in ``DROP_REPLACED``. When it chooses a window, the
+readout side compares the window's last word with the current write
+position. A window whose last word was written more than 190 sample
 cycles ago is discarded and counted in ``DROP_STALE``, because its data would
 be overwritten while it streams. The threshold is exact only to the 8-cycle
 block of the write position and the synchronizer delay, so a window between
@@ -453,9 +479,9 @@ beat's word may have been overwritten before it was read. The readout side
 reads a word only while it is more than 24 sample cycles from being
 overwritten, as far as the synchronized write position shows, and sets
 ``m_axis_tuser`` on both beats of a word for which that check failed. The
-content of such a beat is undefined. A window that starts within the 190-cycle
-limit and streams with ``m_axis_tready`` high never gets a flagged beat, with
-a readout clock that meets its requirement (section Readout clock).
+content of such a beat is undefined. A window that is chosen within the
+190-cycle limit and streams with ``m_axis_tready`` high never gets a flagged
+beat, with a readout clock that meets its requirement (section Readout clock).
 
 The AXI4-Stream rules hold: once ``m_axis_tvalid`` is set, the beat and its
 flags stay until ``m_axis_tready`` is sampled high.
@@ -520,7 +546,7 @@ effect and ends with OKAY. Byte strobes apply to every writable register.
      - ``DROP_STALE``
      - RO
      - 0
-     - 15:0: windows discarded as too old or cut off by a sample reset, since
+     - 15:0: windows discarded as too old, or waiting at a sample reset, since
        the readout reset
    * - ``0x020``
      - ``ARM_CYCLE_LO``
@@ -583,8 +609,9 @@ effect and ends with OKAY. Byte strobes apply to every writable register.
      - none
      - bits 63:32 of state word ``s``
 
-Reserved bits read 0. ``INFO`` and the counts ignore writes. The state table
-is not reset, so load every state that a program can reach.
+Reserved bits of the registers below ``0x800`` read 0. ``INFO`` and the
+counts ignore writes. The state table is not reset, so load every state that
+a program can reach.
 
 Access rules
 ~~~~~~~~~~~~
@@ -599,7 +626,8 @@ of the last one has been taken. When a write and a read are both presented in
 the same cycle while the slave is idle, the write is served first, then the
 read. Two accesses to one address therefore take effect in the order in which
 they are accepted, and a read returns the value of every write accepted before
-it.
+it. An access that waits behind another is accepted with its ready signals
+rising two cycles after the earlier response is taken.
 
 A table access is refused with SLVERR while ``CTRL.arm`` is set. While
 ``CTRL.arm`` is clear but ``STATUS.running`` or ``STATUS.disarming`` is set,
@@ -647,7 +675,7 @@ these differences:
    * - Readout clock requirement (section Readout clock)
      - ``Tr <= 1.16 * Ts``
      - ``Tr <= 1.8 * Ts``
-   * - Stale limit, measured at the start of a window from its last word
+   * - Stale limit, measured when the window is chosen, from its last word
      - 190 sample cycles (180 to 200 may go either way)
      - 520 sample cycles (510 to 530 may go either way)
    * - Guard of the word flag
@@ -687,7 +715,8 @@ directly.
      - Effect
    * - ``rst_sample_n``
      - Threads, event line, cycle count, history write address, queue,
-       ``TRIG_COUNT``, ``DROP_QUEUE``, ``ARM_CYCLE`` and ``STOP_CYCLE`` clear,
+       ``trig_thread``, ``trig_timestamp``, ``TRIG_COUNT``, ``DROP_QUEUE``,
+       ``ARM_CYCLE`` and ``STOP_CYCLE`` clear,
        and no trigger leaves. The AXI4-Lite port accepts nothing while the
        sample domain is in reset. An access whose ready signals were raised
        before the sample domain entered reset completes normally, except that
@@ -696,17 +725,25 @@ directly.
        readout side learns of the reset within about two ``clk_sample`` and
        three ``clk_readout`` cycles of the pin. From then on every data beat of
        the window being streamed is flagged, while a beat already on the pins
-       keeps its flag, as the AXI4-Stream rules require. The waiting descriptor is discarded
-       and counted in ``DROP_STALE``, and descriptors in flight between the
-       domains are discarded. Every cycle before word 0 counts as invalid, so a
-       window that reaches back before it carries the gap flag. If
+       keeps its flag, as the AXI4-Stream rules require. A window already
+       chosen to follow it counts as being streamed. It is streamed with every
+       data beat flagged, and it is not counted. The waiting descriptor is
+       discarded and counted in ``DROP_STALE``, and descriptors in flight
+       between the domains are discarded uncounted. Every cycle before word 0
+       counts as invalid, so a window that reaches back before it carries the
+       gap flag. If
        ``CTRL.arm`` is still set at the release, the first rotation, from
        cycle 0, is a load rotation.
    * - ``rst_lite_n``
-     - All registers return to their reset values, so the trigger is disarmed
-       at once: issue stops in the cycle in which the synchronized reset is
-       seen, and steps in flight are suppressed with no trigger and no
-       descriptor. The AXI4-Lite port accepts nothing until the release.
+     - All registers of the lite domain return to their reset values, so the
+       trigger is disarmed at once: issue stops in the cycle in which the
+       synchronized reset is seen, and steps in flight are suppressed with no
+       trigger and no descriptor. The counts and cycle stamps kept in the
+       sample and readout domains (``TRIG_COUNT``, ``DROP_QUEUE``,
+       ``DROP_REPLACED``, ``DROP_STALE``, ``ARM_CYCLE``, ``STOP_CYCLE``) keep
+       theirs. An access in progress ends without a response, and a table
+       write that was waiting may or may not have taken effect. The
+       AXI4-Lite port accepts nothing until the release.
        Sample history keeps being written and queued windows keep streaming.
    * - ``rst_readout_n``
      - The window manager stops and ``m_axis_tvalid`` is low during the reset.
@@ -724,8 +761,12 @@ ignores the other side's pointer.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An access presented in the first ``clk_lite`` cycle after both the lite and
-the sample domain are out of reset is accepted, with the ready signals rising
-two cycles later as usual. After a readout reset the readout side takes
-descriptors again about ten ``clk_readout`` cycles after the release, and
-streams the first of them at once.
+A domain is out of reset from the third rising edge of its clock at which its
+reset port is high. An access presented in the first ``clk_lite`` cycle after
+both the lite and the sample domain are out of reset is accepted, with the
+ready signals rising two cycles later as usual. After a readout reset,
+descriptors leave the queue again 15 ``clk_sample`` cycles after the sample
+side sees the release, so the tag beat of the first window that waited, if it
+is not too old by then, is taken with ``m_axis_tready`` high 9 to 11
+``clk_readout`` plus 17 to 18 ``clk_sample`` cycles after the release (23.8
+to 26.7 ``clk_readout`` cycles at a ratio of 1.15).

@@ -125,8 +125,11 @@ is given in the interface specification.
 Units and pipeline
 ------------------
 
-``THREADS`` is the sizing parameter (8 by default, 6 to 12 allowed). A window
-is ``4*THREADS`` positions and the event line holds ``THREADS`` words.
+``THREADS`` is the sizing parameter. It is 12 at every level; the top accepts
+6 to 12. A window is ``4*THREADS`` positions and the event line holds
+``THREADS`` words. The estimates in this specification (the pipeline's select
+words, the scan chains' lengths and the sizes) are derived at ``THREADS`` = 8,
+and are left so.
 
 .. list-table:: Units
    :header-rows: 1
@@ -384,7 +387,8 @@ thinned in two places. The window queue holds ``THREADS`` descriptors, and a
 trigger that finds it full is dropped and counted, so the queued windows keep
 completing. The window manager keeps one waiting descriptor beside the window
 it streams, and a newer one replaces it, so the readout side always starts the
-newest complete window.
+newest window that has arrived when it chooses the next one (*Scawtite-TRG
+interface*, section Readout).
 
 Crossings
 ---------
