@@ -386,12 +386,14 @@ unchanged. Steps already issued finish and can still fire.
 ``STATUS.running`` is set from the load rotation until the last step has
 written back.
 
-A disarm is held until it has taken effect. From the write that clears
-``CTRL.arm`` until ``STATUS.running`` has cleared, ``STATUS.disarming`` is set
-and the sample domain sees the trigger disarmed, whatever ``CTRL.arm`` holds.
-If you set ``CTRL.arm`` again in that time, it takes effect as a new arming
-once ``STATUS.disarming`` has cleared, with a load rotation. A quick disarm
-and re-arm can therefore never leave the threads running on their old states.
+A disarm is held until it has taken effect. ``STATUS.disarming`` is set by the
+write that clears ``CTRL.arm`` and clears at the first ``clk_lite`` edge at
+which ``STATUS.running`` is clear and no write to ``CTRL`` is accepted. While
+it is set, the sample domain sees the trigger disarmed, whatever ``CTRL.arm``
+holds. If you set ``CTRL.arm`` again in that time, it takes effect as a new
+arming once ``STATUS.disarming`` has cleared, with a load rotation. A quick
+disarm and re-arm can therefore never leave the threads running on their old
+states.
 
 Windows
 -------
@@ -410,15 +412,12 @@ the last word of its window was on the pins, once that word is in the history,
 and goes to the readout side. Its entry can then take a trigger whose pulse
 leaves ``THREADS + 9`` or more cycles after that word. At most four
 descriptors are on their way to the readout side at a time, and one that would
-be the fifth stays in the queue until the sample side sees that the readout
-side has taken the oldest of them. With a readout clock that meets its
-requirement, this happens only when a descriptor is due to leave less than 3
-``clk_readout`` plus 3 ``clk_sample`` cycles after the oldest of the four
-ahead of it left, and it is held until then at most; its entry takes a new
-trigger from the cycle after it leaves. A trigger that finds the queue full
-is dropped and counted in ``DROP_QUEUE``.
-Its trigger pulse still leaves. An older descriptor is never replaced, so
-windows keep completing however often the threads fire.
+be the fifth stays in the queue until the third ``clk_sample`` edge after the
+oldest of them reaches the waiting register (section Readout), or until it is
+due if that is later; its entry takes a new trigger from the cycle after it
+leaves. A trigger that finds the queue full is dropped and counted in
+``DROP_QUEUE``. Its trigger pulse still leaves. An older descriptor is never
+replaced, so windows keep completing however often the threads fire.
 
 Readout
 ~~~~~~~

@@ -447,10 +447,9 @@ Released levels
 - Two mutants survive on the released RTL, 19 and 105, each with its reason
   in the run record *Mutants*.
 - The design holds a descriptor that would be the fifth on its way to the
-  readout side until up to 3 ``clk_readout`` plus 3 ``clk_sample`` cycles
-  after the oldest of the four ahead of it left, which the interface
-  specification states (section Queue). The bench's queue model leaves the
-  hold out, and no run checks a held descriptor against a full queue.
+  readout side, as the interface specification states (section Queue). The
+  bench's queue model leaves the hold out, and no run checks a held
+  descriptor against a full queue.
 - The interface specification's timing of the readout side's choice of the
   next window (section Readout), of a window chosen before a sample reset is
   seen (section Resets) and of the first window after a readout reset
